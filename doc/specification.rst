@@ -95,7 +95,8 @@ for its second, and the same ``weight``.
 
 A lane record with ``step = 2`` (a *jump*) carries no update. It moves the
 lane's position to ``x = intra[8:0]``, ``y = inter[8:0]``. A jump must not move
-backwards in raster order.
+backwards in raster order, and its target must lie inside the frame. A jump
+with ``last = 1`` ends the pass like any other last record.
 
 Admission rules:
 
@@ -261,7 +262,9 @@ record, so drains use back-pressure and idle time as well. This gives at least
 33 drain turns in the two rows of processing in which a pair of a 480-wide
 frame is finished and its slots are not yet needed, where the pair needs 30.
 
-After reset every bank is swept to zero before the first beat is accepted.
+After reset every bank is swept to zero before the first beat is accepted. The
+sweep writes one word of every bank per turn, so it takes 240 turns, and the
+first beat can be accepted about 490 cycles after the logic leaves reset.
 
 Admission
 ---------
@@ -291,7 +294,9 @@ in raster order, and inside a CTU the group at ``(cx, cy)`` (each 0 to 3) has
 z-index ``{cy[1], cx[1], cy[0], cx[0]}``. Groups outside a ``W`` by ``H`` frame
 are skipped and get no record. The mapper keeps the position itself; the
 record's ``last`` flag ends the frame, and the next record starts a new frame
-at the first group. The configuration (base QP, strengths, frame mean, dead
+at the first group. The DMA must send exactly one record for each group of
+the frame, the last one flagged. QPs are packed eight to a beat in record
+order, across CTU boundaries. The configuration (base QP, strengths, frame mean, dead
 zone, QP range, ``W``, ``H``) is taken when a frame starts.
 
 For each group::
@@ -318,7 +323,8 @@ final QP of the group to the left and ``qB`` of the group above, where that
 group lies in the same CTU, and otherwise ``qPrev``, the final QP of the
 previous group in decoding order. For the first group of a frame ``qPrev`` is
 ``base_qp`` (the slice QP). If ``|cand - pred| <= dead_zone``, then
-``cand = pred``. Finally the QP is clipped to ``qp_min`` to ``qp_max``. The
+``cand = pred``. Finally the QP is clipped to the range, as ``min(max(cand, qp_min), qp_max)``,
+so ``qp_min`` must not exceed ``qp_max``. The
 result is the group's final QP.
 
 QP beats carry eight QPs in z-scan order, the first in ``qp_data[7:0]``. The
@@ -351,7 +357,10 @@ run of any other length is not applied. A read to this node replaces bytes 1
 and 2 with the register's value as they pass, whatever the run's length, so
 the reader must discard a reply whose run length is wrong. After
 ``ring_rst_n`` the node forwards bytes at once but acts on none until the
-strobe has been seen low.
+strobe has been seen low. A ring controller must therefore keep the strobe low
+for at least the first five ``ring_clk`` edges after the release, or its first
+command passes unanswered. A read takes the register's value when byte 0
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +452,8 @@ Each applied write flips the toggle, whose ``clk``-side copy passes through an
 side loads every held configuration register. The held data then stays still
 for at least three ring cycles, far longer than the synchroniser takes. The
 loaded values take effect when the unit that uses them next starts a frame or
-pass. ``lane_enable`` acts on the record router at once.
+pass. ``lane_enable`` acts on the record router at once, and must be changed only
+while the lane is between passes.
 
 Status counters go the other way by a request and acknowledge pair. The
 ``clk`` side loads a snapshot of the counters and flips the request; the ring
@@ -457,7 +467,8 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Both are
-asynchronous at the pins. Each passes through its own ``aqp_sync`` and then
+asynchronous at the pins, and each must be held low across at least two
+rising edges of its running clock. Each passes through its own ``aqp_sync`` and then
 acts synchronously, because no ASAP7 scan flop has an asynchronous reset.
 
 A domain is *in reset* from the edge at which its logic takes the synchronised
