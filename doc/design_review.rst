@@ -1,0 +1,184 @@
+Dropwort-AQP design review
+==========================
+
+The architecture was reviewed before any design work, by reviewers who had no
+part in it and who were given only the customer's requirements and the plan.
+They worked concrete cases through the plan step by step, recomputed its
+budgets, and reported only faults that they could show with a failing case.
+Every serious finding led to a change of the plan, and so did every minor one.
+The specification now carries each fix, and the table gives the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 27 7 28 22
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - Latency from acceptance was not fixed
+     - A lane record accepted one cycle after a turn boundary waited in a skid
+       buffer and was written at E18, and with ``LANES = 1`` the second lane-0
+       record of a beat was written at E19. A record next to a drain turn
+       waited two cycles more.
+     - serious
+     - Acceptance and admission are one edge. ``stat_ready`` is a register set
+       a cycle ahead, high only at a turn boundary where every lane and the
+       mapper can take any record. There is no skid buffer, and a beat holds
+       at most one record per destination.
+     - Every bench run (``latency_max_cycles`` and ``latency_min_cycles``),
+       with beats offered on odd cycles in ``+test=backpressure``
+   * - R2
+     - One lane's drain turns stalled the other lane
+     - Both lanes on frames without bi-prediction. A beat for both lanes
+       waited for either lane's drain turn, so each lane took 960 records in
+       1,020 turns (94.1%), below the 95% floor.
+     - serious
+     - Every 30th turn is a drain turn in both lanes at once and takes no beat
+       (3.3%), which gives 33 drain turns where a pair needs 30. A lane also
+       drains in turns without a record.
+     - ``+test=unipred`` asserts ``lane_rate_pct`` of at least 95, beside
+       ``+test=workload``
+   * - R3
+     - Partial sums of a reference frame were never added
+     - In the mini-GOP P0 B1 B2 P3, P0's propagate cost is the sum of parts
+       from B1, B2 and P3. Separate passes with cleared windows never added
+       them, and a bi-predicted B1 block had no second window.
+     - serious
+     - A lane pass builds one reference frame's complete propagate cost from
+       every record that refers to it, in source raster order. ``step`` moves
+       the position (same group, next group, jump), and ``share`` selects
+       ``weight`` or ``64 - weight``.
+     - ``+test=multiref``, model test of the multi-reference sum
+   * - R4
+     - The mapper's logarithm overflowed 4.8 fixed point
+     - Intra 1,500 and propagate 65,535 sum to 67,035, whose log2 of 16.03
+       exceeds the 15.996 that 4.8 holds. A wrapping table turned an offset of
+       about -11 into +12.
+     - serious
+     - The logarithm of the 17-bit sum is held in 5.8, the difference
+       saturates at 4095 (15.996), and an intra cost of 0 is taken as 1.
+     - ``+test=mapper`` (intra 0, 1 and 1,500 with propagate 65,535, sums
+       just below and above 65,536), model tests of the logarithm's
+       saturation and of sums around 65,536
+   * - R5
+     - A port could complete a handshake at the first edge of reset
+     - ``rst_n`` falls mid-cycle with ``stat_valid`` high. ``stat_ready`` was
+       still high at the next edge, so the DMA counted a beat that the same
+       edge cleared. ``prop_valid`` and ``qp_valid`` offered beats at that
+       edge in the same way.
+     - serious
+     - Resets pass through ``aqp_sync`` and act at clock edges. The handshake
+       registers take the reset one edge before the logic behind them, and
+       the domain is in reset from the edge at which the logic takes it.
+     - ``+test=core_reset`` and ``+test=ring_reset`` (each reset alone in
+       mid-traffic, and an access in the first cycle after it ends)
+   * - R6
+     - A ring reset alone reached the core as a register write
+     - After one write of ``base_qp`` the ring-side toggle reset to 0 while
+       the ``clk`` side held 1. The ``clk`` side loaded the reset values and
+       fell back to the default base QP, and default lane enables could stop
+       the lanes.
+     - serious
+     - The ring's reset state crosses to ``clk`` through ``aqp_sync`` ahead
+       of the toggle and the held data. While it is set, the ``clk`` side
+       ignores the toggle and keeps its copies.
+     - ``+test=ring_reset``, model test of a ring reset that keeps the core
+       configuration
+   * - R7
+     - The bank turn did not fit in one cycle
+     - 240 ps access with derate, about 90 ps of select and forward, 250 to
+       350 ps of saturating add, 80 ps of merge and 25 ps of setup made 690 to
+       790 ps, and 40 to 70 um of wire brought it to 740 to 880 ps against
+       817 ps.
+     - serious
+     - The raw read word is registered at E15, and forward, select, add and
+       merge run from E15 to E16 into the pending-write register. The write
+       stays at E17 and forwarding stays one deep.
+     - Per-stage slack table from routed SS timing (E15 and E16)
+   * - R8
+     - The vertical vector's range did not fit the window
+     - A record on row 100 with a vertical vector of -250 quarter-pel splits
+       over rows 92 and 93, and vectors of -256, or of +225 and more, need 17
+       rows. A 16-row window that drains pairs within 5% reaches only 6 rows
+       each way, and one-row drains cost 6.25% without bi-prediction.
+     - serious
+     - ``mvy`` is clamped to -192 to +192 quarter-pel, stated as a deviation
+       from the requirements, and clamped records are counted in
+       ``clamped_records``.
+     - ``+test=edges`` (``mvy`` of -256, -193, -192, 191, 192 and 255), model
+       tests of the clamp, its count and its six-row reach
+   * - R9
+     - Stage E2 was too full
+     - E2 held the vertical clamp, the fractions and the 6x6 weight products,
+       about 830 ps before derate against an 817 ps stage.
+     - minor
+     - The weight products moved to E3.
+     - Per-stage slack table from routed SS timing (E2 and E3)
+   * - R10
+     - Hold at the port registers
+     - A minimum input delay of 0 fails hold at a capture flop whose clock
+       arrives later than the mean.
+     - minor
+     - The stat input is budgeted as about 150 ps of wire after the input
+       buffer, setup, derate and hold buffers, and the capture flops' clock
+       arrives no later than the mean.
+     - Sign-off hold at the fast corner, port skew check
+   * - R11
+     - QP outside the codec's range
+     - Base QP 45 with an offset of +12 gives 57, outside HEVC's 0 to 51.
+     - minor
+     - The final QP is clipped to ``qp_min`` to ``qp_max`` (0 and 51 after
+       reset).
+     - ``+test=mapper``, model test of the QP range clip
+   * - R12
+     - A frame's first group was predicted from the previous frame
+     - With base QP 30, a dead zone of 3 and a previous frame ending at QP 33,
+       a first candidate of 31 was moved to 33 instead of 30.
+     - minor
+     - The first group of a frame is predicted from the slice QP
+       (``base_qp``).
+     - ``+test=mapper`` (a frame's first group), model test of the first
+       group's prediction
+   * - R13
+     - ``prop_last`` was ambiguous under row-pair draining
+     - A pair of a 480-wide frame leaves as 120 beats from four banks, and
+       neither the meaning of ``prop_last`` nor the groups in each beat were
+       defined.
+     - minor
+     - ``prop_last`` marks the last beat of a row pair, and the interface
+       specification gives the beat order (banks within a drain turn, word
+       index across turns, pairs in order).
+     - Every bench run compares each ``prop`` beat with its lane's expected
+       sequence, ``+test=small`` covers ``W`` of 4 and 5 and odd ``H``,
+       model tests of the drain order
+   * - R14
+     - A ring reset in the middle of a command broke framing downstream
+     - A ring reset just after byte 0 of a write left the nodes counting
+       bytes out of step, so byte 1 of the write was taken as the first byte
+       of a new command.
+     - minor
+     - A command is one unbroken strobe run of exactly three bytes, a run of
+       another length is not applied, and after reset a node acts on nothing
+       until the strobe has been low.
+     - ``+test=ring_reset`` (a reset that cuts a command)
+   * - R15
+     - A record for an absent or disabled lane stopped the stream
+     - With ``LANES = 1`` a record for lane 1 held ``stat_ready`` low for ever.
+     - minor
+     - The record is dropped and counted in ``dropped_records``, as is slot 1
+       of a beat that names one destination twice.
+     - ``+test=ring_config`` (disabled lane, duplicate destinations), model
+       tests of dropped records for disabled and absent lanes
+
+Later changes
+-------------
+
+Work that changes the architecture later gets the same review before it is
+carried out, and its findings are added to this table.
+
+A row's cover is a plan until the run or report is on record in ``runs/``.
