@@ -277,14 +277,18 @@ and the mapper can take any record that a beat may hold:
 * the rows that a record three groups ahead of the lane's known position can
   reach are in the window, that is, their pair has been drained of its
   previous contents,
-* no jump for the lane was accepted at either of the two previous boundaries,
+* no jump for the lane to a row beyond ``2D + 8`` was accepted at either of
+  the two previous boundaries, where ``D`` is the lane's first pair not yet
+  drained (a nearer jump is already covered by the window check),
+* no record with ``last`` was accepted at the previous boundary,
 * the mapper has output room for every record that it may already have been
   given.
 
 A lane that cannot take a record therefore holds the whole stream, and drains
 meanwhile. ``stat_ready`` may be low at any boundary for these reasons. Each
-lane takes at least 95% of one record every two cycles with ``W = 480`` and no
-back-pressure, less the share of beats that carry mapper records.
+lane takes at least 95% of one record every two cycles with ``W = 480``, no
+back-pressure and about 1% of beats carrying mapper records. The common drain
+turns cost 3.3%, and each far jump two turns.
 
 Mapper
 ------
@@ -357,9 +361,9 @@ run of any other length is not applied. A read to this node replaces bytes 1
 and 2 with the register's value as they pass, whatever the run's length, so
 the reader must discard a reply whose run length is wrong. After
 ``ring_rst_n`` the node forwards bytes at once but acts on none until the
-strobe has been seen low. A ring controller must therefore keep the strobe low
-for at least the first five ``ring_clk`` edges after the release, or its first
-command passes unanswered. A read takes the register's value when byte 0
+strobe has been seen low. A ring controller must therefore hold the strobe low
+until the ring domain's reset has ended (the edge counts are under Resets), or
+its first command passes unanswered. A read takes the register's value when byte 0
 passes.
 
 .. list-table::
@@ -476,6 +480,17 @@ reset. The port handshake registers (``stat_ready``, ``prop_valid``,
 ``qp_valid``, ``ring_out_strobe``) take it one edge earlier, so no transfer can
 complete while the logic behind a port is in reset. Data registers that a
 valid bit qualifies have no reset.
+
+The edges count as follows, in either domain. Call edge 1 the first rising
+edge that samples the reset pin low. The synchroniser passes it at edge 2, the
+handshake registers are cleared at edge 3, and the logic takes the reset at
+edge 4, so a transfer can still complete at edge 3 but none from edge 4 on.
+On release, call edge 1 the first rising edge that samples the pin high. The
+handshake registers may be set again from edge 3 and the logic works normally
+from edge 4, which is the first cycle after the reset ends. A ring byte
+sampled at edge 3 is forwarded but not acted on. A ring command whose byte 0
+is sampled at edge 4 is acted on when the strobe was low at edge 3, because
+the node arms itself on a low strobe during reset as well.
 
 A reset of ``clk`` alone clears the lanes, the mapper, the output FIFOs, the
 status counters and the configuration copies, sweeps the banks, and leaves the

@@ -1,0 +1,143 @@
+// The statistics beat is captured straight from the pins and offered to the
+// lanes and the mapper for the one cycle after its acceptance edge. stat_ready
+// is decided a cycle ahead, for turn boundaries only, from the admission state
+// of every unit that a beat may feed. The router drops records for absent or
+// disabled lanes and the second of two records for one destination.
+module aqp_input #(
+    parameter int LANES = 2
+) (
+    input  logic                   clk,
+    input  logic                   reset,
+    input  logic                   reset_early,
+
+    input  logic                   stat_valid,
+    output logic                   stat_ready,
+    input  logic [175:0]           stat_data,
+
+    input  logic [1:0]             lane_enable,
+    input  logic [LANES-1:0]       lane_ok,
+    input  logic                   mapper_ok,
+
+    output logic [LANES-1:0]       lane_record_valid,
+    output logic [LANES-1:0][87:0] lane_record,
+    output logic                   mapper_record_valid,
+    output logic [87:0]            mapper_record,
+    output logic [1:0]             dropped_count
+);
+
+    localparam logic [1:0] DEST_MAPPER = 2'd3;
+    localparam logic [1:0] STEP_JUMP = 2'd2;
+    localparam logic [4:0] DRAIN_TURN = 5'd29;
+
+    // Capture at the pins
+    logic [175:0] beat;
+    logic         beat_valid;
+
+    always_ff @(posedge clk) begin
+        beat <= stat_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= stat_valid & stat_ready;
+        end
+    end
+
+    // Slots and destinations
+    logic [87:0] slot0;
+    logic [87:0] slot1;
+    logic [1:0]  dest0;
+    logic [1:0]  dest1;
+    logic [1:0]  step0;
+    logic [1:0]  step1;
+    logic [1:0]  lane_open;
+
+    assign slot0 = beat[87:0];
+    assign slot1 = beat[175:88];
+    assign dest0 = slot0[83:82];
+    assign dest1 = slot1[83:82];
+    assign step0 = slot0[85:84];
+    assign step1 = slot1[85:84];
+    assign lane_open = (LANES > 1) ? lane_enable : {1'b0, lane_enable[0]};
+
+    // Lane routes
+    logic [LANES-1:0] lane_jump;
+    logic [LANES-1:0] lane_last;
+
+    for (genvar l = 0; l < LANES; l++) begin : route
+        localparam logic [1:0] DEST = 2'(l + 1);
+
+        assign lane_record_valid[l] = beat_valid & lane_open[l] & (dest0 == DEST || dest1 == DEST);
+        assign lane_record[l] = (dest0 == DEST) ? slot0 : slot1;
+        assign lane_jump[l] = lane_record_valid[l] & (((dest0 == DEST) ? step0 : step1) == STEP_JUMP);
+        assign lane_last[l] = lane_record_valid[l] & ((dest0 == DEST) ? slot0[87] : slot1[87]);
+    end
+
+    // Mapper route
+    assign mapper_record_valid = beat_valid & (dest0 == DEST_MAPPER || dest1 == DEST_MAPPER);
+    assign mapper_record = (dest0 == DEST_MAPPER) ? slot0 : slot1;
+
+    // Dropped records
+    logic slot0_lane;
+    logic slot1_lane;
+    logic slot0_drop;
+    logic slot1_drop;
+
+    assign slot0_lane = dest0[0] ^ dest0[1];
+    assign slot1_lane = dest1[0] ^ dest1[1];
+    assign slot0_drop = beat_valid & slot0_lane & ~lane_open[dest0[1]];
+    assign slot1_drop = beat_valid & (dest1 != 2'd0) & ((dest1 == dest0) || (slot1_lane && !lane_open[dest1[1]]));
+    assign dropped_count = {1'b0, slot0_drop} + {1'b0, slot1_drop};
+
+    // Turn phase and shared drain turns
+    logic       phase;
+    logic [4:0] turn;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            phase <= 1'b0;
+            turn <= 5'd0;
+        end else begin
+            phase <= ~phase;
+            if (phase) begin
+                turn <= (turn == DRAIN_TURN) ? 5'd0 : turn + 5'd1;
+            end
+        end
+    end
+
+    // Two boundaries held after a jump. The boundary after a pass's last
+    // record is held as well, because the lane learns of it too late to
+    // lower lane_ok for that boundary.
+    logic       jump_now;
+    logic       last_now;
+    logic [1:0] jump_delay;
+
+    assign jump_now = |lane_jump;
+    assign last_now = |lane_last;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            jump_delay <= 2'd0;
+        end else begin
+            jump_delay <= {jump_delay[0], jump_now};
+        end
+    end
+
+    // Admission
+    logic lanes_ready;
+    logic admit;
+
+    assign lanes_ready = &(lane_ok | ~lane_open[LANES-1:0]);
+    assign admit = ~reset & ~phase & (turn != DRAIN_TURN) & lanes_ready & mapper_ok & ~jump_now & ~jump_delay[1] & ~last_now;
+
+    always_ff @(posedge clk) begin
+        if (reset_early) begin
+            stat_ready <= 1'b0;
+        end else begin
+            stat_ready <= admit;
+        end
+    end
+
+endmodule

@@ -1,0 +1,1414 @@
+// Self-checking top-level testbench of aqp
+
+module aqp_tb;
+
+  localparam int STIMULUS_DEPTH = 1 << 16;
+  localparam int BEAT_DEPTH = 1 << 14;
+  localparam int RECORD_DEPTH = 1 << 16;
+  localparam int LANES = 2;
+  localparam int BANKS = 4;
+  localparam int LATENCY = 17;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  localparam int RING_WRITE = 0;
+  localparam int RING_RESET = 1;
+  localparam int RING_READ = 2;
+
+  typedef struct {
+    longint accepted;
+    bit [35:0] parts;
+    longint lost_after;
+    longint written;
+  } lane_record_t;
+
+  typedef struct {
+    int kind;
+    bit [23:0] command;
+  } ring_event_t;
+
+  typedef struct {
+    longint cycle;
+    bit mapper;
+  } beat_entry_t;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic stat_valid = 1'b0;
+  logic stat_ready;
+  logic [175:0] stat_data = '0;
+
+  logic prop_valid;
+  logic prop_ready = 1'b1;
+  logic [127:0] prop_data;
+  logic prop_lane;
+  logic prop_last;
+
+  logic qp_valid;
+  logic qp_ready = 1'b1;
+  logic [63:0] qp_data;
+  logic qp_last;
+
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_strobe = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_strobe;
+
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  aqp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .stat_valid(stat_valid),
+    .stat_ready(stat_ready),
+    .stat_data(stat_data),
+    .prop_valid(prop_valid),
+    .prop_ready(prop_ready),
+    .prop_data(prop_data),
+    .prop_lane(prop_lane),
+    .prop_last(prop_last),
+    .qp_valid(qp_valid),
+    .qp_ready(qp_ready),
+    .qp_data(qp_data),
+    .qp_last(qp_last),
+    .ring_in_data(ring_in_data),
+    .ring_in_strobe(ring_in_strobe),
+    .ring_out_data(ring_out_data),
+    .ring_out_strobe(ring_out_strobe),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  bit backpressure = 1'b0;
+  real clk_period_ns = 0.8417;
+
+  // Messages and errors
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR at cycle %0d: %s", aqp_bench_pkg::cycle, message);
+    end
+  endfunction
+
+  // Seeded random numbers (xorshift)
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [175:0] random_beat();
+    return 176'({random_next(), random_next(), random_next(), random_next(), random_next(), random_next()});
+  endfunction
+
+  // Clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $display("core clock period %0.4f ns", clk_period_ns);
+    end
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The odd offset keeps ring_clk edges off the core clock's grid.
+  initial begin
+    #1.37;
+    forever begin
+      #2.5;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(negedge clk) begin
+    aqp_bench_pkg::cycle = aqp_bench_pkg::cycle + 1;
+  end
+
+  // Case files
+  bit [179:0] stimulus [0:STIMULUS_DEPTH];
+  bit [128:0] prop_expected0 [0:BEAT_DEPTH];
+  bit [128:0] prop_expected1 [0:BEAT_DEPTH];
+  bit [64:0] qp_expected [0:BEAT_DEPTH];
+  bit [35:0] parts0 [0:RECORD_DEPTH];
+  bit [35:0] parts1 [0:RECORD_DEPTH];
+  bit [15:0] status_expected [0:2];
+
+  int stimulus_count = 0;
+  int prop_count [LANES];
+  int qp_count = 0;
+  int parts_count [LANES];
+  string case_name = "";
+
+  function automatic int entry_count(string file, bit [179:0] first, int depth, bit may_be_empty);
+    if ((first == 0 && !may_be_empty) || first > 180'(depth)) begin
+      fail($sformatf("%s is missing, empty or longer than the bench holds (%0d entries)", file, depth));
+      return 0;
+    end
+    return int'(first);
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    stimulus[0] = '0;
+    prop_expected0[0] = '0;
+    prop_expected1[0] = '0;
+    qp_expected[0] = '0;
+    parts0[0] = '0;
+    parts1[0] = '0;
+    status_expected[0] = '0;
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "prop0.hex"}, prop_expected0);
+    $readmemh({folder, "prop1.hex"}, prop_expected1);
+    $readmemh({folder, "qp.hex"}, qp_expected);
+    $readmemh({folder, "parts0.hex"}, parts0);
+    $readmemh({folder, "parts1.hex"}, parts1);
+    $readmemh({folder, "status.hex"}, status_expected);
+    stimulus_count = entry_count({folder, "stimulus.hex"}, stimulus[0], STIMULUS_DEPTH, 1'b0);
+    prop_count[0] = entry_count({folder, "prop0.hex"}, 180'(prop_expected0[0]), BEAT_DEPTH, 1'b1);
+    prop_count[1] = entry_count({folder, "prop1.hex"}, 180'(prop_expected1[0]), BEAT_DEPTH, 1'b1);
+    qp_count = entry_count({folder, "qp.hex"}, 180'(qp_expected[0]), BEAT_DEPTH, 1'b1);
+    parts_count[0] = entry_count({folder, "parts0.hex"}, 180'(parts0[0]), RECORD_DEPTH, 1'b1);
+    parts_count[1] = entry_count({folder, "parts1.hex"}, 180'(parts1[0]), RECORD_DEPTH, 1'b1);
+    if (status_expected[0] != 2) begin
+      fail($sformatf("%sstatus.hex does not hold two entries", folder));
+    end
+    $display("case %s: %0d stimulus entries, %0d and %0d prop beats, %0d QP beats, %0d and %0d lane records",
+             name, stimulus_count, prop_count[0], prop_count[1], qp_count, parts_count[0], parts_count[1]);
+  endtask
+
+  // Ring register file as the ring side holds it
+  int unsigned ring_registers [16];
+  int unsigned core_lane_enable = 3;
+
+  function automatic int unsigned register_mask(int address);
+    case (address)
+      0: return 32'h3f;
+      1: return 32'hff;
+      2: return 32'hff;
+      3: return 32'hfff;
+      4: return 32'h7;
+      5: return 32'h3f;
+      6: return 32'h3f;
+      7: return 32'h1ff;
+      8: return 32'h1ff;
+      9: return 32'h3;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic int unsigned register_reset(int address);
+    case (address)
+      0: return 32;
+      1: return 128;
+      2: return 64;
+      6: return 51;
+      7: return 480;
+      8: return 270;
+      9: return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void reset_ring_registers();
+    for (int address = 0; address < 16; address++) begin
+      ring_registers[address] = register_reset(address);
+    end
+  endfunction
+
+  // Counters (12, 13) change with traffic, so only the final read checks them.
+  function automatic bit register_known(int address, output int unsigned value);
+    value = 0;
+    if (address == 12 || address == 13) begin
+      return 1'b0;
+    end
+    if (address == 14) begin
+      value = LANES;
+    end else if (address <= 9) begin
+      value = ring_registers[address];
+    end
+    return 1'b1;
+  endfunction
+
+  // Returns 1 when the command is a write that the node applies.
+  function automatic bit apply_ring_write(bit [23:0] command);
+    int address;
+    address = int'(command[19:16]);
+    if (!command[23] || command[22:20] != 3'd0 || address > 9) begin
+      return 1'b0;
+    end
+    ring_registers[address] = int'(command[15:0]) & register_mask(address);
+    return 1'b1;
+  endfunction
+
+  // Port monitor state
+  longint port_edges = 0;
+  int reset_low_edges = 0;
+  bit beat_taken = 1'b0;
+  int beats_accepted = 0;
+  int lane_accepted [LANES];
+  int prop_received [LANES];
+  int qp_received = 0;
+  int dropped_by_bench = 0;
+  longint writes_checked_from = NEVER;
+  longint watchdog_cycles = 200000;
+  lane_record_t lane_records [LANES][$];
+  beat_entry_t beat_log[$];
+
+  function automatic void take_lane_record(int lane, longint clock_edge);
+    lane_record_t record;
+    int index;
+    index = lane_accepted[lane];
+    lane_accepted[lane]++;
+    record.accepted = clock_edge;
+    record.parts = '0;
+    record.lost_after = NEVER;
+    record.written = -1;
+    if (index >= parts_count[lane]) begin
+      fail($sformatf("lane %0d accepted record %0d, but %s lists %0d", lane, index, case_name, parts_count[lane]));
+    end else begin
+      record.parts = (lane == 0) ? parts0[index + 1] : parts1[index + 1];
+    end
+    lane_records[lane].push_back(record);
+  endfunction
+
+  // One accepted beat, routed as the admission rules say
+  function automatic void take_beat(logic [175:0] data, longint clock_edge);
+    bit [1:0] first;
+    bit [1:0] second;
+    beat_entry_t entry;
+    first = data[83:82];
+    second = data[171:170];
+    beat_taken = 1'b1;
+    beats_accepted++;
+    entry.cycle = clock_edge;
+    entry.mapper = (first == 2'd3) || (second == 2'd3);
+    beat_log.push_back(entry);
+
+    if (first == 2'd1 || first == 2'd2) begin
+      if (core_lane_enable[int'(first) - 1]) begin
+        take_lane_record(int'(first) - 1, clock_edge);
+      end else begin
+        dropped_by_bench++;
+      end
+    end
+
+    if (second != 2'd0 && second == first) begin
+      dropped_by_bench++;
+    end else if (second == 2'd1 || second == 2'd2) begin
+      if (core_lane_enable[int'(second) - 1]) begin
+        take_lane_record(int'(second) - 1, clock_edge);
+      end else begin
+        dropped_by_bench++;
+      end
+    end
+  endfunction
+
+  function automatic void check_prop_beat();
+    int lane;
+    bit [128:0] seen;
+    bit [128:0] expected;
+    lane = int'(prop_lane);
+    seen = {prop_last, prop_data};
+    if (prop_received[lane] >= prop_count[lane]) begin
+      fail($sformatf("prop beat %0d of lane %0d is one too many: %h", prop_received[lane], lane, seen));
+    end else begin
+      expected = (lane == 0) ? prop_expected0[prop_received[lane] + 1] : prop_expected1[prop_received[lane] + 1];
+      if (seen != expected) begin
+        fail($sformatf("prop beat %0d of lane %0d: expected last %0d data %h, seen last %0d data %h",
+                       prop_received[lane], lane, expected[128], expected[127:0], seen[128], seen[127:0]));
+      end
+    end
+    prop_received[lane]++;
+  endfunction
+
+  function automatic void check_qp_beat();
+    bit [64:0] seen;
+    bit [64:0] expected;
+    seen = {qp_last, qp_data};
+    if (qp_received >= qp_count) begin
+      fail($sformatf("QP beat %0d is one too many: %h", qp_received, seen));
+    end else begin
+      expected = qp_expected[qp_received + 1];
+      if (seen != expected) begin
+        fail($sformatf("QP beat %0d: expected last %0d data %h, seen last %0d data %h",
+                       qp_received, expected[64], expected[63:0], seen[64], seen[63:0]));
+      end
+    end
+    qp_received++;
+  endfunction
+
+  // Port transfers, sampled at the rising edge
+  always @(posedge clk) begin : port_monitor
+    longint current_edge;
+    bit stat_transfer;
+    bit prop_transfer;
+    bit qp_transfer;
+    current_edge = aqp_bench_pkg::cycle;
+    port_edges++;
+
+    // Reset window
+    if (!rst_n) begin
+      reset_low_edges++;
+    end else begin
+      reset_low_edges = 0;
+    end
+
+    stat_transfer = stat_valid && stat_ready;
+    prop_transfer = prop_valid && prop_ready;
+    qp_transfer = qp_valid && qp_ready;
+
+    // The handshake registers take the synchronised reset one edge before
+    // the logic, so from the third edge after rst_n is first sampled low no
+    // port may complete a transfer.
+    if (port_edges > 3) begin
+      if (reset_low_edges >= 4 && (stat_transfer || prop_transfer || qp_transfer)) begin
+        fail($sformatf("transfer in reset, %0d edges after rst_n was sampled low: stat %0d prop %0d qp %0d",
+                       reset_low_edges - 1, stat_transfer, prop_transfer, qp_transfer));
+      end
+      if (stat_transfer) begin
+        take_beat(stat_data, current_edge);
+      end
+      if (prop_transfer) begin
+        check_prop_beat();
+      end
+      if (qp_transfer) begin
+        check_qp_beat();
+      end
+    end
+
+    // Watchdog
+    if (current_edge > watchdog_cycles) begin
+      $display("ERROR at cycle %0d: watchdog, %0d beats accepted, prop beats %0d/%0d and %0d/%0d, QP beats %0d/%0d",
+               current_edge, beats_accepted, prop_received[0], prop_count[0], prop_received[1], prop_count[1],
+               qp_received, qp_count);
+      $display("BENCH FAIL: watchdog after %0d core cycles", current_edge);
+      $finish;
+    end
+    if (error_count > 200) begin
+      $display("BENCH FAIL: %0d errors, run stopped", error_count);
+      $finish;
+    end
+  end
+
+  // Ring monitor: every byte and strobe leaves one ring_clk cycle after it
+  // entered, except the two data bytes of a read addressed to this node.
+  longint ring_edges = 0;
+  int ring_reset_low_edges = 0;
+  bit ring_previous_strobe = 1'b0;
+  int ring_position = 0;
+  bit [7:0] ring_command = '0;
+  bit sampled_strobe = 1'b0;
+  bit [7:0] sampled_data = '0;
+  int sampled_position = 0;
+  bit [7:0] sampled_command = '0;
+  bit sampled_in_reset = 1'b1;
+  bit [7:0] reply_high = '0;
+  int unsigned replies [16];
+  bit reply_seen [16];
+
+  function automatic void check_ring_output();
+    bit reply;
+    int address;
+    int unsigned value;
+    bit [7:0] expected;
+    address = int'(sampled_command[3:0]);
+    reply = sampled_strobe && !sampled_command[7] && sampled_command[6:4] == 3'd0
+            && (sampled_position == 1 || sampled_position == 2);
+
+    if (sampled_in_reset) begin
+      if (ring_out_strobe && !sampled_strobe) begin
+        fail("ring_out_strobe high for an input cycle without strobe, in ring reset");
+      end else if (ring_out_strobe && !reply && ring_out_data != sampled_data) begin
+        fail($sformatf("ring byte changed in ring reset: in %h, out %h", sampled_data, ring_out_data));
+      end
+      return;
+    end
+
+    if (reply) begin
+      if (!ring_out_strobe) begin
+        fail($sformatf("ring read of register %0d: byte %0d left without strobe", address, sampled_position));
+        return;
+      end
+      if (sampled_position == 1) begin
+        reply_high = ring_out_data;
+      end else begin
+        replies[address] = {16'h0, reply_high, ring_out_data};
+        reply_seen[address] = 1'b1;
+      end
+      if (register_known(address, value)) begin
+        expected = (sampled_position == 1) ? value[15:8] : value[7:0];
+        if (ring_out_data != expected) begin
+          fail($sformatf("ring read of register %0d: byte %0d is %h, expected %h (register %h)",
+                         address, sampled_position, ring_out_data, expected, value));
+        end
+      end
+      return;
+    end
+
+    if (ring_out_strobe != sampled_strobe) begin
+      fail($sformatf("ring strobe out %0d one cycle after strobe in %0d (byte %h)", ring_out_strobe, sampled_strobe, sampled_data));
+    end else if (sampled_strobe && ring_out_data != sampled_data) begin
+      fail($sformatf("ring byte out %h one cycle after byte in %h", ring_out_data, sampled_data));
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_monitor
+    ring_edges++;
+    if (!ring_rst_n) begin
+      ring_reset_low_edges++;
+    end else begin
+      ring_reset_low_edges = 0;
+    end
+    if (ring_reset_low_edges >= 4 && ring_out_strobe) begin
+      fail($sformatf("ring_out_strobe high in ring reset, %0d edges after ring_rst_n was sampled low", ring_reset_low_edges - 1));
+    end
+    if (ring_edges > 4) begin
+      check_ring_output();
+    end
+
+    // Input for the next edge
+    if (ring_in_strobe) begin
+      ring_position = ring_previous_strobe ? ring_position + 1 : 0;
+      if (ring_position == 0) begin
+        ring_command = ring_in_data;
+      end
+    end
+    ring_previous_strobe = ring_in_strobe;
+    sampled_strobe = ring_in_strobe;
+    sampled_data = ring_in_data;
+    sampled_position = ring_position;
+    sampled_command = ring_command;
+    sampled_in_reset = !ring_rst_n;
+  end
+
+  // Ring driver, one event at a time in stimulus order
+  ring_event_t ring_queue[$];
+  bit ring_busy = 1'b0;
+
+  function automatic void push_ring(int kind, bit [23:0] command);
+    ring_event_t entry;
+    entry.kind = kind;
+    entry.command = command;
+    ring_queue.push_back(entry);
+  endfunction
+
+  // Drives up to four bytes (first in bits 31:24) on consecutive ring
+  // cycles and then one cycle without strobe. Starts and ends at a falling edge.
+  task automatic ring_send(input int count, input bit [31:0] bytes);
+    for (int index = 0; index < count; index++) begin
+      ring_in_strobe = 1'b1;
+      ring_in_data = bytes[31 - 8 * index -: 8];
+      @(negedge ring_clk);
+    end
+    ring_in_strobe = 1'b0;
+    ring_in_data = 8'(random_next());
+    @(negedge ring_clk);
+  endtask
+
+  task automatic ring_read(input int address);
+    ring_send(3, {4'h0, 4'(address), 24'h0});
+  endtask
+
+  task automatic ring_write(input bit [23:0] command);
+    bit applied;
+    ring_send(3, {command, 8'h00});
+    applied = apply_ring_write(command);
+    @(negedge ring_clk);
+    if (applied) begin
+      core_lane_enable = ring_registers[9];
+    end
+    ring_read(int'(command[19:16]));
+  endtask
+
+  task automatic ring_reset_plain();
+    ring_rst_n = 1'b0;
+    reset_ring_registers();
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge ring_clk);
+  endtask
+
+  // A ring reset in the middle of a write, whose tail after the release
+  // looks like a whole write, and then a read in the first cycle after a
+  // release with the strobe low.
+  task automatic ring_reset_with_checks();
+    ring_in_strobe = 1'b1;
+    ring_in_data = 8'h80;
+    @(negedge ring_clk);
+    ring_in_data = 8'h00;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    reset_ring_registers();
+    repeat (4) begin
+      ring_in_data = 8'(random_next());
+      @(negedge ring_clk);
+    end
+    ring_rst_n = 1'b1;
+    ring_in_data = 8'h83;
+    @(negedge ring_clk);
+    ring_in_data = 8'h0a;
+    @(negedge ring_clk);
+    ring_in_data = 8'hbc;
+    @(negedge ring_clk);
+    ring_in_strobe = 1'b0;
+    repeat (8) @(negedge ring_clk);
+    ring_read(3);
+    ring_read(0);
+
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_read(0);
+    ring_read(3);
+    ring_read(0);
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  initial begin : ring_server
+    ring_event_t next;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_queue.size() != 0) begin
+        ring_busy = 1'b1;
+        next = ring_queue.pop_front();
+        case (next.kind)
+          RING_WRITE: ring_write(next.command);
+          RING_RESET: begin
+            if (test_name == "ring_reset") begin
+              ring_reset_with_checks();
+            end else begin
+              ring_reset_plain();
+            end
+          end
+          default: ring_send(3, {next.command, 8'h00});
+        endcase
+        ring_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic wait_ring_idle();
+    while (ring_queue.size() != 0 || ring_busy) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Ring protocol cases, run before the first beat of ring_config
+  task automatic ring_protocol_checks();
+    @(negedge ring_clk);
+
+    // Runs of two and four bytes are not applied
+    ring_send(2, {8'h84, 8'h05, 16'h0});
+    ring_send(4, {8'h80, 8'h00, 8'h11, 8'h22});
+    ring_read(4);
+    ring_read(0);
+
+    // A four-byte read answers in bytes 1 and 2 and passes byte 3 on
+    ring_send(4, {8'h00, 8'h00, 8'h00, 8'h5a});
+
+    // Read-only and unused addresses
+    $display("ring protocol cases sent");
+    for (int address = 10; address < 16; address++) begin
+      reply_seen[address] = 1'b0;
+      ring_write({4'h8, 4'(address), 16'h5a5a});
+    end
+    for (int address = 12; address < 14; address++) begin
+      if (!reply_seen[address] || replies[address] != 0) begin
+        fail($sformatf("register %0d reads %h before any record, expected 0", address, replies[address]));
+      end
+    end
+  endtask
+
+  // Stimulus driver, at falling edges of clk
+  bit driver_busy = 1'b0;
+  bit driver_abort = 1'b0;
+
+  task automatic offer_beat(input logic [175:0] data);
+    beat_taken = 1'b0;
+    stat_data = data;
+    stat_valid = 1'b1;
+    do begin
+      @(negedge clk);
+    end while (!beat_taken && !driver_abort);
+    if (beat_taken) begin
+      stat_valid = 1'b0;
+      stat_data = random_beat();
+    end
+  endtask
+
+  task automatic run_stimulus(input bit settle_first);
+    bit leading;
+    bit [179:0] entry;
+    leading = settle_first;
+    driver_busy = 1'b1;
+    for (int index = 1; index <= stimulus_count; index++) begin
+      if (driver_abort) begin
+        break;
+      end
+      entry = stimulus[index];
+      case (entry[179:176])
+        4'd0: begin
+          if (leading) begin
+            leading = 1'b0;
+            wait_ring_idle();
+            if (test_name == "ring_config") begin
+              ring_protocol_checks();
+            end
+            repeat (64) @(negedge clk);
+          end else if (backpressure && random_next() % 4 == 0) begin
+            repeat (1 + random_next() % 6) @(negedge clk);
+          end
+          offer_beat(entry[175:0]);
+        end
+        4'd1: push_ring(RING_WRITE, entry[23:0]);
+        4'd2: push_ring(RING_RESET, '0);
+        4'd3: repeat (int'(entry[15:0])) @(negedge clk);
+        default: fail($sformatf("stimulus entry %0d of %s has kind %0d", index, case_name, entry[179:176]));
+      endcase
+    end
+    driver_busy = 1'b0;
+  endtask
+
+  // Output back-pressure in the backpressure runs
+  function automatic bit next_ready(inout int stall);
+    if (stall > 0) begin
+      stall--;
+      return 1'b0;
+    end
+    if (random_next() % 400 == 0) begin
+      stall = 20 + int'(random_next() % 600);
+      return 1'b0;
+    end
+    return (random_next() % 10) >= 4;
+  endfunction
+
+  initial begin : output_readiness
+    int prop_stall;
+    int qp_stall;
+    prop_stall = 0;
+    qp_stall = 0;
+    forever begin
+      @(negedge clk);
+      if (backpressure) begin
+        prop_ready = next_ready(prop_stall);
+        qp_ready = next_ready(qp_stall);
+      end
+    end
+  end
+
+  // Bank write analysis
+  function automatic bit [3:0] part_mask(bit [35:0] parts);
+    bit [3:0] mask;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      mask[bank] = parts[9 * bank + 8];
+    end
+    return mask;
+  endfunction
+
+  function automatic int part_word(bit [35:0] parts, int bank);
+    return int'(parts[9 * bank +: 8]);
+  endfunction
+
+  function automatic bit parts_fit(bit [35:0] parts, bit [3:0] mask, int address [BANKS]);
+    if (part_mask(parts) != mask) begin
+      return 1'b0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (mask[bank] && part_word(parts, bank) != address[bank]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Walks the write log for one lane, whose banks 0 to 3 are the macros
+  // numbered in map (four bits each), and pairs every record with parts
+  // with the one edge that writes all of them. Writes that belong to no
+  // record must be zero (drain write-back or sweep). A zero write of all
+  // four banks at one word can be either, so it is taken as the record's
+  // when its latency equals the last one seen, and otherwise only once a
+  // later write shows that the record is not still to come.
+  function automatic int match_lane(int lane, bit [15:0] map, int cap, bit final_pass);
+    int errors;
+    int head;
+    int total;
+    int position;
+    int limit;
+    longint candidate;
+    longint expected_latency;
+    longint clock_edge;
+    bit [3:0] mask;
+    int address [BANKS];
+    bit zero;
+    bit drain_shape;
+    bit handled;
+    int ahead;
+    errors = 0;
+    head = 0;
+    total = lane_records[lane].size();
+    position = 0;
+    limit = aqp_bench_pkg::writes.size();
+    candidate = -1;
+    expected_latency = longint'(LATENCY);
+
+    while (position < limit && errors < cap) begin
+      clock_edge = aqp_bench_pkg::writes[position].cycle;
+      mask = '0;
+      zero = 1'b1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        address[bank] = -1;
+      end
+      while (position < limit && aqp_bench_pkg::writes[position].cycle == clock_edge) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (aqp_bench_pkg::writes[position].bank == int'(map[4 * bank +: 4])) begin
+            mask[bank] = 1'b1;
+            address[bank] = aqp_bench_pkg::writes[position].address;
+            if (aqp_bench_pkg::writes[position].data != '0) begin
+              zero = 1'b0;
+            end
+          end
+        end
+        position++;
+      end
+      if (mask == '0 || clock_edge < writes_checked_from) begin
+        continue;
+      end
+      drain_shape = zero && mask == 4'hf && address[0] == address[1] && address[0] == address[2] && address[0] == address[3];
+
+      handled = 1'b0;
+      while (!handled) begin
+        // Records lost in a core reset, and records with nothing to write
+        while (head < total && (part_mask(lane_records[lane][head].parts) == '0
+                                || (candidate < 0 && clock_edge > lane_records[lane][head].lost_after))) begin
+          head++;
+        end
+
+        if (head < total && lane_records[lane][head].accepted < clock_edge && parts_fit(lane_records[lane][head].parts, mask, address)) begin
+          if (!drain_shape || clock_edge - lane_records[lane][head].accepted == expected_latency) begin
+            expected_latency = clock_edge - lane_records[lane][head].accepted;
+            if (final_pass) begin
+              lane_records[lane][head].written = clock_edge;
+            end
+            head++;
+            candidate = -1;
+          end else if (candidate < 0) begin
+            candidate = clock_edge;
+          end
+          handled = 1'b1;
+        end else if (zero) begin
+          handled = 1'b1;
+        end else if (candidate >= 0) begin
+          expected_latency = candidate - lane_records[lane][head].accepted;
+          if (final_pass) begin
+            lane_records[lane][head].written = candidate;
+          end
+          head++;
+          candidate = -1;
+        end else begin
+          errors++;
+          if (final_pass) begin
+            if (head < total) begin
+              fail($sformatf("lane %0d: write at cycle %0d to banks %b, words %0d %0d %0d %0d, nonzero, while record %0d (accepted at cycle %0d) waits for banks %b, words %0d %0d %0d %0d",
+                             lane, clock_edge, mask, address[0], address[1], address[2], address[3], head,
+                             lane_records[lane][head].accepted, part_mask(lane_records[lane][head].parts),
+                             part_word(lane_records[lane][head].parts, 0), part_word(lane_records[lane][head].parts, 1),
+                             part_word(lane_records[lane][head].parts, 2), part_word(lane_records[lane][head].parts, 3)));
+            end else begin
+              fail($sformatf("lane %0d: nonzero write at cycle %0d to banks %b, words %0d %0d %0d %0d, after the last record",
+                             lane, clock_edge, mask, address[0], address[1], address[2], address[3]));
+            end
+          end
+
+          // Resynchronise on a later record that this write fits
+          ahead = -1;
+          for (int next = head + 1; next < total && next < head + 4; next++) begin
+            if (ahead < 0 && lane_records[lane][next].accepted < clock_edge && parts_fit(lane_records[lane][next].parts, mask, address)) begin
+              ahead = next;
+            end
+          end
+          if (ahead > 0) begin
+            head = ahead;
+          end else begin
+            handled = 1'b1;
+          end
+        end
+      end
+    end
+
+    if (candidate >= 0 && head < total) begin
+      if (final_pass) begin
+        lane_records[lane][head].written = candidate;
+      end
+      head++;
+    end
+
+    // Records never written at one edge
+    for (int index = 0; index < total; index++) begin
+      if (part_mask(lane_records[lane][index].parts) != '0 && lane_records[lane][index].lost_after == NEVER
+          && (final_pass ? lane_records[lane][index].written < 0 : index >= head)) begin
+        errors++;
+        if (final_pass) begin
+          fail($sformatf("lane %0d: record %0d accepted at cycle %0d never had its parts (banks %b, words %0d %0d %0d %0d) written at one edge",
+                         lane, index, lane_records[lane][index].accepted, part_mask(lane_records[lane][index].parts),
+                         part_word(lane_records[lane][index].parts, 0), part_word(lane_records[lane][index].parts, 1),
+                         part_word(lane_records[lane][index].parts, 2), part_word(lane_records[lane][index].parts, 3)));
+        end
+      end
+    end
+    return errors;
+  endfunction
+
+  // Which macro is which lane's bank: a first guess from the words that
+  // nonzero writes hit, checked by matching, and a search if it fails.
+  function automatic void identify_banks(output bit [15:0] best_map [LANES]);
+    int score [8][LANES][BANKS];
+    int counted [8];
+    int low [LANES];
+    int lane_score [8][LANES];
+    int lane_of [8];
+    bit [7:0] taken;
+    bit [15:0] guess [LANES];
+    bit filled [LANES][BANKS];
+    int guess_errors;
+    int best_total;
+    int instance_number;
+    int word;
+    bit [15:0] tuple_map [LANES][$];
+    int tuple_errors [LANES][$];
+    bit [7:0] tuple_set [LANES][$];
+    int macros;
+    int lanes;
+
+    // Runtime bounds keep Verilator from unrolling these loops.
+    macros = aqp_bench_pkg::banks;
+    lanes = LANES;
+    if (macros > 8) begin
+      macros = 8;
+    end
+
+    for (int index = 0; index < macros; index++) begin
+      counted[index] = 0;
+      lane_of[index] = -1;
+      for (int lane = 0; lane < lanes; lane++) begin
+        lane_score[index][lane] = 0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          score[index][lane][bank] = 0;
+        end
+      end
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      low[lane] = 0;
+    end
+
+    // Scores over the first nonzero writes of each macro
+    foreach (aqp_bench_pkg::writes[index]) begin
+      instance_number = aqp_bench_pkg::writes[index].bank;
+      if (aqp_bench_pkg::writes[index].data == '0 || aqp_bench_pkg::writes[index].cycle < writes_checked_from
+          || instance_number < 0 || instance_number > 7 || counted[instance_number] >= 400) begin
+        continue;
+      end
+      counted[instance_number]++;
+      for (int lane = 0; lane < lanes; lane++) begin
+        bit lane_hit;
+        lane_hit = 1'b0;
+        while (low[lane] < lane_records[lane].size()
+               && lane_records[lane][low[lane]].accepted < aqp_bench_pkg::writes[index].cycle - 64) begin
+          low[lane]++;
+        end
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bit hit;
+          hit = 1'b0;
+          for (int next = low[lane]; next < lane_records[lane].size()
+               && lane_records[lane][next].accepted < aqp_bench_pkg::writes[index].cycle; next++) begin
+            word = part_word(lane_records[lane][next].parts, bank);
+            if (lane_records[lane][next].parts[9 * bank + 8] && word == aqp_bench_pkg::writes[index].address) begin
+              hit = 1'b1;
+            end
+          end
+          if (hit) begin
+            score[instance_number][lane][bank]++;
+            lane_hit = 1'b1;
+          end
+        end
+        if (lane_hit) begin
+          lane_score[instance_number][lane]++;
+        end
+      end
+    end
+
+
+    // Greedy first guess
+    taken = '0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      guess[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        filled[lane][bank] = 1'b0;
+      end
+    end
+    repeat (macros) begin
+      int best;
+      int best_instance;
+      int best_lane;
+      int best_bank;
+      best = -1;
+      best_instance = 0;
+      best_lane = 0;
+      best_bank = 0;
+      for (int index = 0; index < macros; index++) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if (!taken[index] && !filled[lane][bank] && score[index][lane][bank] > best) begin
+              best = score[index][lane][bank];
+              best_instance = index;
+              best_lane = lane;
+              best_bank = bank;
+            end
+          end
+        end
+      end
+      taken[best_instance] = 1'b1;
+      filled[best_lane][best_bank] = 1'b1;
+      guess[best_lane][4 * best_bank +: 4] = 4'(best_instance);
+    end
+    best_map = guess;
+    guess_errors = match_lane(0, guess[0], 16, 1'b0) + match_lane(1, guess[1], 16, 1'b0);
+    if (guess_errors == 0) begin
+      return;
+    end
+
+    // Lanes of the macros, where the scores leave no doubt
+    for (int index = 0; index < macros; index++) begin
+      if (lane_score[index][0] >= 2 * lane_score[index][1] + 4) begin
+        lane_of[index] = 0;
+      end else if (lane_score[index][1] >= 2 * lane_score[index][0] + 4) begin
+        lane_of[index] = 1;
+      end
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      int candidates;
+      candidates = 0;
+      for (int index = 0; index < macros; index++) begin
+        if (lane_of[index] < 0 || lane_of[index] == lane) begin
+          candidates++;
+        end
+      end
+      if (candidates < BANKS) begin
+        for (int index = 0; index < macros; index++) begin
+          lane_of[index] = -1;
+        end
+      end
+    end
+
+    // Every ordered choice of four candidate macros for each lane
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int first = 0; first < macros; first++) begin
+        for (int second = 0; second < macros; second++) begin
+          for (int third = 0; third < macros; third++) begin
+            for (int fourth = 0; fourth < macros; fourth++) begin
+              bit [7:0] members;
+              bit [15:0] map;
+              members = (8'h1 << first) | (8'h1 << second) | (8'h1 << third) | (8'h1 << fourth);
+              if ($countones(members) != 4) begin
+                continue;
+              end
+              if ((lane_of[first] >= 0 && lane_of[first] != lane) || (lane_of[second] >= 0 && lane_of[second] != lane)
+                  || (lane_of[third] >= 0 && lane_of[third] != lane) || (lane_of[fourth] >= 0 && lane_of[fourth] != lane)) begin
+                continue;
+              end
+              map = {4'(fourth), 4'(third), 4'(second), 4'(first)};
+              tuple_map[lane].push_back(map);
+              tuple_set[lane].push_back(members);
+              tuple_errors[lane].push_back(match_lane(lane, map, 16, 1'b0));
+            end
+          end
+        end
+      end
+    end
+
+    // Best pair of disjoint choices
+    best_total = guess_errors;
+    foreach (tuple_map[0][first]) begin
+      if (tuple_errors[0][first] >= best_total) begin
+        continue;
+      end
+      foreach (tuple_map[1][second]) begin
+        if ((tuple_set[0][first] & tuple_set[1][second]) == '0
+            && tuple_errors[0][first] + tuple_errors[1][second] < best_total) begin
+          best_total = tuple_errors[0][first] + tuple_errors[1][second];
+          best_map[0] = tuple_map[0][first];
+          best_map[1] = tuple_map[1][second];
+        end
+      end
+    end
+  endfunction
+
+  // Latency of every record with parts, from acceptance to its bank write
+  function automatic void check_bank_writes();
+    bit [15:0] maps [LANES];
+    longint latency;
+    longint latency_min;
+    longint latency_max;
+    int measured;
+    int off_latency;
+    int lanes;
+    if (aqp_bench_pkg::banks != 2 * BANKS) begin
+      fail($sformatf("%0d fakeram_256x128 macros found, expected %0d", aqp_bench_pkg::banks, 2 * BANKS));
+      return;
+    end
+    identify_banks(maps);
+    lanes = LANES;
+    for (int lane = 0; lane < lanes; lane++) begin
+      $display("lane %0d banks 0 to 3 are macros %0d %0d %0d %0d (in elaboration order)",
+               lane, maps[lane][3:0], maps[lane][7:4], maps[lane][11:8], maps[lane][15:12]);
+      void'(match_lane(lane, maps[lane], 1 << 30, 1'b1));
+    end
+
+    latency_min = NEVER;
+    latency_max = -1;
+    measured = 0;
+    off_latency = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (lane_records[lane][index]) begin
+        if (lane_records[lane][index].written < 0) begin
+          continue;
+        end
+        latency = lane_records[lane][index].written - lane_records[lane][index].accepted;
+        measured++;
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency != longint'(LATENCY)) begin
+          off_latency++;
+          if (off_latency <= 5) begin
+            fail($sformatf("lane %0d: record %0d accepted at cycle %0d written at cycle %0d, latency %0d, expected %0d",
+                           lane, index, lane_records[lane][index].accepted, lane_records[lane][index].written,
+                           latency, LATENCY));
+          end
+        end
+      end
+    end
+    if (off_latency > 5) begin
+      fail($sformatf("%0d records in all had a latency other than %0d", off_latency, LATENCY));
+    end
+    if (measured == 0) begin
+      $display("no lane record with parts, so no latency figure");
+    end else begin
+      $display("latency measured on %0d records", measured);
+      $display("FIGURE latency_max_cycles %0d", latency_max);
+      $display("FIGURE latency_min_cycles %0d", latency_min);
+    end
+  endfunction
+
+  // Least lane's accepted records per two cycles, over the window in which
+  // both lanes take records
+  function automatic void check_lane_rate();
+    longint start;
+    longint stop;
+    int records [LANES];
+    real rate [LANES];
+    real least;
+    real mapper_share;
+    real floor_pct;
+    int window_beats;
+    int mapper_beats;
+    if (lane_records[0].size() < 2 || lane_records[1].size() < 2) begin
+      fail("lane rate needs records on both lanes");
+      return;
+    end
+    start = lane_records[0][0].accepted;
+    if (lane_records[1][0].accepted > start) begin
+      start = lane_records[1][0].accepted;
+    end
+    stop = lane_records[0][lane_records[0].size() - 1].accepted;
+    if (lane_records[1][lane_records[1].size() - 1].accepted < stop) begin
+      stop = lane_records[1][lane_records[1].size() - 1].accepted;
+    end
+    if (stop - start < 1000) begin
+      fail($sformatf("the lanes overlap for only %0d cycles", stop - start));
+      return;
+    end
+    least = 200.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      records[lane] = 0;
+      foreach (lane_records[lane][index]) begin
+        if (lane_records[lane][index].accepted >= start && lane_records[lane][index].accepted < stop) begin
+          records[lane]++;
+        end
+      end
+      rate[lane] = 100.0 * records[lane] / ((stop - start) / 2.0);
+      if (rate[lane] < least) begin
+        least = rate[lane];
+      end
+    end
+    window_beats = 0;
+    mapper_beats = 0;
+    foreach (beat_log[index]) begin
+      if (beat_log[index].cycle >= start && beat_log[index].cycle < stop) begin
+        window_beats++;
+        if (beat_log[index].mapper) begin
+          mapper_beats++;
+        end
+      end
+    end
+    mapper_share = (window_beats > 0) ? 100.0 * mapper_beats / window_beats : 0.0;
+    $display("lane rate over cycles %0d to %0d: lane 0 %0d records (%0.2f%%), lane 1 %0d records (%0.2f%%), %0d beats (%0.2f%%), mapper records in %0.2f%% of beats",
+             start, stop, records[0], rate[0], records[1], rate[1], window_beats, 100.0 * window_beats / ((stop - start) / 2.0), mapper_share);
+    $display("FIGURE lane_rate_pct %0.2f", least);
+
+    // The floor of 95% is less the share of beats that carry mapper records.
+    if (test_name == "unipred") begin
+      floor_pct = 95.0 - mapper_share;
+      if (least < floor_pct) begin
+        fail($sformatf("lane rate %0.2f%% is below %0.2f%% (95%% less %0.2f%% mapper beats)", least, floor_pct, mapper_share));
+      end
+    end
+  endfunction
+
+  // Stimulus length in core cycles, for the watchdog
+  function automatic longint case_cycles();
+    longint cycles;
+    cycles = 4000;
+    for (int index = 1; index <= stimulus_count; index++) begin
+      case (stimulus[index][179:176])
+        4'd0: cycles += 2;
+        4'd3: cycles += longint'(stimulus[index][15:0]);
+        default: cycles += 60;
+      endcase
+    end
+    if (backpressure) begin
+      cycles = cycles * 3;
+    end
+    return cycles;
+  endfunction
+
+  function automatic bit outputs_complete();
+    return prop_received[0] >= prop_count[0] && prop_received[1] >= prop_count[1] && qp_received >= qp_count;
+  endfunction
+
+  // Bytes offered during the ring reset must not leave the node.
+  task automatic initial_reset();
+    repeat (6) begin
+      ring_in_strobe = 1'b1;
+      ring_in_data = 8'(random_next());
+      @(negedge ring_clk);
+    end
+    ring_in_strobe = 1'b0;
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge ring_clk);
+    rst_n = 1'b1;
+    writes_checked_from = aqp_bench_pkg::cycle;
+    core_lane_enable = ring_registers[9];
+  endtask
+
+  // Core reset in mid-traffic between two cases
+  task automatic run_core_reset();
+    int beats_total;
+    int cut;
+    int beats_seen;
+    load_case("core_reset_a");
+    watchdog_cycles = 4 * case_cycles() + 20000;
+
+    // The reset comes after half of the beats and after every ring event.
+    beats_total = 0;
+    cut = 0;
+    for (int index = 1; index <= stimulus_count; index++) begin
+      if (stimulus[index][179:176] == 4'd0) begin
+        beats_total++;
+      end
+    end
+    beats_seen = 0;
+    for (int index = 1; index <= stimulus_count; index++) begin
+      if (stimulus[index][179:176] == 4'd0) begin
+        beats_seen++;
+      end else if (stimulus[index][179:176] != 4'd3) begin
+        cut = beats_seen + 20;
+      end
+    end
+    if (cut < beats_total / 2) begin
+      cut = beats_total / 2;
+    end
+    $display("core reset after %0d of %0d beats of core_reset_a", cut, beats_total);
+
+    initial_reset();
+    driver_busy = 1'b1;
+    fork
+      run_stimulus(1'b1);
+    join_none
+    while (beats_accepted < cut && driver_busy) begin
+      @(negedge clk);
+    end
+
+    // The reset finds a prop beat waiting, and the readies return in reset,
+    // where no beat may pass.
+    prop_ready = 1'b0;
+    qp_ready = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 2000 && !prop_valid; wait_cycles++) begin
+      @(negedge clk);
+    end
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (6) @(negedge clk);
+        prop_ready = 1'b1;
+        qp_ready = 1'b1;
+      end
+    join_none
+    $display("rst_n low at cycle %0d after %0d beats, stat_valid %0d, prop_valid %0d", aqp_bench_pkg::cycle, beats_accepted, stat_valid, prop_valid);
+    if (!stat_valid || beats_accepted < cut) begin
+      fail("the core reset missed the traffic of core_reset_a");
+    end
+
+    // The ring keeps running
+    push_ring(RING_READ, 24'h00_0000);
+    push_ring(RING_READ, 24'h07_0000);
+    push_ring(RING_READ, 24'h09_0000);
+    repeat (20) @(negedge clk);
+    driver_abort = 1'b1;
+    while (driver_busy) begin
+      @(negedge clk);
+    end
+    if (outputs_complete()) begin
+      fail("core_reset_a ran to its end before the reset");
+    end
+
+    // Records not yet written are lost
+    foreach (lane_records[0][index]) begin
+      lane_records[0][index].lost_after = aqp_bench_pkg::cycle;
+    end
+    foreach (lane_records[1][index]) begin
+      lane_records[1][index].lost_after = aqp_bench_pkg::cycle;
+    end
+    load_case("core_reset_b");
+    watchdog_cycles = aqp_bench_pkg::cycle + 4 * case_cycles() + 20000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      prop_received[lane] = 0;
+      lane_accepted[lane] = 0;
+    end
+    qp_received = 0;
+    dropped_by_bench = 0;
+    core_lane_enable = ring_registers[9];
+    driver_abort = 1'b0;
+
+    // A beat is offered in the first cycle after the release.
+    rst_n = 1'b1;
+    $display("rst_n high at cycle %0d", aqp_bench_pkg::cycle);
+    run_stimulus(1'b0);
+  endtask
+
+  // End of run
+  task automatic finish_run();
+    while (driver_busy) begin
+      @(negedge clk);
+    end
+    while (!outputs_complete()) begin
+      @(negedge clk);
+    end
+    repeat (300) @(negedge clk);
+
+    // Registers over the ring
+    wait_ring_idle();
+    for (int address = 0; address < 16; address++) begin
+      reply_seen[address] = 1'b0;
+      push_ring(RING_READ, {4'h0, 4'(address), 16'h0});
+    end
+    wait_ring_idle();
+    repeat (2) @(negedge ring_clk);
+    for (int address = 0; address < 16; address++) begin
+      if (!reply_seen[address]) begin
+        fail($sformatf("no reply to the read of register %0d", address));
+      end
+    end
+    if (replies[12] != int'(status_expected[1])) begin
+      fail($sformatf("dropped_records reads %0d, expected %0d", replies[12], status_expected[1]));
+    end
+    if (replies[13] != int'(status_expected[2])) begin
+      fail($sformatf("clamped_records reads %0d, expected %0d", replies[13], status_expected[2]));
+    end
+    if (dropped_by_bench != int'(status_expected[1])) begin
+      fail($sformatf("the bench dropped %0d records where %s counts %0d", dropped_by_bench, case_name, status_expected[1]));
+    end
+
+    // Every record of the case accepted
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_accepted[lane] != parts_count[lane]) begin
+        fail($sformatf("lane %0d accepted %0d records, %s lists %0d", lane, lane_accepted[lane], case_name, parts_count[lane]));
+      end
+    end
+    $display("%0d beats accepted, lane records %0d and %0d, prop beats %0d and %0d, QP beats %0d, %0d bank writes, %0d core cycles",
+             beats_accepted, lane_records[0].size(), lane_records[1].size(), prop_received[0], prop_received[1],
+             qp_received, aqp_bench_pkg::writes.size(), aqp_bench_pkg::cycle);
+
+    check_bank_writes();
+    if (test_name == "workload" || test_name == "unipred") begin
+      check_lane_rate();
+    end
+
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    backpressure = (test_name == "backpressure");
+    reset_ring_registers();
+    for (int lane = 0; lane < LANES; lane++) begin
+      prop_received[lane] = 0;
+      lane_accepted[lane] = 0;
+      prop_count[lane] = 0;
+      parts_count[lane] = 0;
+    end
+    for (int address = 0; address < 16; address++) begin
+      replies[address] = 0;
+      reply_seen[address] = 1'b0;
+    end
+    $display("test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "core_reset": run_core_reset();
+      "workload", "unipred", "backpressure", "ring_reset", "ring_config", "edges", "mapper", "multiref", "forwarding", "small": begin
+        load_case(test_name);
+        watchdog_cycles = 4 * case_cycles() + 20000;
+        initial_reset();
+        run_stimulus(1'b1);
+      end
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
