@@ -27,9 +27,11 @@ moves it by its ``step`` field:
   A jump carries the target in ``intra[8:0]`` and ``inter[8:0]``, writes
   nothing, and must never move backwards.
 
-A jump holds ``stat_ready`` low for the next two turn boundaries. When only one
-or two groups are skipped, records with ``intra = 0`` and ``step = 1`` are
-cheaper, since they move the position and add nothing.
+A jump to a row beyond ``2D + 8``, where ``D`` is the lane's first row pair not
+yet drained, holds ``stat_ready`` low for the next two turn boundaries. A
+nearer jump costs nothing. When only one or two groups are skipped, records
+with ``intra = 0`` and ``step = 1`` are just as cheap, since they move the
+position and add nothing.
 
 Each record carries the source group's costs, vector and weight, and its
 incoming propagate cost, which is the source frame's final propagate cost at

@@ -478,9 +478,11 @@ After ``ring_rst_n`` the node passes bytes on again as soon as
 ``ring_out_strobe`` leaves reset, but acts on no command until it has sampled
 the strobe low. A command that starts before that passes through untouched,
 and a read would then return its own placeholder bytes in a run of the right
-length. The ring controller must therefore hold the strobe low at the first
-five rising edges of ``ring_clk`` after ``ring_rst_n`` rises, so that its first
-command starts at the sixth edge or later.
+length. The node arms itself on a low strobe during reset as well, so the ring
+controller must hold the strobe low until the reset ends. Counting the first
+``ring_clk`` edge that samples ``ring_rst_n`` high as edge 1, a command whose
+byte 0 is sampled at edge 4 or later is acted on when the strobe was low at
+edge 3.
 
 Registers
 ---------
@@ -603,13 +605,15 @@ Latency and throughput
        both lanes)
      - always
    * - lane rate
-     - at least 95% of one record per two cycles, less the share of beats
-       that carry mapper records
+     - at least 95% of one record per two cycles
      - ``W = 480``, ``stat_valid`` always high, ``prop_ready`` and
-       ``qp_ready`` always high
-   * - after a jump
+       ``qp_ready`` always high, about 1% of beats carrying mapper records
+   * - after a far jump
      - ``stat_ready`` low at the next two turn boundaries
-     - every accepted jump
+     - every accepted jump to a row beyond ``2D + 8``
+   * - after a last record
+     - ``stat_ready`` low at the next turn boundary
+     - every accepted lane record with ``last``
    * - end of a pass
      - ``stat_ready`` low until the lane has drained its remaining row pairs
        (at most eight)

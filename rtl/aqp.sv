@@ -103,6 +103,7 @@ module aqp #(
     logic [LANES-1:0]        lane_record_valid;
     logic [LANES-1:0][87:0]  lane_record;
     logic [LANES-1:0]        lane_ok;
+    logic [LANES-1:0][8:0]   jump_row_limit;
     logic [LANES-1:0]        drain_valid;
     logic [LANES-1:0][511:0] drain_words;
     logic [LANES-1:0]        drain_last;
@@ -124,6 +125,7 @@ module aqp #(
         .stat_data           (stat_data),
         .lane_enable         (lane_enable),
         .lane_ok             (lane_ok),
+        .jump_row_limit      (jump_row_limit),
         .mapper_ok           (mapper_ok),
         .lane_record_valid   (lane_record_valid),
         .lane_record         (lane_record),
@@ -133,36 +135,38 @@ module aqp #(
     );
 
     aqp_lane u_lane0 (
-        .clk          (clk),
-        .reset        (reset),
-        .scan_en      (scan_en),
-        .record_valid (lane_record_valid[0]),
-        .record       (lane_record[0]),
-        .frame_width  (frame_width),
-        .frame_height (frame_height),
-        .lane_ok      (lane_ok[0]),
-        .drain_valid  (drain_valid[0]),
-        .drain_words  (drain_words[0]),
-        .drain_last   (drain_last[0]),
-        .drain_credit (drain_credit[0]),
-        .clamped      (clamped[0])
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .record_valid   (lane_record_valid[0]),
+        .record         (lane_record[0]),
+        .frame_width    (frame_width),
+        .frame_height   (frame_height),
+        .lane_ok        (lane_ok[0]),
+        .drain_valid    (drain_valid[0]),
+        .drain_words    (drain_words[0]),
+        .drain_last     (drain_last[0]),
+        .drain_credit   (drain_credit[0]),
+        .clamped        (clamped[0]),
+        .jump_row_limit (jump_row_limit[0])
     );
 
     if (LANES > 1) begin : lane1
         aqp_lane u_lane1 (
-            .clk          (clk),
-            .reset        (reset),
-            .scan_en      (scan_en),
-            .record_valid (lane_record_valid[1]),
-            .record       (lane_record[1]),
-            .frame_width  (frame_width),
-            .frame_height (frame_height),
-            .lane_ok      (lane_ok[1]),
-            .drain_valid  (drain_valid[1]),
-            .drain_words  (drain_words[1]),
-            .drain_last   (drain_last[1]),
-            .drain_credit (drain_credit[1]),
-            .clamped      (clamped[1])
+            .clk            (clk),
+            .reset          (reset),
+            .scan_en        (scan_en),
+            .record_valid   (lane_record_valid[1]),
+            .record         (lane_record[1]),
+            .frame_width    (frame_width),
+            .frame_height   (frame_height),
+            .lane_ok        (lane_ok[1]),
+            .drain_valid    (drain_valid[1]),
+            .drain_words    (drain_words[1]),
+            .drain_last     (drain_last[1]),
+            .drain_credit   (drain_credit[1]),
+            .clamped        (clamped[1]),
+            .jump_row_limit (jump_row_limit[1])
         );
     end
 

@@ -16,6 +16,7 @@ module aqp_input #(
 
     input  logic [1:0]             lane_enable,
     input  logic [LANES-1:0]       lane_ok,
+    input  logic [LANES-1:0][8:0]  jump_row_limit,
     input  logic                   mapper_ok,
 
     output logic [LANES-1:0]       lane_record_valid,
@@ -64,6 +65,7 @@ module aqp_input #(
 
     // Lane routes
     logic [LANES-1:0] lane_jump;
+    logic [LANES-1:0] lane_far_jump;
     logic [LANES-1:0] lane_last;
 
     for (genvar l = 0; l < LANES; l++) begin : route
@@ -72,6 +74,7 @@ module aqp_input #(
         assign lane_record_valid[l] = beat_valid & lane_open[l] & (dest0 == DEST || dest1 == DEST);
         assign lane_record[l] = (dest0 == DEST) ? slot0 : slot1;
         assign lane_jump[l] = lane_record_valid[l] & (((dest0 == DEST) ? step0 : step1) == STEP_JUMP);
+        assign lane_far_jump[l] = lane_jump[l] & ((dest0 == DEST) ? slot0[22:14] > jump_row_limit[l] : slot1[22:14] > jump_row_limit[l]);
         assign lane_last[l] = lane_record_valid[l] & ((dest0 == DEST) ? slot0[87] : slot1[87]);
     end
 
@@ -107,14 +110,15 @@ module aqp_input #(
         end
     end
 
-    // Two boundaries held after a jump. The boundary after a pass's last
-    // record is held as well, because the lane learns of it too late to
-    // lower lane_ok for that boundary.
+    // Two boundaries held after a jump beyond the lane's limit, until lane_ok
+    // has seen the new position. A nearer jump needs no hold. The boundary
+    // after a pass's last record is held as well, because the lane learns of
+    // it too late to lower lane_ok for that boundary.
     logic       jump_now;
     logic       last_now;
     logic [1:0] jump_delay;
 
-    assign jump_now = |lane_jump;
+    assign jump_now = |lane_far_jump;
     assign last_now = |lane_last;
 
     always_ff @(posedge clk) begin

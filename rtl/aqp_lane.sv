@@ -20,7 +20,8 @@ module aqp_lane (
     output logic [511:0] drain_words,
     output logic         drain_last,
     input  logic         drain_credit,
-    output logic         clamped
+    output logic         clamped,
+    output logic [8:0]   jump_row_limit
 );
 
     typedef struct packed {
@@ -346,6 +347,20 @@ module aqp_lane (
             lane_ok <= 1'b0;
         else
             lane_ok <= !sweeping && !finishing && !(valid_e1 && last_e1) && window_ok;
+    end
+
+    // Farthest jump target row that needs no admission hold. The records at the next two
+    // boundaries reach at most row target + 7, the last row of pair drain_pair + 7, whose
+    // words were freed by the drain of pair drain_pair - 1.
+    logic [9:0] pair_limit;
+
+    assign pair_limit = {1'b0, drain_pair, 1'b0} + 10'd8;
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            jump_row_limit <= 9'd8;
+        else
+            jump_row_limit <= pair_limit[9] ? 9'd511 : pair_limit[8:0];
     end
 
     // Sweep after reset

@@ -36,14 +36,17 @@ module aqp_ring #(
 
     localparam logic [2:0] NODE_ADDRESS = 3'(NODE);
 
-    // Run position and arming after reset
+    // Run position and arming after reset. The node also arms on a low strobe
+    // while in reset, so that a command whose byte 0 arrives in the first cycle
+    // after reset is acted on. A high strobe then may be the tail of a run cut
+    // by the reset, and leaves the node unarmed.
     logic [2:0] run_length;
     logic       armed;
 
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
             run_length <= 3'd0;
-            armed <= 1'b0;
+            armed <= ~ring_in_strobe;
         end else begin
             if (ring_in_strobe) begin
                 run_length <= (run_length == 3'd4) ? 3'd4 : run_length + 3'd1;
