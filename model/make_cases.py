@@ -214,19 +214,34 @@ class Groups(list):
         self.width = width
 
 
-def random_groups(rng, width, height, double=0.06, skip=0.01, make=None):
+def random_groups(rng, width, height, double=0.06, skip=0.01, make=None, longest_skip=1):
+    """Groups with one or two records each, and runs of up to longest_skip
+    groups without records, each of which becomes one jump."""
     groups = Groups(width)
+    skipping = 0
     for y in range(height):
         for x in range(width):
             count = 1
             draw = rng.random()
-            if draw < skip and (x, y) != (0, 0):
+            if skipping:
+                skipping -= 1
                 count = 0
+            elif draw < skip and (x, y) != (0, 0):
+                count = 0
+                if longest_skip > 1:
+                    skipping = rng.randint(1, longest_skip) - 1
             elif draw < skip + double:
                 count = 2
             if count:
                 groups.append((x, y, [make(x, y) for _ in range(count)]))
     return groups
+
+
+def drop_row_ends(rng, groups, rows, longest=4):
+    """Removes the last few groups of the given rows, so that the jumps over
+    them land on the next row."""
+    cut = {y: groups.width - rng.randint(1, longest) for y in rows}
+    return Groups(groups.width, [group for group in groups if group[0] < cut.get(group[1], groups.width)])
 
 
 def mapper_records(items):
@@ -349,11 +364,15 @@ def case_workload(bipred=0.5, seed=1):
     stimulus.configure(base_qp=30, tree_strength=112, activity_strength=72, frame_mean=1800,
                        dead_zone=1, qp_min=8, qp_max=50, frame_width=width, frame_height=height)
 
-    lane0 = lane_pass_records(0, random_groups(
-        rng, width, height, make=lambda x, y: cost_fields(rng, bipred)))
+    # The DMA skips groups that no record references in runs of a few, and
+    # now and then the end of a row, which takes the jump to the next row.
+    def groups(make):
+        found = random_groups(rng, width, height, skip=0.004, make=make, longest_skip=4)
+        return drop_row_ends(rng, found, rng.sample(range(2, height - 1), 2))
+
+    lane0 = lane_pass_records(0, groups(lambda x, y: cost_fields(rng, bipred)))
     costs = lane_costs(lane0, width, height)
-    lane1 = lane_pass_records(1, random_groups(
-        rng, width, height, make=lambda x, y: cost_fields(rng, bipred, propagate=costs[(x, y)])))
+    lane1 = lane_pass_records(1, groups(lambda x, y: cost_fields(rng, bipred, propagate=costs[(x, y)])))
 
     # lane 1 reads lane 0's drained rows, so it starts ten rows behind
     mixer = Mixer(rng, stimulus)
@@ -368,7 +387,7 @@ def case_workload(bipred=0.5, seed=1):
     mixer.run(beats=WRITE_MARGIN_BEATS)
     for _ in range(2):
         mixer.add(MAPPER_DEST, random_mapper_frame(rng, 11, 6))
-    mixer.rate[MAPPER_DEST] = 0.0125
+    mixer.rate[MAPPER_DEST] = 0.01
     mixer.run()
     return stimulus, {}
 
@@ -453,7 +472,12 @@ def case_ring_reset():
 
     mixer = Mixer(rng, stimulus)
     frames(mixer, 0.03)
-    mixer.run(beats=300)
+    mixer.run(beats=100)
+
+    # The next frames' mean, written mid-frame, makes the number of writes
+    # odd, so that the ring's write toggle falls from 1 to 0 in the reset.
+    stimulus.write('frame_mean', 1700)
+    mixer.run(beats=200)
     stimulus.ring_reset()
     mixer.run(until=lambda: not mixer.queues[1] and not mixer.queues[3])
     mixer.queues[2].clear()
@@ -620,13 +644,76 @@ def case_edges():
     mixer.add(1, lane0)
     mixer.add(2, lane1)
     mixer.run()
+
+    # The reciprocal at the mantissas whose Newton products lie nearest below
+    # a truncation step. Each amount lands whole in a group of its own, and a
+    # sum of 65,535 makes a step of one in the reciprocal change the amount.
+    groups = Groups(width)
+    for index, intra in enumerate(near_truncation_mantissas()):
+        groups.append((index % width, index // width,
+                       [fields(intra=intra, inter=0, propagate=65535 - intra, activity=rng.randrange(4096))]))
+    mixer = Mixer(rng, stimulus)
+    for lane in (0, 1):
+        mixer.add(LANE_DEST[lane], lane_pass_records(lane, groups))
+    mixer.run()
     return stimulus, {}
+
+
+def near_truncation_mantissas(reciprocal_count=48, estimate_count=16):
+    """Mantissas (intra values with bit 13 set) nearest below the truncation
+    of r0 x e by 16 bits and of 2^30 - xm x r0 by 13 bits."""
+    reciprocal = []
+    estimate = []
+    for xm in range(1 << 13, 1 << 14):
+        r0 = model.SEED[(xm >> 7) & 63]
+        error = (1 << 30) - xm * r0
+        reciprocal.append((~(r0 * (error >> 13)) & 0xFFFF, xm))
+        estimate.append((~error & 0x1FFF, xm))
+    chosen = [xm for _, xm in sorted(reciprocal)[:reciprocal_count]]
+    chosen += [xm for _, xm in sorted(estimate) if xm not in chosen][:estimate_count]
+    return chosen
 
 
 TIES = [sign * (256 * n + 128) for n in range(8) for sign in (1, -1)]
 NEAR_TIES = [127, 129, -127, -129, 383, 385, -383, -385]
 LOG_EDGES = [(0, 65535), (1, 65535), (1500, 65535), (1, 65534), (2, 65535), (2, 65534),
              (0, 0), (1, 0), (16383, 65535), (16383, 0), (65535 - 1000, 1000), (1000, 64536)]
+NEAR_TIE_FRAMES = 4
+
+
+def near_tie_config(rng):
+    return dict(base_qp=rng.randint(14, 40), tree_strength=rng.randint(1, 255),
+                activity_strength=rng.randint(1, 255), frame_mean=rng.randrange(4096),
+                dead_zone=rng.choice([0, 0, 1]), qp_min=0, qp_max=51, frame_width=20, frame_height=16)
+
+
+def near_tie_items(rng, config, count):
+    """Groups whose raw offset lies a random power of two (1 to 512, either
+    side) from a rounding tie, as near as the activity's steps allow, so that
+    the low bits of both products decide the QP."""
+    mean = config['frame_mean']
+    gain = config['activity_strength']
+    tree = config['tree_strength']
+    items = []
+    for _ in range(count):
+        target = rng.choice((1, -1)) << rng.randrange(10)
+        best = None
+        for _ in range(40):
+            intra = log_uniform(rng, 1, 16383)
+            propagate = log_uniform(rng, 1, 65535) if rng.random() < 0.9 else 0
+            d = model.tree_delta(intra, propagate)
+            tie = 16384 * rng.randint(-12, 11) + 8192
+            activity = mean + round((tie + target + tree * d) / gain)
+            if not 0 <= activity < 4096:
+                continue
+            miss = abs(gain * (activity - mean) - tree * d - tie - target)
+            if best is None or miss < best[0]:
+                best = (miss, intra, propagate, activity)
+        if best is None:
+            items.append((log_uniform(rng, 1, 16383), log_uniform(rng, 1, 65535), rng.randrange(4096)))
+        else:
+            items.append(best[1:])
+    return items
 
 
 def case_mapper():
@@ -723,6 +810,28 @@ def case_mapper():
             stimulus.beat(*slots)
             if index == 0:
                 stimulus.configure(**following)
+
+    # near ties under random strengths, frame means and base QPs
+    configs = [near_tie_config(rng) for _ in range(NEAR_TIE_FRAMES)]
+    stimulus.configure(**configs[0])
+    stimulus.filler(WRITE_MARGIN_BEATS)
+    for number, config in enumerate(configs):
+        items = near_tie_items(rng, config, config['frame_width'] * config['frame_height'])
+        for index, record in enumerate(mapper_records(items)):
+            slots = [record, None] if rng.random() < 0.5 else [None, record]
+            stimulus.beat(*slots)
+            if index == 0 and number + 1 < len(configs):
+                stimulus.configure(**configs[number + 1])
+
+    # Slice QP below and above the QP range. The first group's candidate
+    # equals the slice QP, so the dead zone takes the clipped prediction.
+    for base_qp, qp_min, qp_max in ((20, 24, 30), (45, 30, 40)):
+        stimulus.configure(base_qp=base_qp, tree_strength=0, activity_strength=64, frame_mean=2048,
+                           dead_zone=3, qp_min=qp_min, qp_max=qp_max, frame_width=4, frame_height=4)
+        stimulus.filler(WRITE_MARGIN_BEATS)
+        items = [(1000, 0, 2048)] + [random_item() for _ in range(15)]
+        for record in mapper_records(items):
+            stimulus.beat(record)
     return stimulus, {}
 
 

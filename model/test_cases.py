@@ -1,6 +1,7 @@
 """Committed bench cases against the generator and the model."""
 
 import filecmp
+import random
 from pathlib import Path
 
 import pytest
@@ -80,6 +81,39 @@ def test_workload_shape():
     assert sum(r.last for r in mapper) >= 1
 
 
+@pytest.mark.parametrize('name', ['workload', 'unipred'])
+def test_throughput_cases_meet_the_admission_conditions(name):
+    events = stimulus_events(name)
+    widths = [payload[1] << 8 | payload[2] for kind, payload in events
+              if kind == 'write' and payload[0] & 0xF == model.ADDRESSES['frame_width']]
+    assert widths[0] == 480
+    beats = [payload for kind, payload in events if kind == 'beat']
+    destinations = [{r.dest for r in model.unpack_beat(data)} for data in beats]
+
+    # about 1% of the beats carry a mapper record while both lanes run
+    start = max(next(i for i, d in enumerate(destinations) if lane in d) for lane in (1, 2))
+    stop = min(max(i for i, d in enumerate(destinations) if lane in d) for lane in (1, 2))
+    assert stop - start > 5000
+    share = sum(3 in d for d in destinations[start:stop]) / (stop - start)
+    assert 0.007 < share < 0.013
+
+    # each jump skips a few groups, and only a few reach the next row
+    width = 480
+    for dest in (1, 2):
+        x, y = 0, 0
+        row_changes = 0
+        for record in records(events, dest):
+            if record.step == 1:
+                x, y = (x + 1, y) if x + 1 < width else (0, y + 1)
+            elif record.step == 2:
+                target = (record.intra & 0x1FF, record.inter & 0x1FF)
+                skipped = (target[1] - y) * width + target[0] - x - 1
+                assert 1 <= skipped <= 8
+                row_changes += target[1] != y
+                x, y = target
+        assert row_changes <= 4
+
+
 def test_unipred_has_no_biprediction():
     costs = [r for dest in (1, 2) for r in records(stimulus_events('unipred'), dest) if r.step != 2]
     assert costs and all(r.share == 1 and r.weight == 0 for r in costs)
@@ -92,3 +126,31 @@ def test_edges_cover_vector_limits():
     assert {0, 1} <= {r.intra for r in costs}
     assert any(r.propagate == 65535 for r in costs)
     assert any(r.inter > r.intra for r in costs)
+
+
+def test_edges_reach_the_reciprocal_truncation():
+    events = stimulus_events('edges')
+    for dest in (1, 2):
+        intras = {r.intra for r in records(events, dest) if r.step != 2}
+        assert set(make_cases.near_truncation_mantissas()) <= intras
+
+
+def test_near_tie_groups_make_the_low_product_bits_matter():
+    rng = random.Random(1)
+    sensitive = set()
+    for _ in range(3):
+        config = make_cases.near_tie_config(rng)
+        for intra, propagate, activity in make_cases.near_tie_items(rng, config, 100):
+            raw = (config['activity_strength'] * (activity - config['frame_mean'])
+                   - config['tree_strength'] * model.tree_delta(intra, propagate))
+            for bit in range(10):
+                step = 1 << bit
+                if model.round_offset(raw + step) != model.round_offset(raw - step):
+                    sensitive.add(bit)
+    assert sensitive == set(range(10))
+
+
+def test_ring_reset_follows_an_odd_number_of_writes():
+    # The ring's write toggle is then 1, and the reset drops it to 0.
+    kinds = [kind for kind, _ in stimulus_events('ring_reset')]
+    assert kinds[:kinds.index('ring_reset')].count('write') % 2 == 1

@@ -248,20 +248,18 @@ module aqp_tb;
     return 1'b1;
   endfunction
 
-  // Returns 1 when the command is a write that the node applies.
-  function automatic bit apply_ring_write(bit [23:0] command);
+  // Write applied by the node
+  function automatic void apply_ring_write(bit [23:0] command);
     int address;
     address = int'(command[19:16]);
-    if (!command[23] || command[22:20] != 3'd0 || address > 9) begin
-      return 1'b0;
+    if (command[23] && command[22:20] == 3'd0 && address <= 9) begin
+      ring_registers[address] = int'(command[15:0]) & register_mask(address);
     end
-    ring_registers[address] = int'(command[15:0]) & register_mask(address);
-    return 1'b1;
   endfunction
 
   // Port monitor state
   longint port_edges = 0;
-  int reset_low_edges = 0;
+  bit [2:0] reset_history = '0;
   bit beat_taken = 1'b0;
   int beats_accepted = 0;
   int lane_accepted [LANES];
@@ -272,6 +270,7 @@ module aqp_tb;
   longint watchdog_cycles = 200000;
   lane_record_t lane_records [LANES][$];
   beat_entry_t beat_log[$];
+  bit own_traffic = 1'b0;
 
   function automatic void take_lane_record(int lane, longint clock_edge);
     lane_record_t record;
@@ -282,7 +281,9 @@ module aqp_tb;
     record.parts = '0;
     record.lost_after = NEVER;
     record.written = -1;
-    if (index >= parts_count[lane]) begin
+    if (own_traffic) begin
+      record.parts = '0;
+    end else if (index >= parts_count[lane]) begin
       fail($sformatf("lane %0d accepted record %0d, but %s lists %0d", lane, index, case_name, parts_count[lane]));
     end else begin
       record.parts = (lane == 0) ? parts0[index + 1] : parts1[index + 1];
@@ -365,24 +366,17 @@ module aqp_tb;
     current_edge = aqp_bench_pkg::cycle;
     port_edges++;
 
-    // Reset window
-    if (!rst_n) begin
-      reset_low_edges++;
-    end else begin
-      reset_low_edges = 0;
-    end
-
     stat_transfer = stat_valid && stat_ready;
     prop_transfer = prop_valid && prop_ready;
     qp_transfer = qp_valid && qp_ready;
 
-    // The handshake registers take the synchronised reset one edge before
-    // the logic, so from the third edge after rst_n is first sampled low no
-    // port may complete a transfer.
+    // The handshake registers are clear from the third edge that samples
+    // rst_n low to the third that samples it high, so no transfer may
+    // complete at an edge whose third predecessor sampled rst_n low.
     if (port_edges > 3) begin
-      if (reset_low_edges >= 4 && (stat_transfer || prop_transfer || qp_transfer)) begin
-        fail($sformatf("transfer in reset, %0d edges after rst_n was sampled low: stat %0d prop %0d qp %0d",
-                       reset_low_edges - 1, stat_transfer, prop_transfer, qp_transfer));
+      if (!reset_history[2] && (stat_transfer || prop_transfer || qp_transfer)) begin
+        fail($sformatf("transfer in reset (rst_n sampled %b at the last three edges): stat %0d prop %0d qp %0d",
+                       reset_history, stat_transfer, prop_transfer, qp_transfer));
       end
       if (stat_transfer) begin
         take_beat(stat_data, current_edge);
@@ -394,6 +388,7 @@ module aqp_tb;
         check_qp_beat();
       end
     end
+    reset_history = {reset_history[1:0], rst_n};
 
     // Watchdog
     if (current_edge > watchdog_cycles) begin
@@ -409,95 +404,116 @@ module aqp_tb;
     end
   end
 
-  // Ring monitor: every byte and strobe leaves one ring_clk cycle after it
-  // entered, except the two data bytes of a read addressed to this node.
+  // Ring monitor with the bench's own model of the node. Every byte and
+  // strobe leaves one ring_clk cycle after it entered, except the two data
+  // bytes of a read that the node answers. The strobe register is clear at
+  // an edge whose second predecessor sampled ring_rst_n low, and the node's
+  // logic is in reset at an edge whose third predecessor did. In reset the
+  // node arms on a low strobe, and out of reset on the first low strobe.
   longint ring_edges = 0;
-  int ring_reset_low_edges = 0;
-  bit ring_previous_strobe = 1'b0;
-  int ring_position = 0;
-  bit [7:0] ring_command = '0;
-  bit sampled_strobe = 1'b0;
-  bit [7:0] sampled_data = '0;
-  int sampled_position = 0;
-  bit [7:0] sampled_command = '0;
-  bit sampled_in_reset = 1'b1;
+  bit [2:0] ring_reset_history = '0;
+  bit node_armed = 1'b0;
+  int node_run = 0;
+  bit [7:0] node_bytes [3];
+  bit node_reading = 1'b0;
+  int node_address = 0;
+  bit node_value_known = 1'b0;
+  int unsigned node_value = 0;
+  bit expect_strobe = 1'b0;
+  bit expect_cleared = 1'b1;
+  bit [7:0] expect_data = '0;
+  int expect_reply = 0;
   bit [7:0] reply_high = '0;
   int unsigned replies [16];
   bit reply_seen [16];
 
+  // Output registered at the previous edge
   function automatic void check_ring_output();
-    bit reply;
-    int address;
-    int unsigned value;
     bit [7:0] expected;
-    address = int'(sampled_command[3:0]);
-    reply = sampled_strobe && !sampled_command[7] && sampled_command[6:4] == 3'd0
-            && (sampled_position == 1 || sampled_position == 2);
-
-    if (sampled_in_reset) begin
-      if (ring_out_strobe && !sampled_strobe) begin
-        fail("ring_out_strobe high for an input cycle without strobe, in ring reset");
-      end else if (ring_out_strobe && !reply && ring_out_data != sampled_data) begin
-        fail($sformatf("ring byte changed in ring reset: in %h, out %h", sampled_data, ring_out_data));
-      end
-      return;
-    end
-
-    if (reply) begin
-      if (!ring_out_strobe) begin
-        fail($sformatf("ring read of register %0d: byte %0d left without strobe", address, sampled_position));
-        return;
-      end
-      if (sampled_position == 1) begin
-        reply_high = ring_out_data;
+    if (ring_out_strobe != expect_strobe) begin
+      if (expect_cleared) begin
+        fail($sformatf("ring_out_strobe high in ring reset (ring_rst_n sampled %b at the edges before)", ring_reset_history));
+      end else if (expect_reply != 0) begin
+        fail($sformatf("ring read of register %0d: byte %0d left without strobe", node_address, expect_reply));
       end else begin
-        replies[address] = {16'h0, reply_high, ring_out_data};
-        reply_seen[address] = 1'b1;
+        fail($sformatf("ring strobe out %0d one cycle after strobe in %0d (byte %h)", ring_out_strobe, expect_strobe, expect_data));
       end
-      if (register_known(address, value)) begin
-        expected = (sampled_position == 1) ? value[15:8] : value[7:0];
-        if (ring_out_data != expected) begin
-          fail($sformatf("ring read of register %0d: byte %0d is %h, expected %h (register %h)",
-                         address, sampled_position, ring_out_data, expected, value));
-        end
+      return;
+    end
+    if (!expect_strobe) begin
+      return;
+    end
+
+    if (expect_reply == 0) begin
+      if (ring_out_data != expect_data) begin
+        fail($sformatf("ring byte out %h one cycle after byte in %h", ring_out_data, expect_data));
       end
       return;
     end
 
-    if (ring_out_strobe != sampled_strobe) begin
-      fail($sformatf("ring strobe out %0d one cycle after strobe in %0d (byte %h)", ring_out_strobe, sampled_strobe, sampled_data));
-    end else if (sampled_strobe && ring_out_data != sampled_data) begin
-      fail($sformatf("ring byte out %h one cycle after byte in %h", ring_out_data, sampled_data));
+    // Read reply
+    if (expect_reply == 1) begin
+      reply_high = ring_out_data;
+    end else begin
+      replies[node_address] = {16'h0, reply_high, ring_out_data};
+      reply_seen[node_address] = 1'b1;
     end
+    if (node_value_known) begin
+      expected = (expect_reply == 1) ? node_value[15:8] : node_value[7:0];
+      if (ring_out_data != expected) begin
+        fail($sformatf("ring read of register %0d: byte %0d is %h, expected %h (register %h)",
+                       node_address, expect_reply, ring_out_data, expected, node_value));
+      end
+    end
+  endfunction
+
+  // One edge of the node, and what it sends out after that edge
+  function automatic void ring_node_edge(bit strobe, bit [7:0] data, bit register_clear, bit logic_reset);
+    expect_strobe = strobe && !register_clear;
+    expect_cleared = register_clear;
+    expect_data = data;
+    expect_reply = 0;
+
+    if (logic_reset) begin
+      reset_ring_registers();
+      node_run = 0;
+      node_armed = !strobe;
+      node_reading = 1'b0;
+      return;
+    end
+
+    if (strobe) begin
+      if (node_run == 0) begin
+        node_address = int'(data[3:0]);
+        node_reading = node_armed && !data[7] && data[6:4] == 3'd0;
+        node_value_known = register_known(node_address, node_value);
+      end else if (node_reading && node_run <= 2) begin
+        expect_reply = node_run;
+      end
+      if (node_run < 3) begin
+        node_bytes[node_run] = data;
+      end
+      if (node_run < 4) begin
+        node_run++;
+      end
+      return;
+    end
+
+    if (node_armed && node_run == 3) begin
+      apply_ring_write({node_bytes[0], node_bytes[1], node_bytes[2]});
+    end
+    node_run = 0;
+    node_armed = 1'b1;
+    node_reading = 1'b0;
   endfunction
 
   always @(posedge ring_clk) begin : ring_monitor
     ring_edges++;
-    if (!ring_rst_n) begin
-      ring_reset_low_edges++;
-    end else begin
-      ring_reset_low_edges = 0;
-    end
-    if (ring_reset_low_edges >= 4 && ring_out_strobe) begin
-      fail($sformatf("ring_out_strobe high in ring reset, %0d edges after ring_rst_n was sampled low", ring_reset_low_edges - 1));
-    end
-    if (ring_edges > 4) begin
+    if (ring_edges > 3) begin
       check_ring_output();
     end
-
-    // Input for the next edge
-    if (ring_in_strobe) begin
-      ring_position = ring_previous_strobe ? ring_position + 1 : 0;
-      if (ring_position == 0) begin
-        ring_command = ring_in_data;
-      end
-    end
-    ring_previous_strobe = ring_in_strobe;
-    sampled_strobe = ring_in_strobe;
-    sampled_data = ring_in_data;
-    sampled_position = ring_position;
-    sampled_command = ring_command;
-    sampled_in_reset = !ring_rst_n;
+    ring_node_edge(ring_in_strobe, ring_in_data, !ring_reset_history[1], !ring_reset_history[2]);
+    ring_reset_history = {ring_reset_history[1:0], ring_rst_n};
   end
 
   // Ring driver, one event at a time in stimulus order
@@ -524,61 +540,78 @@ module aqp_tb;
     @(negedge ring_clk);
   endtask
 
+  // The data bytes of a read are random, so that a read left unanswered
+  // shows as a wrong value.
   task automatic ring_read(input int address);
-    ring_send(3, {4'h0, 4'(address), 24'h0});
+    ring_send(3, {4'h0, 4'(address), 16'(random_next()), 8'h00});
   endtask
 
+  // The ring monitor applies a write to its register model as the node does.
   task automatic ring_write(input bit [23:0] command);
-    bit applied;
     ring_send(3, {command, 8'h00});
-    applied = apply_ring_write(command);
     @(negedge ring_clk);
-    if (applied) begin
-      core_lane_enable = ring_registers[9];
-    end
+    core_lane_enable = ring_registers[9];
     ring_read(int'(command[19:16]));
   endtask
 
   task automatic ring_reset_plain();
     ring_rst_n = 1'b0;
-    reset_ring_registers();
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (8) @(negedge ring_clk);
   endtask
 
-  // A ring reset in the middle of a write, whose tail after the release
-  // looks like a whole write, and then a read in the first cycle after a
-  // release with the strobe low.
-  task automatic ring_reset_with_checks();
-    ring_in_strobe = 1'b1;
-    ring_in_data = 8'h80;
-    @(negedge ring_clk);
-    ring_in_data = 8'h00;
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    reset_ring_registers();
-    repeat (4) begin
-      ring_in_data = 8'(random_next());
+  // Strobed bytes on consecutive ring cycles, ending with the strobe high
+  task automatic ring_bytes(input int count, input bit [31:0] bytes);
+    for (int index = 0; index < count; index++) begin
+      ring_in_strobe = 1'b1;
+      ring_in_data = bytes[31 - 8 * index -: 8];
       @(negedge ring_clk);
     end
-    ring_rst_n = 1'b1;
-    ring_in_data = 8'h83;
-    @(negedge ring_clk);
-    ring_in_data = 8'h0a;
-    @(negedge ring_clk);
-    ring_in_data = 8'hbc;
-    @(negedge ring_clk);
-    ring_in_strobe = 1'b0;
-    repeat (8) @(negedge ring_clk);
-    ring_read(3);
-    ring_read(0);
+  endtask
 
+  function automatic void check_reply(int address, int unsigned value, string when);
+    if (!reply_seen[address]) begin
+      fail($sformatf("no reply to the read of register %0d %s", address, when));
+    end else if (replies[address] != value) begin
+      fail($sformatf("register %0d reads %h %s, expected %h", address, replies[address], when, value));
+    end
+  endfunction
+
+  // Two ring resets in mid-traffic. Edge n counts from the first edge that
+  // samples ring_rst_n high. The first reset cuts a write, the bytes at
+  // edges 1 and 2 are lost, and the strobe is low at edge 3, so a read whose
+  // byte 0 comes at edge 4 must be answered. In the second the run goes on
+  // through the release: the byte at edge 3 is the byte 0 of a read that is
+  // forwarded but not acted on, and the write that follows at edges 4 to 6
+  // must not land, because the node has not seen the strobe low.
+  task automatic ring_reset_with_checks();
+    ring_bytes(2, {8'h80, 8'h00, 16'h0});
     ring_rst_n = 1'b0;
-    repeat (4) @(negedge ring_clk);
+    ring_bytes(4, random_next());
     ring_rst_n = 1'b1;
+    ring_bytes(2, random_next());
+    ring_in_strobe = 1'b0;
+    @(negedge ring_clk);
+    reply_seen[0] = 1'b0;
     ring_read(0);
+    check_reply(0, register_reset(0), "at edge 4 after a ring reset");
+
+    // The reply to a read cut by the reset still leaves, because the node
+    // works until edge 3 after ring_rst_n is first sampled low.
+    reply_seen[0] = 1'b0;
+    ring_bytes(1, {8'h00, 24'h0});
+    ring_rst_n = 1'b0;
+    ring_bytes(4, random_next());
+    check_reply(0, register_reset(0), "in the cycles before the ring reset acts");
+    ring_rst_n = 1'b1;
+    ring_bytes(2, random_next());
+    ring_bytes(4, {8'h03, 8'h83, 8'h0a, 8'hbc});
+    ring_in_strobe = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    reply_seen[3] = 1'b0;
     ring_read(3);
+    check_reply(3, register_reset(3), "after a write that followed a ring reset without a low strobe");
     ring_read(0);
     repeat (4) @(negedge ring_clk);
   endtask
@@ -599,7 +632,7 @@ module aqp_tb;
               ring_reset_plain();
             end
           end
-          default: ring_send(3, {next.command, 8'h00});
+          default: ring_read(int'(next.command[19:16]));
         endcase
         ring_busy = 1'b0;
       end
@@ -877,6 +910,42 @@ module aqp_tb;
     return errors;
   endfunction
 
+  // Lane 0 takes the macros in members and lane 1 the others.
+  function automatic bit lanes_allow(int lane_of [8], bit [7:0] members);
+    for (int index = 0; index < 8; index++) begin
+      if (lane_of[index] >= 0 && lane_of[index] != (members[index] ? 0 : 1)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The order-th of the 24 orders of the first four macros in members,
+  // bank 0 in bits 3:0
+  function automatic bit [15:0] ordered_map(bit [7:0] members, int order);
+    int chosen [BANKS];
+    int count;
+    int pick;
+    bit [15:0] map;
+    count = 0;
+    for (int index = 0; index < 8; index++) begin
+      if (members[index] && count < BANKS) begin
+        chosen[count] = index;
+        count++;
+      end
+    end
+    map = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pick = order % (BANKS - bank);
+      order = order / (BANKS - bank);
+      map[4 * bank +: 4] = 4'(chosen[pick]);
+      for (int rest = pick; rest < BANKS - 1 - bank; rest++) begin
+        chosen[rest] = chosen[rest + 1];
+      end
+    end
+    return map;
+  endfunction
+
   // Which macro is which lane's bank: a first guess from the words that
   // nonzero writes hit, checked by matching, and a search if it fails.
   function automatic void identify_banks(output bit [15:0] best_map [LANES]);
@@ -892,13 +961,11 @@ module aqp_tb;
     int best_total;
     int instance_number;
     int word;
-    bit [15:0] tuple_map [LANES][$];
-    int tuple_errors [LANES][$];
-    bit [7:0] tuple_set [LANES][$];
+    int lane_best [LANES];
+    bit [15:0] lane_map [LANES];
     int macros;
     int lanes;
 
-    // Runtime bounds keep Verilator from unrolling these loops.
     macros = aqp_bench_pkg::banks;
     lanes = LANES;
     if (macros > 8) begin
@@ -1018,45 +1085,36 @@ module aqp_tb;
       end
     end
 
-    // Every ordered choice of four candidate macros for each lane
-    for (int lane = 0; lane < lanes; lane++) begin
-      for (int first = 0; first < macros; first++) begin
-        for (int second = 0; second < macros; second++) begin
-          for (int third = 0; third < macros; third++) begin
-            for (int fourth = 0; fourth < macros; fourth++) begin
-              bit [7:0] members;
-              bit [15:0] map;
-              members = (8'h1 << first) | (8'h1 << second) | (8'h1 << third) | (8'h1 << fourth);
-              if ($countones(members) != 4) begin
-                continue;
-              end
-              if ((lane_of[first] >= 0 && lane_of[first] != lane) || (lane_of[second] >= 0 && lane_of[second] != lane)
-                  || (lane_of[third] >= 0 && lane_of[third] != lane) || (lane_of[fourth] >= 0 && lane_of[fourth] != lane)) begin
-                continue;
-              end
-              map = {4'(fourth), 4'(third), 4'(second), 4'(first)};
-              tuple_map[lane].push_back(map);
-              tuple_set[lane].push_back(members);
-              tuple_errors[lane].push_back(match_lane(lane, map, 16, 1'b0));
-            end
+    // Every split of the macros between the lanes and every order of each
+    // lane's four banks, in one flat loop with the order running fastest.
+    // Nested loops of constant bounds around match_lane would be unrolled
+    // by Verilator into a C++ file of some 900 MB.
+    best_total = guess_errors;
+    for (int code = 0; code < (1 << macros) * 24; code++) begin
+      bit [7:0] members;
+      int order;
+      members = 8'(code / 24);
+      order = code % 24;
+      if (order == 0) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          lane_best[lane] = 1 << 20;
+        end
+      end
+      if ($countones(members) == BANKS && lanes_allow(lane_of, members)) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          bit [15:0] map;
+          int errors;
+          map = ordered_map(lane == 0 ? members : ~members, order);
+          errors = match_lane(lane, map, 16, 1'b0);
+          if (errors < lane_best[lane]) begin
+            lane_best[lane] = errors;
+            lane_map[lane] = map;
           end
         end
       end
-    end
-
-    // Best pair of disjoint choices
-    best_total = guess_errors;
-    foreach (tuple_map[0][first]) begin
-      if (tuple_errors[0][first] >= best_total) begin
-        continue;
-      end
-      foreach (tuple_map[1][second]) begin
-        if ((tuple_set[0][first] & tuple_set[1][second]) == '0
-            && tuple_errors[0][first] + tuple_errors[1][second] < best_total) begin
-          best_total = tuple_errors[0][first] + tuple_errors[1][second];
-          best_map[0] = tuple_map[0][first];
-          best_map[1] = tuple_map[1][second];
-        end
+      if (order == 23 && lane_best[0] + lane_best[1] < best_total) begin
+        best_total = lane_best[0] + lane_best[1];
+        best_map = lane_map;
       end
     end
   endfunction
@@ -1130,7 +1188,6 @@ module aqp_tb;
     real rate [LANES];
     real least;
     real mapper_share;
-    real floor_pct;
     int window_beats;
     int mapper_beats;
     if (lane_records[0].size() < 2 || lane_records[1].size() < 2) begin
@@ -1177,12 +1234,8 @@ module aqp_tb;
              start, stop, records[0], rate[0], records[1], rate[1], window_beats, 100.0 * window_beats / ((stop - start) / 2.0), mapper_share);
     $display("FIGURE lane_rate_pct %0.2f", least);
 
-    // The floor of 95% is less the share of beats that carry mapper records.
-    if (test_name == "unipred") begin
-      floor_pct = 95.0 - mapper_share;
-      if (least < floor_pct) begin
-        fail($sformatf("lane rate %0.2f%% is below %0.2f%% (95%% less %0.2f%% mapper beats)", least, floor_pct, mapper_share));
-      end
+    if (least < 95.0) begin
+      fail($sformatf("lane rate %0.2f%% is below 95%%", least));
     end
   endfunction
 
@@ -1207,8 +1260,22 @@ module aqp_tb;
     return prop_received[0] >= prop_count[0] && prop_received[1] >= prop_count[1] && qp_received >= qp_count;
   endfunction
 
-  // Bytes offered during the ring reset must not leave the node.
+  // Power-up. rst_n is low across exactly two rising edges of clk, the
+  // least that the specification allows, so that a register which only a
+  // long reset would flush keeps its power-up state. The macro pins are
+  // random until the logic takes the reset at edge 4, so bank writes are
+  // checked from edge 5. The bytes offered during the ring reset must not
+  // leave the node, and the strobe is low from the release on, so the node
+  // is armed for the first command.
   task automatic initial_reset();
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        writes_checked_from = aqp_bench_pkg::cycle + 3;
+      end
+    join_none
     repeat (6) begin
       ring_in_strobe = 1'b1;
       ring_in_data = 8'(random_next());
@@ -1217,8 +1284,6 @@ module aqp_tb;
     ring_in_strobe = 1'b0;
     ring_rst_n = 1'b1;
     repeat (8) @(negedge ring_clk);
-    rst_n = 1'b1;
-    writes_checked_from = aqp_bench_pkg::cycle;
     core_lane_enable = ring_registers[9];
   endtask
 
@@ -1312,10 +1377,69 @@ module aqp_tb;
     core_lane_enable = ring_registers[9];
     driver_abort = 1'b0;
 
-    // A beat is offered in the first cycle after the release.
+    // The beat left from core_reset_a stays offered through edges 1 to 3
+    // after the release, and core_reset_b's first beat takes its place at
+    // edge 4, the first cycle after the reset ends.
     rst_n = 1'b1;
     $display("rst_n high at cycle %0d", aqp_bench_pkg::cycle);
+    repeat (3) @(negedge clk);
     run_stimulus(1'b0);
+  endtask
+
+  // A lane record at (0, 0) whose vertical vector is clamped, and whose
+  // parts then all fall outside a frame one row high
+  function automatic bit [87:0] clamped_record(int dest, bit last);
+    bit [87:0] record;
+    record = 88'({random_next(), random_next(), random_next()});
+    record[38:28] = 11'(int'(random_next() % 33) - 16);
+    record[47:39] = (random_next() % 2 == 0) ? 9'(193 + random_next() % 63) : 9'(-256 + int'(random_next() % 63));
+    record[83:82] = 2'(dest);
+    record[85:84] = 2'd0;
+    record[87] = last;
+    return record;
+  endfunction
+
+  // Both status counters driven past 65,535 after the case: one pass per
+  // lane of clamped records in a 4x1 frame, which drains as four zero words,
+  // and then two records for disabled lanes in every beat.
+  task automatic saturate_counters();
+    int beats;
+    beats = 32768;
+    own_traffic = 1'b1;
+    watchdog_cycles = aqp_bench_pkg::cycle + 8 * beats + 20000;
+    push_ring(RING_WRITE, {4'h8, 4'd7, 16'd4});
+    push_ring(RING_WRITE, {4'h8, 4'd8, 16'd1});
+    wait_ring_idle();
+    repeat (64) @(negedge clk);
+    for (int word = 1; word <= BANKS; word++) begin
+      prop_expected0[prop_count[0] + word] = {word == BANKS, 128'h0};
+      prop_expected1[prop_count[1] + word] = {word == BANKS, 128'h0};
+    end
+    prop_count[0] += BANKS;
+    prop_count[1] += BANKS;
+    for (int index = 0; index < beats; index++) begin
+      offer_beat({clamped_record(2, index == beats - 1), clamped_record(1, index == beats - 1)});
+    end
+    while (!outputs_complete()) begin
+      @(negedge clk);
+    end
+
+    push_ring(RING_WRITE, {4'h8, 4'd9, 16'd0});
+    wait_ring_idle();
+    repeat (64) @(negedge clk);
+    for (int index = 0; index < beats; index++) begin
+      offer_beat({clamped_record(2, 1'b0), clamped_record(1, 1'b0)});
+    end
+    repeat (64) @(negedge clk);
+
+    reply_seen[12] = 1'b0;
+    reply_seen[13] = 1'b0;
+    push_ring(RING_READ, {4'h0, 4'd12, 16'h0});
+    push_ring(RING_READ, {4'h0, 4'd13, 16'h0});
+    wait_ring_idle();
+    repeat (2) @(negedge ring_clk);
+    check_reply(12, 16'hffff, "after more than 65,535 dropped records");
+    check_reply(13, 16'hffff, "after more than 65,535 clamped records");
   endtask
 
   // End of run
@@ -1361,6 +1485,9 @@ module aqp_tb;
              beats_accepted, lane_records[0].size(), lane_records[1].size(), prop_received[0], prop_received[1],
              qp_received, aqp_bench_pkg::writes.size(), aqp_bench_pkg::cycle);
 
+    if (test_name == "ring_config") begin
+      saturate_counters();
+    end
     check_bank_writes();
     if (test_name == "workload" || test_name == "unipred") begin
       check_lane_rate();
