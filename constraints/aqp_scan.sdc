@@ -1,0 +1,16 @@
+# Scan ports: chains 0 to 14 shift on clk, chain 15 on ring_clk
+set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+  scan_in[13] scan_in[14]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+  scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max $scan_budget $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max $scan_budget $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+
+set_input_delay {*}$ring -max $ring_scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max $ring_scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]

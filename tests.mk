@@ -1,0 +1,38 @@
+# Tests and checks, included by the Makefile
+
+CHECK_DIR ?= build/checks
+OPENROAD_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
+
+.PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault ci
+
+# Model and its cases
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Lock, design, bench and mutants by the sign-off command
+function-signoff:
+	signoff run signoff/aqp.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/function
+
+# Constraints and taps on the placed database
+early-signoff: $(BUILD)/place/aqp.odb
+	signoff run signoff/aqp.toml --early $(BUILD)/place/aqp.odb --out $(CHECK_DIR)/early
+
+# Floorplan and scan targets, and the same check seen to fail on a broken copy
+targets: $(BUILD)/place/aqp.odb
+	$(OPENROAD_PYTHON) flow/check_targets.py $(BUILD)/place/aqp.odb
+
+targets-fault: $(BUILD)/place/aqp.odb
+	mkdir -p $(CHECK_DIR)
+	$(OPENROAD_PYTHON) tests/break_floorplan.py $(BUILD)/place/aqp.odb $(CHECK_DIR)/broken.odb
+	! $(OPENROAD_PYTHON) flow/check_targets.py $(CHECK_DIR)/broken.odb > $(CHECK_DIR)/broken.log 2>&1
+	grep -q "^FAIL  lane 1 banks 0 and 1 are MY and R0" $(CHECK_DIR)/broken.log
+	grep -q "^FAIL  port qp_valid is on the east edge" $(CHECK_DIR)/broken.log
+
+# Four-state simulation of the synthesized netlist, and without resets to see it fail
+four-state: $(BUILD)/synth/aqp.v
+	flow/four_state.sh $(CHECK_DIR)/four_state $(BUILD)/synth/aqp.v
+
+four-state-fault: $(BUILD)/synth/aqp.v
+	! flow/four_state.sh $(CHECK_DIR)/four_state_fault $(BUILD)/synth/aqp.v +no_reset
+
+ci: model-test function-signoff place early-signoff targets targets-fault four-state four-state-fault
