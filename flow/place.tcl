@@ -13,7 +13,7 @@ buffer_ports -inputs -outputs
 # Global placement, timed at both corners
 global_placement -timing_driven -density 0.6
 
-# Scan ties by location. Before placement the SI ties were shared in name order, which can span
+# Scan ties by location. Before placement the SI ties were grouped in name order, which can span
 # the die, so each tie now serves the next 32 flops along a 10 um band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

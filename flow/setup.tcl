@@ -1,4 +1,4 @@
-# OpenROAD session settings shared by every stage
+# OpenROAD session settings common to every stage
 set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
