@@ -9,9 +9,9 @@ OPENROAD_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# Lock, design, bench and mutants by the sign-off command
+# Lock, design, bench, coverage and mutants by the sign-off command
 function-signoff:
-	signoff run signoff/aqp.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/function
+	signoff run signoff/aqp.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
 # Constraints and taps on the placed database
 early-signoff: $(BUILD)/place/aqp.odb
@@ -35,4 +35,8 @@ four-state: $(BUILD)/synth/aqp.v
 four-state-fault: $(BUILD)/synth/aqp.v
 	! flow/four_state.sh $(CHECK_DIR)/four_state_fault $(BUILD)/synth/aqp.v +no_reset
 
-ci: model-test function-signoff place early-signoff targets targets-fault four-state four-state-fault
+CI_STEPS = model-test function-signoff place early-signoff targets targets-fault four-state four-state-fault
+
+# Make stops at the first step that fails, so reaching the summary means every step passed.
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

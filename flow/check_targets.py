@@ -123,6 +123,14 @@ for bterm in block.getBTerms():
         check(False, f"signal port {name} is below M8 (found {layer})")
 print(f"info  {len(list(block.getBTerms()))} ports checked for edge and layer")
 
+# Supplies: every power and ground pin of every instance on a net
+floating = []
+for inst in insts:
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+            floating.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+check(not floating, f"every supply pin is connected ({len(floating)} floating{': ' + floating[0] if floating else ''})")
+
 # Routing layers in the flow's settings
 settings = open(args.settings).read()
 check(re.search(r"set_routing_layers\s+-signal\s+M2-M7", settings) is not None,
@@ -138,36 +146,48 @@ synchroniser = [inst.getName() for inst in sequential
 check(not plain, f"every flop but the synchronisers is a scan flop ({len(plain)} plain{': ' + plain[0] if plain else ''})")
 check(not synchroniser, f"no synchroniser flop is a scan flop ({len(synchroniser)} found)")
 
-# Chains: scan_in[n] through SI and QN to scan_out[n]
+# Chains: scan_in[n] through SI and QN to scan_out[n], across buffers and inverters
+def next_stage(net, port):
+    """The flop whose SI the net reaches, or 'port' at the scan output, through buffers and inverters."""
+    frontier = [net] if net is not None else []
+    seen = set()
+    found = []
+    while frontier:
+        net = frontier.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        if any(b.getName() == port for b in net.getBTerms()):
+            return "port"
+        found += [it.getInst() for it in net.getITerms() if it.getMTerm().getName() == "SI"]
+        for it in net.getITerms():
+            if it.isInputSignal() and re.match(r"(BUF|INV|HB)", it.getInst().getMaster().getName()):
+                frontier += [o.getNet() for o in it.getInst().getITerms() if o.isOutputSignal() and o.getNet()]
+    return found[0] if len(found) == 1 else None
+
+
 if args.chains:
     lengths = {}
     for index in range(16):
+        port = f"scan_out[{index}]"
         bterm = block.findBTerm(f"scan_in[{index}]")
-        net = bterm.getNet() if bterm else None
+        stage = next_stage(bterm.getNet() if bterm else None, port)
         length = 0
         clocks = set()
         visited = set()
-        while net is not None:
-            outs = [b for b in net.getBTerms() if b.getName() == f"scan_out[{index}]"]
-            if outs:
-                break
-            sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "SI"]
-            if len(sinks) != 1 or sinks[0].getInst().getName() in visited:
-                net = None
-                break
-            flop = sinks[0].getInst()
-            visited.add(flop.getName())
-            clock = flop.findITerm("CLK").getNet()
+        while stage is not None and stage != "port" and stage.getName() not in visited:
+            visited.add(stage.getName())
+            clock = stage.findITerm("CLK").getNet()
             clocks.add(clock.getName() if clock else "")
             length += 1
-            net = flop.findITerm("QN").getNet()
-        check(net is not None and length > 0, f"chain {index} runs from scan_in to scan_out ({length} flops)")
-        lengths[index] = (length, clocks)
-    clk_lengths = [lengths[index][0] for index in range(15)]
-    if clk_lengths and min(clk_lengths) > 0:
+            stage = next_stage(stage.findITerm("QN").getNet(), port)
+        check(stage == "port" and length > 0, f"chain {index} runs from scan_in to scan_out ({length} flops)")
+        lengths[index] = length
+    clk_lengths = [lengths[index] for index in range(15)]
+    if min(clk_lengths) > 0:
         check(max(clk_lengths) - min(clk_lengths) <= 1, f"clk chains are balanced ({min(clk_lengths)} to {max(clk_lengths)})")
-    flop_count = sum(length for length, _ in lengths.values())
-    scan_count = len(sequential) - len([i for i in sequential if "u_sync" in i.getName()])
+    flop_count = sum(lengths.values())
+    scan_count = len([i for i in sequential if "u_sync" not in i.getName()])
     check(flop_count == scan_count, f"chains hold every scan flop ({flop_count} of {scan_count})")
 
 print(f"{len(failures)} failed")

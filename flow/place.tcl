@@ -139,4 +139,7 @@ if {$slvt > 0.35 * $cells} {
   utl::error FLW 2 "SLVT cells are [format %.1f [expr {100.0 * $slvt / $cells}]]% of all, above 35%"
 }
 
+# Supplies of the buffers that repair added
+global_connect
+
 write_db $out/aqp.odb
