@@ -6,7 +6,22 @@ read_sdc constraints/aqp_func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Synthesized area of cells and SRAMs
+# Outline, fixed at RTL freeze. The synthesized cells (7,944.1 um2) and SRAMs (11,235.8 um2)
+# at 53% give 36,188 um2 of core in a 2:1 outline. The core height is rounded to a multiple of
+# 2.16 um (eight rows), so that SRAMs flush with the core's top keep their M4 pins on track.
+set margin 2.16
+set width 272.16
+set height 133.92
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Reports
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,26 +33,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# Core size at 53% utilisation in a 2:1 outline. The core height is a multiple of 2.16 um
-# (eight rows), so that SRAMs flush with the core's top keep their M4 pins on track.
-set utilisation 0.53
-set grid 2.16
-set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set height [expr {(-2 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) / 4}]
-set height [expr {round($height / $grid) * $grid}]
-set width [expr {2 * $height + 2 * $margin}]
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
-
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
-
-# Reports
 set report [open $::env(STAGE_DIR)/floorplan.rpt w]
 puts $report [format "cell area        %10.1f um2" $cell_area]
 puts $report [format "SRAM area        %10.1f um2" $macro_area]
