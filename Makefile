@@ -104,5 +104,5 @@ clean:
 	rm -rf $(BUILD)
 
 # Back end, project checks and tests
--include backend.mk checks.mk
+include backend.mk checks.mk
 include tests.mk

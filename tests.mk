@@ -3,7 +3,7 @@
 CHECK_DIR ?= build/checks
 OPENROAD_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 
-.PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault ci
+.PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault ci signoff
 
 # Model and its cases
 model-test:
@@ -40,3 +40,11 @@ CI_STEPS = model-test function-signoff place early-signoff targets targets-fault
 # Make stops at the first step that fails, so reaching the summary means every step passed.
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Whole sign-off: the level from a clean build to GDS, the sign-off command, then the project's
+# own checks. Every step runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final/aqp.gds
+	status=0; \
+	signoff run signoff/aqp.toml --out build/signoff/aqp || status=1; \
+	$(MAKE) -k own-checks targets four-state || status=1; \
+	exit $$status

@@ -13,6 +13,38 @@ Cells are coloured by unit: lane 0 blue, lane 1 green, input stage cyan,
 prop output magenta, mapper purple, ring and configuration orange. The
 SRAMs stand along the north edge in facing pairs.
 
+Size
+----
+
+``make cells`` synthesized the design at both accepted lane counts, with the
+delay-mapping ABC script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - LANES = 2
+     - LANES = 1
+   * - cells
+     - 62,567
+     - 35,323
+   * - logic cells (no buffers or ties)
+     - 59,906
+     - 33,763
+   * - flops
+     - 9,598
+     - 5,579
+   * - clock gates
+     - 21
+     - 14
+   * - SRAMs
+     - 8
+     - 4
+
+LANES = 2 lies nearer the estimate of about 50,000 cells and is the only
+count that covers the 60-frame lookahead, so the design keeps LANES = 2. With
+the stock ABC script it was 54,989 cells.
+
 First placement
 ---------------
 

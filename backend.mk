@@ -1,0 +1,44 @@
+# Back end, from the placed block to GDS, included by the Makefile
+
+FLOW_SDC ?= constraints/aqp_func.sdc
+export SDC_FILE := $(FLOW_SDC)
+
+.PHONY: stitch cts route finish
+stitch: $(BUILD)/stitch/aqp.odb
+cts: $(BUILD)/cts/aqp.odb
+route: $(BUILD)/route/aqp.odb
+finish: $(BUILD)/final/aqp.gds
+
+# Scan chains
+$(BUILD)/stitch/inputs.stamp: FORCE
+	$(STAMP) flow/stitch.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
+
+$(BUILD)/stitch/aqp.odb: $(BUILD)/place/aqp.odb $(BUILD)/stitch/inputs.stamp
+	INPUT_ODB=$< $(OPENROAD) flow/stitch.tcl 2>&1 | tee $(@D)/stitch.log
+
+# Clock trees and timing repair
+$(BUILD)/cts/inputs.stamp: FORCE
+	$(STAMP) flow/cts.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
+
+$(BUILD)/cts/aqp.odb: $(BUILD)/stitch/aqp.odb $(BUILD)/cts/inputs.stamp
+	INPUT_ODB=$< $(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# Global and detailed routing
+$(BUILD)/route/inputs.stamp: FORCE
+	$(STAMP) flow/route.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
+
+$(BUILD)/route/aqp.odb: $(BUILD)/cts/aqp.odb $(BUILD)/route/inputs.stamp
+	INPUT_ODB=$< $(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# Fill, views, GDS and the layout picture
+$(BUILD)/final/inputs.stamp: FORCE
+	$(STAMP) flow/finish.tcl flow/stream.py flow/picture.py flow/setup.tcl $(SDC) $(FLOW_SDC)
+
+$(BUILD)/final/aqp.odb: $(BUILD)/route/aqp.odb $(BUILD)/final/inputs.stamp
+	INPUT_ODB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+$(BUILD)/final/aqp.gds: $(BUILD)/final/aqp.odb
+	cd $(@D) && timeout $(TIMEOUT) klayout -zz -r $(CURDIR)/flow/stream.py \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=aqp \
+	  -rd def_file=aqp.def -rd gds_file=aqp.gds 2>&1 | tee stream.log
+	openroad -python -exit flow/picture.py $(BUILD)/route/aqp.odb $(@D)/aqp.png > $(@D)/picture.log 2>&1

@@ -1,0 +1,79 @@
+# Own sign-off checks, included by the Makefile
+
+CHECK_DIR ?= build/checks
+REPORT_DIR ?= $(BUILD)/reports
+CHECK_THREADS ?= 4
+FINAL_ODB ?= $(BUILD)/final/aqp.odb
+SCAN_ODB ?= $(FINAL_ODB)
+CLOCK_ODB ?= $(FINAL_ODB)
+CHAINS_REPORT ?= $(BUILD)/stitch/chains.rpt
+SIGNOFF_PARASITICS ?= build/signoff/aqp/parasitics
+CHECK_SPEF ?= $(wildcard $(SIGNOFF_PARASITICS)/slow.spef)
+CHECK_SPEF_FAST ?= $(wildcard $(SIGNOFF_PARASITICS)/fast.spef)
+CHECK_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
+CHECK_OPENROAD = TMPDIR=/tmp THREADS=$(CHECK_THREADS) timeout 1h openroad -no_splash -exit
+
+.PHONY: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
+  clock-report clock-report-fault own-checks
+
+# Scan shift through every chain, then with one chain cut, and with one chain's inversion stated
+# wrongly to the bench and in the stitch report
+scan-shift: $(SCAN_ODB)
+	CHAINS_REPORT=$(CHAINS_REPORT) flow/scan_shift.sh $(CHECK_DIR)/scan_shift $(SCAN_ODB)
+
+scan-shift-fault: $(SCAN_ODB)
+	mkdir -p $(CHECK_DIR)/scan_shift_fault
+	$(CHECK_PYTHON) tests/scan_shift/chains.py $(SCAN_ODB) $(CHECK_DIR)/scan_shift_fault/chains.txt \
+	  $(CHECK_DIR)/scan_shift_fault/aqp.v
+	$(PYTHON) tests/scan_shift/break_chain.py $(CHECK_DIR)/scan_shift_fault/aqp.v $(CHECK_DIR)/scan_shift_fault/cut.v
+	! flow/scan_shift.sh $(CHECK_DIR)/scan_shift_fault/cut $(SCAN_ODB) $(CHECK_DIR)/scan_shift_fault/cut.v
+	grep -q "^SCAN SHIFT FAIL" $(CHECK_DIR)/scan_shift_fault/cut/run.log
+	! flow/scan_shift.sh $(CHECK_DIR)/scan_shift_fault/parity $(SCAN_ODB) +flip_parity=15
+	grep -q "^chain 15 .* [1-9][0-9]* wrong" $(CHECK_DIR)/scan_shift_fault/parity/run.log
+	sed -E '/^3 /{s/ even / odd /;t;s/ odd / even /}' $(CHAINS_REPORT) > $(CHECK_DIR)/scan_shift_fault/chains.rpt
+	! $(CHECK_PYTHON) tests/scan_shift/chains.py $(SCAN_ODB) $(CHECK_DIR)/scan_shift_fault/report.txt \
+	  $(CHECK_DIR)/scan_shift_fault/report.v $(CHECK_DIR)/scan_shift_fault/chains.rpt \
+	  > $(CHECK_DIR)/scan_shift_fault/report.log 2>&1
+	grep -q "^FAIL  chain 3: " $(CHECK_DIR)/scan_shift_fault/report.log
+
+# SLVT share and lane flop fanout, and both seen to fail on a broken copy
+check-cells: $(FINAL_ODB)
+	$(CHECK_PYTHON) flow/check_cells.py $(FINAL_ODB)
+
+check-cells-fault: $(FINAL_ODB)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) tests/break_checks.py cells $(FINAL_ODB) $(CHECK_DIR)/broken_cells.odb
+	! $(CHECK_PYTHON) flow/check_cells.py $(CHECK_DIR)/broken_cells.odb > $(CHECK_DIR)/broken_cells.log 2>&1
+	grep -q "^FAIL  SLVT share" $(CHECK_DIR)/broken_cells.log
+	grep -q "^ *[0-9]*  u_lane0.valid_e1" $(CHECK_DIR)/broken_cells.log
+	grep -q "^FAIL  .* lane flops drive at most 24 load pins" $(CHECK_DIR)/broken_cells.log
+
+# Setup slack per lane stage and the clone record, from routed timing. With no SPEF from
+# sign-off, or CHECK_SPEF= on the command line, the parasitics are extracted here.
+stage-slack: $(FINAL_ODB)
+	mkdir -p $(REPORT_DIR)
+	INPUT_ODB=$(FINAL_ODB) SPEF=$(CHECK_SPEF) CLONE_RECORD=$(BUILD)/place/clone_record.csv REPORT_DIR=$(REPORT_DIR) \
+	  $(CHECK_OPENROAD) flow/stage_slack.tcl 2>&1 | tee $(REPORT_DIR)/stage_slack.log
+
+stage-slack-fault: $(BUILD)/place/aqp.odb
+	mkdir -p $(CHECK_DIR)/stage_slack_fault
+	$(CHECK_PYTHON) tests/break_checks.py stages $< $(CHECK_DIR)/broken_stages.odb
+	! INPUT_ODB=$(CHECK_DIR)/broken_stages.odb PARASITICS=placement CLONE_RECORD=$(BUILD)/place/clone_record.csv \
+	  REPORT_DIR=$(CHECK_DIR)/stage_slack_fault $(CHECK_OPENROAD) flow/stage_slack.tcl \
+	  > $(CHECK_DIR)/stage_slack_fault/stage_slack.log 2>&1
+	grep -q "^FAIL  stage E16 has no endpoint" $(CHECK_DIR)/stage_slack_fault/stage_slack.log
+
+# Utilisation and clock trees, and the placed database seen to fail for want of a tree
+clock-report: $(CLOCK_ODB)
+	mkdir -p $(REPORT_DIR)
+	INPUT_ODB=$(CLOCK_ODB) SPEF_SLOW=$(CHECK_SPEF) SPEF_FAST=$(CHECK_SPEF_FAST) REPORT_DIR=$(REPORT_DIR) \
+	  $(CHECK_OPENROAD) flow/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/clock_report.log
+
+clock-report-fault: $(BUILD)/place/aqp.odb
+	mkdir -p $(CHECK_DIR)/clock_report_fault
+	! INPUT_ODB=$< REPORT_DIR=$(CHECK_DIR)/clock_report_fault $(CHECK_OPENROAD) flow/clock_report.tcl \
+	  > $(CHECK_DIR)/clock_report_fault/clock_report.log 2>&1
+	grep -q "^FAIL  no clock tree" $(CHECK_DIR)/clock_report_fault/clock_report.log
+
+own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
+  clock-report clock-report-fault

@@ -1,0 +1,221 @@
+# Clock trees and timing repair
+source flow/setup.tcl
+set ::flow_scan_en_free 1
+read_sdc $::env(SDC_FILE)
+set out $::env(STAGE_DIR)
+set start [clock seconds]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
+# registers, so their clock pins wait off the tree and are hung on the register tree below.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend srams [list $inst [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
+# Trees for clk and ring_clk
+# Small leaf clusters keep the spread inside each gated group to about 20 ps.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -balance_levels -repair_clock_nets
+set tree_time [expr {[clock seconds] - $start}]
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+
+# Buffered nets of a tree, below a clock gate's or a port's net
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets {*}[tree_nets $output]
+    }
+  }
+  return $nets
+}
+
+# Latest or earliest rising clock edge at a pin, over the corners
+proc rising_arrival {pin side} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+  if {$path eq "NULL"} {
+    return NaN
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Each facing pair of SRAMs gets a clock buffer at the top of its channel, beside both clock
+# pins, fed from the nearest tree net that leaves the pair about 60 ps (slow corner) ahead of the
+# registers' mean. Their inputs need 50 ps of hold, which the launching registers' own delay then
+# covers with few hold buffers, while the read and write paths keep hundreds of ps.
+set sram_lead 60.0
+set feed_delay 50.0
+set mean [mean_clock_arrival clk slow]
+set pins {}
+foreach sram $srams {
+  lassign $sram inst net_name
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  lappend pins [list $inst $pin_x $pin_y $net_name]
+}
+set pairs {}
+set previous_x -1e30
+foreach pin [lsort -integer -index 1 $pins] {
+  lassign $pin inst pin_x pin_y net_name
+  if {$pin_x - $previous_x > 20 * $dbu} {
+    set key [list $pin_x $net_name]
+  }
+  dict lappend pairs $key $pin
+  set previous_x $pin_x
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set report [open $out/sram_clock.rpt w]
+puts $report [format "%-10s %-30s %12s %14s  SRAMs" buffer "fed from" "wire (um)" "feed (ps)"]
+set index 0
+dict for {key members} $pairs {
+  set net_name [lindex $key 1]
+  set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members])}]
+  set y [expr {[tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]] - 2 * $dbu}]
+  set best ""
+  set best_distance 1e30
+  foreach net [tree_nets [$block findNet $net_name]] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [rising_arrival $pin max]
+    if {$arrival eq "NaN" || $arrival > $mean - $sram_lead - $feed_delay} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 6 "no clock net is early enough for the SRAMs at x [expr {$x / $dbu}] um"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    [[lindex $member 0] findITerm clk] connect $net
+  }
+  puts $report [format "%-10s %-30s %12.1f %14.1f  %s" sram_clock_buffer_$index [$best getName] \
+    $best_distance $best_arrival [lmap member $members {[lindex $member 0] getName}]]
+  incr index
+}
+puts $report [format "register mean, slow corner: %.1f ps" $mean]
+close $report
+detailed_placement
+estimate_parasitics -placement
+
+# Tree before repair
+report_clock_skew -scenes slow > $out/clock_before_repair.rpt
+report_clock_latency -scenes slow >> $out/clock_before_repair.rpt
+report_worst_slack -max >> $out/clock_before_repair.rpt
+report_tns -max >> $out/clock_before_repair.rpt
+report_worst_slack -min >> $out/clock_before_repair.rpt
+
+# Setup, then hold at both corners. The hold margin covers the step from placement estimates to
+# extracted wires.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Clocks, per corner
+set report $out/clock.rpt
+report_clock_skew -scenes slow > $report
+report_clock_skew -scenes fast -hold >> $report
+report_clock_latency -scenes slow >> $report
+report_clock_latency -scenes fast >> $report
+set handle [open $report a]
+puts $handle "\nRegister clock pins, latest rising edge at slow and earliest at fast (ps)"
+puts $handle [format "%-9s %-5s %6s %8s %8s %8s %8s" clock corner pins first mean last skew]
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set pin [sta::find_pin [$inst getName]/CLK]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  dict lappend arrivals "$clock slow" [rising_arrival $pin max]
+  dict lappend arrivals "$clock fast" [rising_arrival $pin min]
+}
+dict for {key values} $arrivals {
+  set first [tcl::mathfunc::min {*}$values]
+  set last [tcl::mathfunc::max {*}$values]
+  puts $handle [format "%-9s %-5s %6d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $values] $first \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $last [expr {$last - $first}]]
+}
+puts $handle "\nSRAM clock pins, latest (slow) and earliest (fast) arrival in ps"
+foreach sram $srams {
+  set pin [sta::find_pin [[lindex $sram 0] getName]/clk]
+  puts $handle [format "  %-36s %8.1f %8.1f" [[lindex $sram 0] getName] [rising_arrival $pin max] \
+    [rising_arrival $pin min]]
+}
+close $handle
+
+# Timing. Setup is read at the slow corner and hold at the fast one.
+set handle [open $out/timing.rpt w]
+puts $handle [format "setup WNS slow  %8.1f ps" [sta::worst_slack -scene slow -max]]
+puts $handle [format "setup TNS slow  %8.1f ps" [sta::total_negative_slack -scene slow -max]]
+puts $handle [format "hold WNS fast   %8.1f ps" [sta::worst_slack -scene fast -min]]
+puts $handle [format "hold TNS fast   %8.1f ps" [sta::total_negative_slack -scene fast -min]]
+puts $handle [format "hold WNS slow   %8.1f ps" [sta::worst_slack -scene slow -min]]
+close $handle
+report_check_types -scenes slow -max_slew -max_capacitance -violators >> $out/timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pin} -digits 1 > $out/setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pin} -digits 1 > $out/hold_paths.rpt
+
+# Cells and threshold voltages
+set cells 0
+set slvt 0
+set clock_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+    incr clock_cells
+  }
+}
+set handle [open $out/area.rpt w]
+puts $handle [format "standard cells       %10d" $cells]
+puts $handle [format "clock tree cells     %10d" $clock_cells]
+puts $handle [format "SLVT cells           %10d (%.1f %%)" $slvt [expr {100.0 * $slvt / $cells}]]
+puts $handle [format "tree                 %10d s on %d threads" $tree_time $::env(THREADS)]
+puts $handle [format "run time             %10d s on %d threads" [expr {[clock seconds] - $start}] \
+  $::env(THREADS)]
+close $handle
+report_design_area
+if {$slvt > 0.35 * $cells} {
+  utl::error FLW 7 "SLVT cells are [format %.1f [expr {100.0 * $slvt / $cells}]]% of all, above 35%"
+}
+
+write_db $out/aqp.odb

@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run below is of the full design (LANES = 2, eight SRAMs) on 8 threads.
+Slack is at the slow corner for setup and at the fast corner for hold, in ps;
+placement figures have ideal clocks. Area is the core's, with the starting
+utilisation of cells and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first placement (RTL not yet complete)
+     - detailed placement
+     - -73.7
+     - -9,962
+     - -12.6
+     - not run
+     - not run
+     - 35,291 um2
+     - ``place.rst``
+   * - ties by location, flow multicycle on scan_en
+     - detailed placement
+     - -49.7
+     - -704
+     - not recorded
+     - 0
+     - not run
+     - 35,291 um2
+     - ``place.rst``
+   * - delay-mapping ABC and a final repair
+     - detailed placement
+     - +1.6
+     - 0
+     - -15.1
+     - 0
+     - not run
+     - 36,448 um2 at 52.6%
+     - ``place.rst``
+   * - first pass to GDS, from an earlier placement (stock ABC)
+     - GDS and a whole sign-off run
+     - +11.9
+     - 0
+     - -7.3
+     - 0
+     - 0
+     - 35,291 um2, 58.4% routed
+     - ``first_pass.rst``
