@@ -90,3 +90,51 @@ margin on the scan-in paths and a slew repair after global routing. None of
 them has been run yet. Power, static IR drop, gate-level simulation,
 equivalence and the crossing check have not given a figure, because they
 could not read the netlist.
+
+Per-stage slack
+---------------
+
+``flow/stage_slack.tcl`` on a copy of this run's routed database, with
+parasitics extracted by the platform's rules (not sign-off's SPEF, which the
+clone names spoil), gives the worst setup slack of each lane stage at the slow
+corner in ``func``. Every stage has positive slack; the bank turn's two cycles
+are the rows "E15 read" (+67.1 ps) and "E16" (+11.9 ps).
+
+==========================
+
+Worst setup slack at each lane pipeline stage of both lanes, mode func, slow corner
+(SS, 0.63 V, 100 C), from build/checks/snap/route/aqp.odb with parasitics extracted with the platform's rules.
+An endpoint belongs to the stage whose edge captures it.
+
+========  ===================================  ================  =========  =======  ===============================================
+stage     registers                            worst slack (ps)  endpoints  failing  worst endpoint
+========  ===================================  ================  =========  =======  ===============================================
+E0        capture registers beat, beat_valid   20.6              177        0        ``u_input.beat[15]$_DFF_P_/D``
+E1        _e1                                  266.4             152        0        ``lane1.u_lane1.vector_y_e1[0]$_DFF_P_/D``
+E2        _e2                                  36.1              227        0        ``u_lane0.row_e2[9]$_DFF_P_/D``
+E3        _e3                                  19.9              311        0        ``u_lane0.numerator_rows_e3[17]$_DFF_P_/D``
+E4        _e4                                  30.5              306        0        ``u_lane0.estimate_rows_e4[45]$_DFF_P_/D``
+E5        _e5                                  121.7             280        0        ``u_lane0.error_e5[15]$_DFF_P__clone1/D``
+E6        _e6                                  37.0              266        0        ``u_lane0.reciprocal_rows_e6[15]$_DFF_P_/D``
+E7        _e7                                  66.4              308        0        ``lane1.u_lane1.reciprocal_e7[11]$_DFF_P_/D``
+E8        _e8                                  163.6             388        0        ``u_lane0.amount_rows_e8[13]$_DFF_P_/D``
+E9        _e9                                  98.1              225        0        ``lane1.u_lane1.amount_low_e9[6]$_DFF_P_/D``
+E10       _e10                                 56.8              141        0        ``u_lane0.amount_e10[16]$_DFF_P_/D``
+E11       _e11                                 182.2             154        0        ``lane1.u_lane1.scaled_rows_e11[17]$_DFF_P_/D``
+E12       _e12                                 73.3              136        0        ``u_lane0.scaled_amount_e12[16]$_DFF_P_/D``
+E13       _e13, macro pin registers            213.7             382        0        ``lane1.u_lane1.bank_weight_e13[42]$_DFF_P_/D``
+E14       _e14, SRAM address and controls      92.1              618        0        ``u_lane0.part_rows_e14[183]$_DFF_P_/D``
+E15       _e15 but the read word               37.8              250        0        ``u_lane0.part_e15[16]$_DFF_P_/D``
+E15 read  read word raw_e15, current_e15       67.1              1152       0        ``u_lane0.current_e15[41]$_DFF_P_/D``
+E16       pending word pending                 11.9              1024       0        ``lane1.u_lane1.pending[490]$_DFF_P_/D``
+E17       SRAM write data                      456.6             1024       0        ``lane1.u_lane1.u_bank1.u_ram/wd_in[54]``
+other     lane control registers, clock gates  87.1              223        0        ``u_lane0.window_ok$_DFF_P_/D``
+========  ===================================  ================  =========  =======  ===============================================
+
+The project's other checks on this layout: the scan shift simulation passed
+through all 16 chains; the SLVT share is 0.2% (151 of 65,737 cells); and four
+lane flops (``u_lane0.forward_e14[2]`` and three of its clones) drive 25 load
+pins, one over the limit, because stitching adds an SI load to flops that
+cloning had left at exactly 24. The clock report gives a register skew of
+91.5 ps at the slow corner for ``clk``, with the SRAMs clocked 83 ps ahead of
+the register mean.
