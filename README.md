@@ -27,13 +27,14 @@ not give that layout.
 |---|---|---|---|
 | core clock, setup at SS | 841.7 ps | placed: +1.6 ps; routed: +11.9 ps | `runs/place.rst`, `runs/first_pass.rst` |
 | hold, every corner | 0 | routed: -7.3 ps at FF (23 endpoints) | `runs/first_pass.rst` |
+| per-stage setup slack, routed SS | 0 | every lane stage positive, worst E16 +11.9 ps | `runs/first_pass.rst` |
 | lane rate, workload | at least 95% | 95.98% | bench, `+test=workload` |
 | lane rate, no bi-prediction | at least 95% | 95.63% | bench, `+test=unipred` |
 | latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | every bench run |
 | mutants | 85% all, 70% control | 28 of 30, 20 of 20 | `signoff --only mutants` |
 | coverage | 90% lines and branches | 100% lines, 100% branches after one exclusion | `signoff --only coverage` |
 | SLVT share | at most 35% of cells | 0.2% routed (151 cells) | `runs/first_pass.rst` |
-| lane flop fanout | at most 24 sinks after cloning | met at placement, 131 registers cloned | `runs/place.rst` |
+| lane flop fanout | at most 24 sinks after cloning | placed: met, 131 registers cloned; routed: 4 flops at 25 after stitching | `runs/place.rst`, `runs/first_pass.rst` |
 | outline | 2:1 at 53% | core 272.16 x 133.92 um, 52.6% | floorplan |
 | clock slew at TT | 60 ps | 69.8 ps on 2 pins | `runs/first_pass.rst` |
 | routing, DRC, LVS | no violation | none (0 router markers, 0 DRC beyond a stock block's) | `runs/first_pass.rst` |
@@ -65,8 +66,8 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure):
   and IR drop; hold misses of up to 7.3 ps, clock slew on two pins and 15
   signal slews after routing.
 - The project's own sign-off scripts (scan shift through every chain, SLVT
-  and fanout, per-stage slack table, clock report) are written
-  (`checks.mk`) but have not been run on a routed layout of the committed flow.
+  and fanout, per-stage slack table, clock report) ran on copies of the
+  first-pass layout only; four lane flops drive 25 load pins there.
 - The path from `prop_ready` through 13 gate levels in `aqp_prop_out` closes
   only after a final repair by threshold voltage and size; a registered ready
   would leave margin.
