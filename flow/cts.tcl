@@ -126,6 +126,44 @@ dict for {key members} $pairs {
 }
 puts $report [format "register mean, slow corner: %.1f ps" $mean]
 close $report
+
+# The tree builder leaves some registers on branch nets between buffers. Where the long wire
+# there gives over 50 ps of clock slew at the slow corner (98 ps was seen at the typical corner
+# after routing), those registers get a leaf buffer.
+estimate_parasitics -placement
+set branch_groups 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      set pin [get_pins [[$iterm getInst] getName]/CLK]
+      if {[get_property $pin slew_max] > 50} {
+        lappend registers $iterm
+      }
+    } else {
+      incr branches
+    }
+  }
+  if {!$branches || ![llength $registers]} continue
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set location [list [expr {$x / [llength $registers] / $dbu}] [expr {$y / [llength $registers] / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location $location \
+    -load_pins [lmap iterm $registers {get_pins [[$iterm getInst] getName]/CLK}] \
+    -buffer_name clock_leaf_buffer_$branch_groups -net_name clock_leaf_$branch_groups
+  incr branch_groups
+}
+utl::info FLW 8 "gave $branch_groups groups of registers with slow clock edges a leaf buffer"
 detailed_placement
 estimate_parasitics -placement
 

@@ -54,3 +54,12 @@ utilisation of cells and SRAMs.
      - 0
      - 35,291 um2, 58.4% routed
      - ``first_pass.rst``
+   * - third pass, committed flow's placement
+     - GDS and a whole sign-off run
+     - +24.8
+     - 0
+     - -4.6
+     - 0
+     - 0
+     - 36,448 um2, 59.3% routed
+     - ``pass3.rst``

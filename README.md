@@ -18,15 +18,14 @@ What is closed and what is open is listed below.
 ## Targets and results
 
 The RTL, bench and placement figures come from commit `e7fce80` (RTL frozen at
-`cd983b7`). The routed figures come from the first pass to GDS
-(`runs/first_pass.rst`), which started from an earlier placement of the same
-RTL (stock ABC mapping, a core of 267.84 x 131.76 um), so a clean build does
-not give that layout.
+`cd983b7`). The routed figures come from the third pass to GDS (`runs/pass3.rst`), from
+the committed flow's placement; the first pass (`runs/first_pass.rst`) used
+an earlier placement.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 841.7 ps | placed: +1.6 ps; routed: +11.9 ps | `runs/place.rst`, `runs/first_pass.rst` |
-| hold, every corner | 0 | routed: -7.3 ps at FF (23 endpoints) | `runs/first_pass.rst` |
+| core clock, setup at SS | 841.7 ps | placed: +1.6 ps; routed: +24.8 ps | `runs/place.rst`, `runs/pass3.rst` |
+| hold, every corner | 0 | routed: -4.6 ps at FF on 1 endpoint | `runs/pass3.rst` |
 | per-stage setup slack, routed SS | 0 | every lane stage positive, worst E16 +11.9 ps | `runs/first_pass.rst` |
 | lane rate, workload | at least 95% | 95.98% | bench, `+test=workload` |
 | lane rate, no bi-prediction | at least 95% | 95.63% | bench, `+test=unipred` |
@@ -36,9 +35,9 @@ not give that layout.
 | SLVT share | at most 35% of cells | 0.2% routed (151 cells) | `runs/first_pass.rst` |
 | lane flop fanout | at most 24 sinks after cloning | placed: met, 131 registers cloned; routed: 4 flops at 25 after stitching | `runs/place.rst`, `runs/first_pass.rst` |
 | outline | 2:1 at 53% | core 272.16 x 133.92 um, 52.6% | floorplan |
-| clock slew at TT | 60 ps | 69.8 ps on 2 pins | `runs/first_pass.rst` |
+| clock slew at TT | 60 ps | 30.5 ps | `runs/pass3.rst` |
 | routing, DRC, LVS | no violation | none (0 router markers, 0 DRC beyond a stock block's) | `runs/first_pass.rst` |
-| static IR drop | 2% per rail | not measured: the final netlist did not read back | `runs/first_pass.rst` |
+| static IR drop | 2% per rail | 1.03% at 73.4 mW | `runs/pass3.rst` |
 
 ## Closed and open
 
@@ -59,15 +58,10 @@ Closed:
 
 Open (each failing sign-off item stands in `signoff/pending` with its figure):
 
-- A layout from the committed flow has not been routed yet; the first pass
-  used an earlier placement.
-- Clone instances named like nets, so the final netlist does not read back,
-  which stops gate-level simulation, equivalence, structure, crossings, power
-  and IR drop; hold misses of up to 7.3 ps, clock slew on two pins and 15
-  signal slews after routing.
-- The project's own sign-off scripts (scan shift through every chain, SLVT
-  and fanout, per-stage slack table, clock report) ran on copies of the
-  first-pass layout only; four lane flops drive 25 load pins there.
+- The third pass (`runs/pass3.rst`), from the committed flow, fails sign-off
+  on one hold endpoint (-4.6 ps at FF), 16 constant `qp_data` bits not yet
+  allowed, 107 crossings not yet listed in `signoff/aqp.toml`, and its figures
+  not yet recorded. Everything else passes, DRC and LVS included.
 - The path from `prop_ready` through 13 gate levels in `aqp_prop_out` closes
   only after a final repair by threshold voltage and size; a registered ready
   would leave margin.
