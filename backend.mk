@@ -3,11 +3,13 @@
 FLOW_SDC ?= constraints/aqp_func.sdc
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: stitch cts route finish
+.PHONY: stitch cts route eco finish views
 stitch: $(BUILD)/stitch/aqp.odb
 cts: $(BUILD)/cts/aqp.odb
 route: $(BUILD)/route/aqp.odb
+eco: $(BUILD)/eco/aqp.odb
 finish: $(BUILD)/final/aqp.gds
+views: $(BUILD)/views/aqp.lef
 
 # Scan chains
 $(BUILD)/stitch/inputs.stamp: FORCE
@@ -30,15 +32,32 @@ $(BUILD)/route/inputs.stamp: FORCE
 $(BUILD)/route/aqp.odb: $(BUILD)/cts/aqp.odb $(BUILD)/route/inputs.stamp
 	INPUT_ODB=$< $(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+# Hold repair on the routed block
+$(BUILD)/eco/inputs.stamp: FORCE
+	$(STAMP) flow/eco.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
+
+$(BUILD)/eco/aqp.odb: $(BUILD)/route/aqp.odb $(BUILD)/eco/inputs.stamp
+	INPUT_ODB=$< $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
 # Fill, views, GDS and the layout picture
 $(BUILD)/final/inputs.stamp: FORCE
 	$(STAMP) flow/finish.tcl flow/stream.py flow/picture.py flow/setup.tcl $(SDC) $(FLOW_SDC)
 
-$(BUILD)/final/aqp.odb: $(BUILD)/route/aqp.odb $(BUILD)/final/inputs.stamp
+$(BUILD)/final/aqp.odb: $(BUILD)/eco/aqp.odb $(BUILD)/final/inputs.stamp
 	INPUT_ODB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 
 $(BUILD)/final/aqp.gds: $(BUILD)/final/aqp.odb
 	cd $(@D) && timeout $(TIMEOUT) klayout -zz -r $(CURDIR)/flow/stream.py \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=aqp \
 	  -rd def_file=aqp.def -rd gds_file=aqp.gds 2>&1 | tee stream.log
-	openroad -python -exit flow/picture.py $(BUILD)/route/aqp.odb $(@D)/aqp.png > $(@D)/picture.log 2>&1
+	openroad -python -exit flow/picture.py $(BUILD)/eco/aqp.odb $(@D)/aqp.png > $(@D)/picture.log 2>&1
+
+# Hand-off views: abstract, netlist, timing models at both corners, constraints of both modes,
+# parasitics and GDS, each view in a session of its own
+$(BUILD)/views/aqp.lef: $(BUILD)/final/aqp.gds flow/views.tcl $(SDC)
+	mkdir -p $(@D)
+	for view in fast func shift slow; do \
+	  INPUT_ODB=$(BUILD)/final/aqp.odb FINAL_DIR=$(BUILD)/final VIEW=$$view STAGE_DIR=$(@D) \
+	    timeout $(TIMEOUT) openroad -no_splash -exit flow/views.tcl > $(@D)/$$view.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/final/aqp.spef $(BUILD)/final/aqp.gds $(@D)/

@@ -43,7 +43,7 @@ ci: $(CI_STEPS)
 
 # Whole sign-off: the level from a clean build to GDS, the sign-off command, then the project's
 # own checks. Every step runs, and the target fails if any of them failed.
-signoff: $(BUILD)/final/aqp.gds
+signoff: $(BUILD)/final/aqp.gds $(BUILD)/views/aqp.lef
 	status=0; \
 	signoff run signoff/aqp.toml --out build/signoff/aqp || status=1; \
 	$(MAKE) -k own-checks targets four-state || status=1; \
