@@ -45,7 +45,7 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 repair_timing -hold -hold_margin 5 -setup_margin 0
 
-# Only new and resized cells move in legalisation, so that routed neighbours keep their wires.
+# Only new and resized cells move in legalisation, so that the rest keeps its timed places.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -62,12 +62,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net on a changed cell are routed again
+# Detailed routing of the patch. On a reloaded routed block the router took the old wires as
+# obstacles beside fresh guides and began with about a million markers, so every signal wire
+# is removed and the block is routed again from its guides.
 set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+if {[llength $changed]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -76,7 +77,11 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
+if {[llength $changed]} {
+  detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1
+} else {
+  close [open $out/drc.rpt w]
+}
 check_antennas -report_file $out/antennas.rpt
 
 # Timing after the patch, extracted again
@@ -100,7 +105,7 @@ while {[gets $handle line] >= 0} {
 close $handle
 set handle [open $out/eco.rpt w]
 puts $handle [format "cells added or resized %8d" [llength $changed]]
-puts $handle [format "wires removed          %8d" $rerouted]
+puts $handle [format "nets routed again      %8d" $rerouted]
 puts $handle [format "router markers         %8d" $markers]
 puts $handle [format "run time               %8d s on %d threads" [expr {[clock seconds] - $start}] \
   $::env(THREADS)]

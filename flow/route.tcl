@@ -4,6 +4,14 @@ set ::flow_scan_en_free 1
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
+
+# The scan inputs are timed from the mean clock arrival, and some chain heads are clocked 25 ps
+# later. Global routes hid part of that, which left a chain head 5 ps short of hold after
+# detailed routing, so the flow asks 30 ps more hold of these inputs than sign-off does.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+  scan_in[13] scan_in[14]}]
+set_input_delay {*}[at_mean_arrival clk] -min -30 $scan_core_inputs
 set out $::env(STAGE_DIR)
 set start [clock seconds]
 set block [ord::get_db_block]
