@@ -14,7 +14,7 @@ CHECK_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 CHECK_OPENROAD = TMPDIR=/tmp THREADS=$(CHECK_THREADS) timeout 1h openroad -no_splash -exit
 
 .PHONY: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
-  clock-report clock-report-fault own-checks
+  clock-report clock-report-fault sparse-rate sparse-rate-control own-checks
 
 # Scan shift through every chain, then with one chain cut, and with one chain's inversion stated
 # wrongly to the bench and in the stitch report
@@ -75,5 +75,13 @@ clock-report-fault: $(BUILD)/place/aqp.odb
 	  > $(CHECK_DIR)/clock_report_fault/clock_report.log 2>&1
 	grep -q "^FAIL  no clock tree" $(CHECK_DIR)/clock_report_fault/clock_report.log
 
+# Lane rate on sparse passes, a case outside sign-off's twelve runs, and the same script on the
+# unipredicted case
+sparse-rate:
+	flow/bench_run.sh $(CHECK_DIR)/sparse_rate +test=sparse
+
+sparse-rate-control:
+	flow/bench_run.sh $(CHECK_DIR)/sparse_rate_control +test=unipred
+
 own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
-  clock-report clock-report-fault
+  clock-report clock-report-fault sparse-rate sparse-rate-control

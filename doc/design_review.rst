@@ -5,9 +5,12 @@ The architecture was reviewed before any design work, by reviewers who had no
 part in it and who were given only the customer's requirements and the plan.
 They worked concrete cases through the plan step by step, recomputed its
 budgets, and reported only faults that they could show with a failing case.
-Every serious finding led to a change of the plan, and so did every minor one.
-The specification now carries each fix, and the table gives the test or run
-that covers it.
+Every finding of that review (R1 to R15) led to a change of the plan, the
+specification carries each fix, and the table gives the test or run that
+covers it. A second reading of the plan against the requirements, after the
+RTL was built, gave R16 to R19. Each of them got a directed test that was run
+on the design as it stands. R16 and R19 were already handled. R17 and R18 are
+open, and ``signoff/pending`` lists them.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +177,65 @@ that covers it.
        of a beat that names one destination twice.
      - ``+test=ring_config`` (disabled lane, duplicate destinations), model
        tests of dropped records for disabled and absent lanes
+   * - R16
+     - A skip could land on rows whose words were not drained
+     - Lane 0 is on row 20 and no block in rows 21 to 29 refers to the
+       frame, so the next record skips to row 30 with a zero vector. Row 30
+       uses the words of row 14 (both in slot 7), and row 14 may still hold
+       its sum, so both rows would come out wrong.
+     - serious
+     - Already handled. A skip is a jump record, which writes nothing. After
+       a jump beyond row 2D + 8 ``stat_ready`` is held for two boundaries,
+       and the window check then holds it until the target's pairs are
+       drained.
+     - ``+test=forwarding`` (jumps of 1 to 16 rows from the first, middle
+       and last column at W = 480 and W = 32, with extreme vectors right
+       after each jump). On a copy of the RTL without the far-jump hold this
+       case failed with ``prop`` mismatches.
+   * - R17
+     - The vertical clamp is not needed
+     - A record on row 100 with ``mvy`` of +255 (7.97 rows) belongs to rows
+       107 and 108, but the clamp adds it to row 106. The 17 rows of the full
+       reach fit the banks if each bank is a 256-word circular buffer,
+       addressed ``((y >> 1) * 30 + (x >> 4)) mod 256``, whose words are
+       drained one at a time once their last source column has passed. A
+       bank of one row parity then holds at most 8 x 30 + 5 live words, and
+       the drain cost stays at 3.3%.
+     - serious
+     - Open. The change touches the addressing, the drain order, the
+       admission check and the ``prop`` beat order.
+     - Model test ``test_full_vertical_vector_of_the_requirements``, marked
+       as an expected failure
+   * - R18
+     - Sparse passes fall below 95%
+     - When 30% of the blocks are intra and send no record, a pair has about
+       672 records, during which only 23 shared drain turns pass. Held turns
+       drain too, so that shortfall costs little. The ``sparse`` case (30% of
+       groups in intra regions of 2 to 40 groups, one empty row pair per
+       lane) still gave 90.83% and 90.93%. The turns went to shared drain
+       turns (3.35%), far-jump holds (1.90%) and one hold of 145 turns after
+       the empty pair. A lane beyond row 2D + 8 while pair D drains treats
+       every jump as far, even one along its own row. After an empty pair
+       two pairs must drain, and the ``prop`` port takes one word index every
+       two turns.
+     - serious
+     - Open. A window check by word rather than by pair, as in R17, would
+       let a lane enter a pair as soon as the words that it reaches are
+       drained. A far-jump rule that compares with the row already cleared
+       by the window check would stop holding jumps along a row.
+     - ``make sparse-rate`` (the testbench's ``+test=sparse``, which fails)
+   * - R19
+     - Registers written while three frames are in progress
+     - The mapper is halfway through frame N when ``frame_mean`` and
+       ``base_qp`` are written for frame N + 1, and then lane 0 starts its
+       next pass. If that start counted, the rest of frame N would be mapped
+       with the new values.
+     - minor
+     - Already handled. The mapper takes its settings at the first record of
+       its own frame, and each lane takes the frame size at the first record
+       of its own pass.
+     - ``+test=ring_config`` (writes while the mapper is mid-frame, followed
+       by lane starts before the mapper's next frame, and the reverse order)
 
 Later changes
 -------------

@@ -149,6 +149,8 @@ half-resolution pixels. The reason is the window: a 16-row window that drains
 row pairs within the 5% throughput allowance can hold a vertical reach of only
 6 rows each way. With the clamp, a record on row ``y`` writes only rows ``y - 6``
 to ``y + 6``. The lookahead must keep its vertical search inside this range.
+Banks addressed as circular buffers and drained word by word would hold the
+whole 9-bit reach (design review R17), and that change is open.
 
 Bilinear split
 ~~~~~~~~~~~~~~
@@ -287,8 +289,18 @@ and the mapper can take any record that a beat may hold:
 A lane that cannot take a record therefore holds the whole stream, and drains
 meanwhile. ``stat_ready`` may be low at any boundary for these reasons. Each
 lane takes at least 95% of one record every two cycles with ``W = 480``, no
-back-pressure and about 1% of beats carrying mapper records. The common drain
-turns cost 3.3%, and each far jump two turns.
+back-pressure, about 1% of beats carrying mapper records and a record for
+nearly every group. Jump records count as records. The common drain turns
+cost 3.3%, and each far jump two turns.
+
+Sparse passes fall short of this. A drain turn leaves as four 128-bit beats,
+so the ``prop`` port empties one word index of a lane every two turns at
+best. After a jump over a row pair without records, about two pairs must be
+drained before the lane goes on. A lane beyond row ``2D + 8`` while pair ``D``
+is still draining also holds after every jump, even one along its own row.
+With about 30% of the groups in intra regions and one empty row pair in each
+pass, the lanes took 90.8% and 90.9% (testbench case ``sparse``). This misses
+the throughput requirement and is open.
 
 Mapper
 ------
@@ -456,7 +468,12 @@ Each applied write flips the toggle, whose ``clk``-side copy passes through an
 side loads every held configuration register. The held data then stays still
 for at least three ring cycles, far longer than the synchroniser takes. The
 loaded values take effect when the unit that uses them next starts a frame or
-pass. ``lane_enable`` acts on the record router at once, and must be changed only
+pass. Each unit keeps its own copy. The mapper takes the QP settings, the frame
+mean and the frame size at the first record of its frame, and each lane takes
+the frame size at the first record of its pass. The three units usually work
+on different frames, so a write made while the mapper is in the middle of a
+frame reaches a lane that starts a pass meanwhile at once, and the mapper only
+at its next frame. ``lane_enable`` acts on the record router at once, and must be changed only
 while the lane is between passes.
 
 Status counters go the other way by a request and acknowledge pair. The

@@ -357,7 +357,27 @@ def keyed(records, offset):
 
 # Cases
 
-def case_workload(bipred=0.5, seed=1):
+def intra_region_groups(rng, width, height, make, empty_pair, start=0.034, longest=40):
+    """Groups of a pass in which runs of 2 to longest groups, and the whole
+    row pair empty_pair, come from intra blocks and get no record."""
+    groups = Groups(width)
+    skipping = 0
+    for y in range(height):
+        for x in range(width):
+            if y >> 1 == empty_pair:
+                continue
+            if skipping:
+                skipping -= 1
+                continue
+            if rng.random() < start and (x, y) != (0, 0):
+                skipping = log_uniform(rng, 2, longest) - 1
+                continue
+            count = 2 if rng.random() < 0.06 else 1
+            groups.append((x, y, [make(x, y) for _ in range(count)]))
+    return groups
+
+
+def case_workload(bipred=0.5, seed=1, empty_pairs=None, lane1_start=10):
     rng = random.Random(seed)
     stimulus = Stimulus()
     width, height = 480, 24
@@ -366,18 +386,21 @@ def case_workload(bipred=0.5, seed=1):
 
     # The DMA skips groups that no record references in runs of a few, and
     # now and then the end of a row, which takes the jump to the next row.
-    def groups(make):
+    # With empty_pairs, about 30% of each pass lies in intra regions instead.
+    def groups(make, lane):
+        if empty_pairs:
+            return intra_region_groups(rng, width, height, make, empty_pairs[lane])
         found = random_groups(rng, width, height, skip=0.004, make=make, longest_skip=4)
         return drop_row_ends(rng, found, rng.sample(range(2, height - 1), 2))
 
-    lane0 = lane_pass_records(0, groups(lambda x, y: cost_fields(rng, bipred)))
+    lane0 = lane_pass_records(0, groups(lambda x, y: cost_fields(rng, bipred), 0))
     costs = lane_costs(lane0, width, height)
-    lane1 = lane_pass_records(1, groups(lambda x, y: cost_fields(rng, bipred, propagate=costs[(x, y)])))
+    lane1 = lane_pass_records(1, groups(lambda x, y: cost_fields(rng, bipred, propagate=costs[(x, y)]), 1))
 
     # lane 1 reads lane 0's drained rows, so it starts ten rows behind
     mixer = Mixer(rng, stimulus)
     mixer.add(1, lane0)
-    mixer.run(until=lambda: mixer.progress >= 10)
+    mixer.run(until=lambda: mixer.progress >= lane1_start)
     mixer.add(2, lane1)
     mixer.lag = 10
     mixer.run(beats=10)
@@ -394,6 +417,14 @@ def case_workload(bipred=0.5, seed=1):
 
 def case_unipred():
     return case_workload(bipred=0.0, seed=2)
+
+
+def case_sparse():
+    # Lane 0's empty pair falls after lane 1 has started and lane 1's before
+    # lane 0 ends, so that both lie inside the window of the rate figure. Lane 1
+    # starts two rows late because its own empty pair brings it two rows nearer
+    # to lane 0, and the stimulus must not hold it back.
+    return case_workload(bipred=0.0, seed=2, empty_pairs=(7, 3), lane1_start=12)
 
 
 def case_backpressure():
@@ -579,6 +610,59 @@ def case_ring_config():
     mixer.add(MAPPER_DEST, random_mapper_frame(rng, 20, 13))
     mixer.rate[MAPPER_DEST] = 0.5
     with_duplicates(mixer)
+
+    # Three frames in flight. Each unit keeps the values that it took at its
+    # own frame or pass start, whatever is written meanwhile.
+    settings = [
+        dict(base_qp=24, tree_strength=160, activity_strength=40, frame_mean=900,
+             dead_zone=1, qp_min=6, qp_max=44, frame_width=24, frame_height=20),
+        dict(base_qp=38, tree_strength=60, activity_strength=120, frame_mean=2600,
+             dead_zone=3, qp_min=20, qp_max=47, frame_width=20, frame_height=24),
+        dict(base_qp=31, tree_strength=200, activity_strength=90, frame_mean=1500,
+             dead_zone=0, qp_min=12, qp_max=51, frame_width=28, frame_height=12),
+    ]
+    sizes = [(config['frame_width'], config['frame_height']) for config in settings]
+    stimulus.configure(**settings[0])
+    stimulus.filler(WRITE_MARGIN_BEATS)
+    mixer = Mixer(rng, stimulus)
+    later_passes = {}
+    for lane in (0, 1):
+        passes = [lane_records(lane, width, height) for width, height in sizes]
+        later_passes[LANE_DEST[lane]] = len(passes[1]) + len(passes[2])
+        for records in passes:
+            mixer.add(LANE_DEST[lane], records)
+    mixer.add(MAPPER_DEST, random_mapper_frame(rng, *sizes[0]))
+
+    def mapper_left():
+        return len(mixer.queues[MAPPER_DEST])
+
+    # mapper halfway through frame N and both lanes mid-pass when the
+    # settings of the next frames are written
+    mixer.rate[MAPPER_DEST] = 1.0
+    half = mapper_left() // 2
+    mixer.run(until=lambda: mapper_left() <= half)
+    stimulus.configure(**settings[1])
+
+    # both lanes end their pass and start the next at the new size while the
+    # mapper is still in frame N
+    mixer.rate[MAPPER_DEST] = 0.02
+    mixer.run(until=lambda: all(len(mixer.queues[dest]) <= count - 40 for dest, count in later_passes.items()))
+
+    # The mapper finishes frame N, starts N + 1 with the new values, and is
+    # mid-frame when the third settings are written, with both lanes mid-pass.
+    mixer.add(MAPPER_DEST, random_mapper_frame(rng, *sizes[1]))
+    mixer.rate.update({1: 0.1, 2: 0.1, 3: 1.0})
+    frame = sizes[1][0] * sizes[1][1]
+    mixer.run(until=lambda: mapper_left() <= frame - 20)
+    stimulus.configure(**settings[2])
+
+    # the mapper starts N + 2 with the third values while the lanes stay in
+    # their pass at the second size, and then the lanes start at the third
+    mixer.add(MAPPER_DEST, random_mapper_frame(rng, *sizes[2]))
+    frame = sizes[2][0] * sizes[2][1]
+    mixer.run(until=lambda: mapper_left() <= frame // 2)
+    mixer.rate.update({1: 1.0, 2: 1.0, 3: 0.3})
+    mixer.run()
     return stimulus, {'duplicates': True}
 
 
@@ -908,6 +992,75 @@ def pass_position(records, width):
     return x, y
 
 
+JUMP_SOURCES = ('first', 'last', 'middle')
+SPREAD_MVY = list(range(-192, 193, 32))
+
+
+def jump_column(kind, width):
+    return {'first': 0, 'middle': width // 2, 'last': width - 1}[kind]
+
+
+def landing_column(kind, width, rng):
+    """Where a jump lands so that the records after it lead to the next
+    jump's source column."""
+    if kind == 'first':
+        return 0
+    if kind == 'last' and rng.random() < 0.5:
+        return width - 1
+    return jump_column(kind, width) - len(SPREAD_MVY)
+
+
+def far_jump_records(rng, lane, width, height, start, plan):
+    """One pass of jumps over 1 to 16 rows, as (distance, source column kind).
+
+    The pass jumps start rows down right after its first record. Before each
+    planned jump the source row writes every row from six above to six below,
+    so whichever slot the target row reuses holds a sum. The first records
+    after a jump reach six rows up and down with the widest horizontal
+    vectors. The pass ends with a jump that carries last.
+    """
+    def values(mvx, mvy):
+        return dict(cost_fields(rng, 0.5), mvx=mvx, mvy=mvy)
+
+    groups = Groups(width)
+    groups.append((0, 0, [values(0, 0)]))
+    x, y = landing_column(plan[0][1], width, rng), start
+    for number, (distance, kind) in enumerate(plan):
+        groups.append((x, y, [values(-1024, 0), values(1023, 192), values(rng.choice((-1024, 1023)), -192)]))
+        source = jump_column(kind, width)
+        spread = [values(rng.randint(-40, 40), mvy) for mvy in SPREAD_MVY]
+        rng.shuffle(spread)
+        if source == x:
+            groups[-1][2].extend(spread)
+        else:
+            assert source - x == len(spread)
+            for index, item in enumerate(spread):
+                groups.append((x + 1 + index, y, [item]))
+        following = plan[number + 1][1] if number + 1 < len(plan) else 'middle'
+        x, y = landing_column(following, width, rng), y + distance
+        assert y < height
+    groups.append((x, y, [values(-1024, 0), values(1023, 192), values(1023, -192)]))
+
+    records = lane_pass_records(lane, groups)
+    records[-1][0].last = 0
+    target = min(height - 1, y + 16)
+    records.append((Record(dest=LANE_DEST[lane], step=2, intra=jump_column('middle', width), inter=target,
+                           last=1), target))
+    return records
+
+
+def far_jump_part(rng, stimulus, width, height, plans):
+    """Both lanes at full rate, one pass each per pair of plans."""
+    stimulus.configure(frame_width=width, frame_height=height)
+    stimulus.filler(WRITE_MARGIN_BEATS)
+    mixer = Mixer(rng, stimulus)
+    for plan0, plan1 in plans:
+        for lane, plan in ((0, plan0), (1, plan1)):
+            start = rng.randint(1, height - 17 - sum(distance for distance, _ in plan))
+            mixer.add(LANE_DEST[lane], far_jump_records(rng, lane, width, height, start, plan))
+    mixer.run()
+
+
 def case_forwarding():
     rng = random.Random(11)
     stimulus = Stimulus()
@@ -936,6 +1089,27 @@ def case_forwarding():
     mixer.add(1, lane0)
     mixer.add(2, lane1)
     mixer.run()
+
+    # Far jumps at full width, all sixteen distances over the two lanes, and
+    # then every distance from every source column in a narrow frame
+    distances0 = [16, 1, 9, 4, 12, 2, 7, 14]
+    distances1 = [3, 15, 5, 10, 6, 13, 8, 11]
+    far_jump_part(rng, stimulus, 480, 90, [
+        ([(d, JUMP_SOURCES[i % 3]) for i, d in enumerate(distances0)],
+         [(d, JUMP_SOURCES[(i + 1) % 3]) for i, d in enumerate(distances1)])])
+    plans = []
+    for _ in range(2):
+        couples = [((d, kind), (17 - d, kind)) for d in range(1, 9) for kind in JUMP_SOURCES]
+        rng.shuffle(couples)
+        for half in (couples[:12], couples[12:]):
+            plan = [item for couple in half for item in couple]
+            rng.shuffle(plan)
+
+            # A one-row jump from the last column to the first is a step 1.
+            while any(item == (1, 'last') and following[1] == 'first' for item, following in zip(plan, plan[1:])):
+                rng.shuffle(plan)
+            plans.append(plan)
+    far_jump_part(rng, stimulus, 32, 232, [(plans[0], plans[2]), (plans[1], plans[3])])
     return stimulus, {}
 
 
@@ -977,6 +1151,7 @@ CASES = {
     'multiref': case_multiref,
     'forwarding': case_forwarding,
     'small': case_small,
+    'sparse': case_sparse,
 }
 
 

@@ -51,7 +51,7 @@ def test_case_file_format(name):
 
 def test_cases_stay_small():
     total = sum(path.stat().st_size for path in CASES.rglob('*') if path.is_file())
-    assert total < 4 << 20
+    assert total < 6 << 20
 
 
 def test_committed_stimulus_replays_to_the_committed_results():
@@ -81,7 +81,7 @@ def test_workload_shape():
     assert sum(r.last for r in mapper) >= 1
 
 
-@pytest.mark.parametrize('name', ['workload', 'unipred'])
+@pytest.mark.parametrize('name', ['workload', 'unipred', 'sparse'])
 def test_throughput_cases_meet_the_admission_conditions(name):
     events = stimulus_events(name)
     widths = [payload[1] << 8 | payload[2] for kind, payload in events
@@ -93,11 +93,13 @@ def test_throughput_cases_meet_the_admission_conditions(name):
     # about 1% of the beats carry a mapper record while both lanes run
     start = max(next(i for i, d in enumerate(destinations) if lane in d) for lane in (1, 2))
     stop = min(max(i for i, d in enumerate(destinations) if lane in d) for lane in (1, 2))
-    assert stop - start > 5000
+    assert stop - start > (3000 if name == 'sparse' else 5000)
     share = sum(3 in d for d in destinations[start:stop]) / (stop - start)
     assert 0.007 < share < 0.013
 
     # each jump skips a few groups, and only a few reach the next row
+    if name == 'sparse':
+        return
     width = 480
     for dest in (1, 2):
         x, y = 0, 0
@@ -114,9 +116,35 @@ def test_throughput_cases_meet_the_admission_conditions(name):
         assert row_changes <= 4
 
 
-def test_unipred_has_no_biprediction():
-    costs = [r for dest in (1, 2) for r in records(stimulus_events('unipred'), dest) if r.step != 2]
+@pytest.mark.parametrize('name', ['unipred', 'sparse'])
+def test_unipred_has_no_biprediction(name):
+    costs = [r for dest in (1, 2) for r in records(stimulus_events(name), dest) if r.step != 2]
     assert costs and all(r.share == 1 and r.weight == 0 for r in costs)
+
+
+def covered_groups(lane_records, width):
+    x, y = 0, 0
+    covered = set()
+    for record in lane_records:
+        if record.step == 1:
+            x, y = (x + 1, y) if x + 1 < width else (0, y + 1)
+        elif record.step == 2:
+            x, y = record.intra & 0x1FF, record.inter & 0x1FF
+        if record.step != 2:
+            covered.add((x, y))
+    return covered
+
+
+def test_sparse_has_intra_regions():
+    width, height = 480, 24
+    events = stimulus_events('sparse')
+    for dest, empty_pair in ((1, 7), (2, 3)):
+        covered = covered_groups(records(events, dest), width)
+        rows = [sum((x, y) in covered for x in range(width)) for y in range(height)]
+        assert rows[2 * empty_pair] == rows[2 * empty_pair + 1] == 0
+        others = [count for y, count in enumerate(rows) if y >> 1 != empty_pair]
+        assert 0.25 < 1 - sum(others) / (width * len(others)) < 0.35
+        assert all(count < width for count in others)
 
 
 def test_edges_cover_vector_limits():
@@ -154,3 +182,55 @@ def test_ring_reset_follows_an_odd_number_of_writes():
     # The ring's write toggle is then 1, and the reset drops it to 0.
     kinds = [kind for kind, _ in stimulus_events('ring_reset')]
     assert kinds[:kinds.index('ring_reset')].count('write') % 2 == 1
+
+
+def lane_jumps(events, dest, width):
+    """(frame width, rows jumped, source column) of every jump without last."""
+    x, y = 0, 0
+    jumps = []
+    for kind, payload in events:
+        if kind == 'write' and payload[0] & 0xF == model.ADDRESSES['frame_width']:
+            width = payload[1] << 8 | payload[2]
+        if kind != 'beat':
+            continue
+        for record in model.unpack_beat(payload):
+            if record.dest != dest:
+                continue
+            if record.step == 1:
+                x, y = (x + 1, y) if x + 1 < width else (0, y + 1)
+            elif record.step == 2:
+                target = (record.intra & 0x1FF, record.inter & 0x1FF)
+                if not record.last:
+                    jumps.append((width, target[1] - y, x))
+                x, y = target
+            if record.last:
+                x, y = 0, 0
+    return jumps
+
+
+def test_forwarding_has_far_jumps_from_every_column():
+    events = stimulus_events('forwarding')
+    jumps = lane_jumps(events, 1, 48) + lane_jumps(events, 2, 48)
+    assert {(32, rows, column) for rows in range(1, 17) for column in (0, 16, 31)} <= set(jumps)
+    assert {rows for width, rows, _ in jumps if width == 480} >= set(range(1, 17))
+    assert {column for width, _, column in jumps if width == 480} >= {0, 240, 479}
+
+
+def test_ring_config_writes_meet_three_frames_in_flight():
+    # After a write with every unit busy, the next starts come in both orders:
+    # the two lanes before the mapper, and the mapper before the lanes.
+    block = model.Block(2)
+    orders = []
+    pending = None
+    for kind, payload in stimulus_events('ring_config'):
+        if kind == 'write':
+            block.ring_command(*payload)
+            if block.mapper.busy and all(lane.busy for lane in block.lanes):
+                pending = len(block.starts)
+        elif kind == 'beat':
+            block.beat(payload)
+            if pending is not None and len(block.starts) >= pending + 3:
+                orders.append(tuple(unit for _, unit in block.starts[pending:pending + 3]))
+                pending = None
+    assert any(order[2] == 'mapper' for order in orders)
+    assert any(order[0] == 'mapper' for order in orders)

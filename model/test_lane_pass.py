@@ -196,3 +196,19 @@ def test_multireference_sum_r3():
             assert field(data, f) == total
         assert last == separate[0][index][0]
     assert any(data for _, data in combined)
+
+
+@pytest.mark.xfail(strict=True, reason='the window clamps the vertical reach to six rows')
+def test_full_vertical_vector_of_the_requirements():
+    # mvy = +255 on row 100 is 7.97 rows down, so the cost belongs to rows 107 and 108
+    width, height = 16, 112
+    block = lane_block(width, height)
+    send(block, cost(step=0, intra=0), Record(dest=1, step=2, intra=5, inter=100),
+         cost(step=0, intra=3000, inter=1000, propagate=5000, mvy=255, last=1))
+    count = model.words_per_pair(width)
+    rows = set()
+    for index, (_, data) in enumerate(block.lanes[0].beats):
+        pair, rest = divmod(index, 4 * count)
+        if data:
+            rows.add(2 * pair + (rest % 4 >> 1))
+    assert rows == {107, 108}

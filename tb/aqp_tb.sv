@@ -1489,7 +1489,7 @@ module aqp_tb;
       saturate_counters();
     end
     check_bank_writes();
-    if (test_name == "workload" || test_name == "unipred") begin
+    if (test_name == "workload" || test_name == "unipred" || test_name == "sparse") begin
       check_lane_rate();
     end
 
@@ -1524,7 +1524,7 @@ module aqp_tb;
 
     case (test_name)
       "core_reset": run_core_reset();
-      "workload", "unipred", "backpressure", "ring_reset", "ring_config", "edges", "mapper", "multiref", "forwarding", "small": begin
+      "workload", "unipred", "backpressure", "ring_reset", "ring_config", "edges", "mapper", "multiref", "forwarding", "small", "sparse": begin
         load_case(test_name);
         watchdog_cycles = 4 * case_cycles() + 20000;
         initial_reset();
