@@ -184,10 +184,35 @@ except the synchronisers is on a chain. The ASAP7 scan flop has only an
 inverted output, so each chain inverts its data an odd or even number of
 times, and the flow records which for the test program.
 
+Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en``
+is not timed there. The flow gives its paths 11 core cycles for setup, so the
+tester must keep ``scan_en`` steady for at least 11 core cycles (9.3 ns) before
+the capture edge and after the last shift edge.
+
 Hand-off views
 --------------
 
-``make`` builds the views that the encoder's top level takes: GDS, LEF,
-Liberty, the netlist, SPEF and the SDC of each mode. The README lists them
-with their paths once they have been produced. Figures that rest on the
-abstract SRAM model are estimates.
+``make views`` builds the views that the encoder's top level takes, in
+``build/aqp/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``aqp.gds``
+     - layout with the kit's cells merged, the SRAMs as empty cells of their own name
+   * - ``aqp.lef``
+     - abstract, from the routed block
+   * - ``aqp_slow.lib``, ``aqp_fast.lib``
+     - timing models at SS and FF, each written with only its corner loaded
+   * - ``aqp.v``
+     - netlist without filler cells
+   * - ``aqp.spef``
+     - parasitics of the routed block
+   * - ``aqp_func.sdc``, ``aqp_shift.sdc``
+     - constraints of each mode, with the clock tree built
+
+The timing models leave out the port drivers of the block's own SDC, which
+stand for the encoder's logic and would otherwise be counted into every arc.
+Figures that rest on the abstract SRAM model are estimates.

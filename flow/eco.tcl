@@ -84,6 +84,9 @@ if {[llength $changed]} {
 }
 check_antennas -report_file $out/antennas.rpt
 
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $out/aqp.odb
+
 # Timing after the patch, extracted again
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/aqp.spef
@@ -110,5 +113,3 @@ puts $handle [format "router markers         %8d" $markers]
 puts $handle [format "run time               %8d s on %d threads" [expr {[clock seconds] - $start}] \
   $::env(THREADS)]
 close $handle
-
-write_db $out/aqp.odb
