@@ -63,3 +63,12 @@ utilisation of cells and SRAMs.
      - 0
      - 36,448 um2, 59.3% routed
      - ``pass3.rst``
+   * - hold ECO on the third pass (database written after extraction)
+     - GDS and a whole sign-off run
+     - +31.4
+     - 0
+     - +4.7
+     - 0
+     - 27,664
+     - 36,448 um2, 59.3% routed
+     - ``eco_pass3.rst``
