@@ -72,3 +72,12 @@ utilisation of cells and SRAMs.
      - 27,664
      - 36,448 um2, 59.3% routed
      - ``eco_pass3.rst``
+   * - fourth pass, make signoff from a clean clone, hold ECO
+     - GDS, views and a whole sign-off run (SIGNOFF PASS on record)
+     - +13.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 36,448 um2, 59.5% routed
+     - ``pass4.rst``
