@@ -244,3 +244,23 @@ Work that changes the architecture later gets the same review before it is
 carried out, and its findings are added to this table.
 
 A row's cover is a plan until the run or report is on record in ``runs/``.
+
+The change for R17 and R18 has been worked out on paper only and not yet
+reviewed. Each bank becomes a 256-word circular buffer, addressed
+``((y >> 1) * 30 + (x >> 4)) mod 256``. A word of row ``r`` covering columns
+``16c`` to ``16c + 15`` is finished once the lane has passed column
+``16c + 47`` of row ``r + 8``, because no later record can reach it. The two
+banks of one row parity then hold about 8 x 30 + 6 live words. Draining
+works on the two banks of one row parity at a time, so each parity has its own
+stream of finished words in row order, and a drain turn serves both streams
+when both have a word due. Admission compares the newest word that a record
+three groups ahead can reach with the oldest undrained word of the same parity.
+
+Three points need the review before the RTL is written. Draining two rows of
+a pair together does not fit, because the even banks would keep row
+``2q - 8`` while row ``2q + 8`` is written, 272 words in all. With separate
+streams the even words fall due during even source rows and the odd words
+during odd ones, so a stream can lag by up to about 14 words at 16 drain turns
+a row, against 11 words of room, and the lane then holds for a few turns.
+The two streams also leave the ``prop`` port in an order that depends on
+timing, so the port needs a tag for the row parity or a fixed interleave.

@@ -69,6 +69,12 @@ that followed (``--record``) gave::
 
     SIGNOFF PASS aqp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A third whole run on the same layout, at commit ``32b3b1d`` with the figures
+recorded, judged the record too::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS aqp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 

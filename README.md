@@ -13,10 +13,11 @@ SRAMs stand along the north edge, lane 0 (blue) in the west and lane 1 (green)
 in the east, with the mapper (purple), the input stage (orange), the `prop`
 output FIFOs (magenta) and the ring and configuration (cyan) between them.
 
-**Status: not signed off.** The sign-off command passes every check on the
-fourth pass's layout, but two items of the requirements are missed and stand
-in `signoff/pending`: the lane rate on sparse passes (90.83% against 95%) and
-the full 9-bit vertical vector, which the design clamps to six rows.
+**Status: not signed off.** `signoff run signoff/aqp.toml` gives SIGNOFF
+PASS on the fourth pass's layout (29 checks, commit `32b3b1d`), but two items
+of the requirements are missed and stand in `signoff/pending`: the lane rate
+on sparse passes (90.83% against 95%, `make sparse-rate` fails) and the full
+9-bit vertical vector, which the design clamps to six rows.
 
 ## Targets and results
 
@@ -60,8 +61,9 @@ Closed:
   stitching, clock trees, routing, a hold ECO on the routed block, fill, GDS,
   abstract, netlist, timing models at SS and FF, SPEF and the SDC of both
   modes.
-- A whole `signoff run` of the fourth pass with every check passing but the
-  record, which the following recording run wrote (`runs/signoff.csv`).
+- Whole `signoff run`s of the fourth pass: every check passed but the
+  record, the recording run wrote `runs/signoff.csv`, and the run after it
+  gave SIGNOFF PASS with the record judged.
 - The project's own checks on the fourth pass: scan shift through all 16
   chains, SLVT share and lane fanout, the per-stage slack table and clone
   record, the clock report, the floorplan and scan targets and the four-state
