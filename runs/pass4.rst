@@ -111,9 +111,22 @@ The worst setup path is ``prop_ready`` to ``u_prop_out.word_select[1][6]``
 ``u_lane0.pending[475]`` (+1.5 ps at FF).
 
 The register skew of ``clk`` is 152 ps at SS, against 80 ps on the third
-pass. The ECO routed the clock nets again with the rest, and the skew at the
-tree stage was not recorded, so which step added it is not known yet. Setup,
-hold and port skew (37.4 ps of 42.1) pass with it.
+pass. Setup, hold and port skew (37.4 ps of 42.1) pass with it. The clock
+report on the databases of each stage gives 93 ps after the tree (placement
+estimates), 150.7 ps after detailed routing and 152.1 ps after the ECO, so the
+routing added it. The latest pins are lane 0's pending registers of bank 2,
+and their clock path shows why::
+
+    15   33.2   36.2   27.2 1090.7 ^ clkbuf_2_3_0_u_lane0.clock_bank_even/Y (BUFx12_ASAP7_75t_L)
+                164.1   48.9 1139.6 ^ clkbuf_leaf_28_u_lane0.clock_bank_even/A (BUFx8_ASAP7_75t_L)
+    17   12.5   33.8   55.8 1195.4 ^ clkbuf_leaf_28_u_lane0.clock_bank_even/Y (BUFx8_ASAP7_75t_L)
+
+The two buffers stand 37 um apart and did not move, but the wire between them
+takes 48.9 ps and reaches the leaf buffer with 164 ps of slew. The tree was
+built against M5 wire resistance, while the route stage lets clock nets use
+M2 to M7. Routing clock nets on M4 to M7 would match the tree's estimate.
+That change, and a second hold round in the route stage, are for the next
+pass and were not run.
 
 Own checks
 ----------
