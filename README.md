@@ -79,6 +79,11 @@ Open (each stands in `signoff/pending` with its figure):
   deviation from the customer's 9-bit vector that the specification states.
   Circular bank addressing with word-by-word draining would hold the whole
   reach (design review R17), and would also serve R18.
+- The `clk` register skew grows from 93 ps after the tree to 152 ps after
+  routing, because clock nets may take M2 and M3 while the tree was built
+  against M5 resistance (`runs/pass4.rst`). Routing clock nets on M4 to M7,
+  and a second hold round in the route stage to shrink the ECO, are the next
+  flow changes. Neither has been run.
 - The path from `prop_ready` through 13 gate levels in `aqp_prop_out` closes
   with 13 ps to spare. A registered ready would leave more.
 - Sign-off never times a change of `scan_en`, because both modes hold it by
