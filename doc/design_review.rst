@@ -245,8 +245,7 @@ carried out, and its findings are added to this table.
 
 A row's cover is a plan until the run or report is on record in ``runs/``.
 
-The change for R17 and R18 has been worked out on paper only and not yet
-reviewed. Each bank becomes a 256-word circular buffer, addressed
+The change for R17 and R18 has been worked out on paper only. Each bank becomes a 256-word circular buffer, addressed
 ``((y >> 1) * 30 + (x >> 4)) mod 256``. A word of row ``r`` covering columns
 ``16c`` to ``16c + 15`` is finished once the lane has passed column
 ``16c + 47`` of row ``r + 8``, because no later record can reach it. The two
@@ -264,3 +263,54 @@ during odd ones, so a stream can lag by up to about 14 words at 16 drain turns
 a row, against 11 words of room, and the lane then holds for a few turns.
 The two streams also leave the ``prop`` port in an order that depends on
 timing, so the port needs a tag for the row parity or a fixed interleave.
+
+A review of this sketch, with a turn-level Python model of it rather than a
+simulation of RTL, confirmed 246 live words at W = 480 (10 to 11 words of
+room) and about 16 drain turns a row, and found five faults that the change
+must answer before its RTL is written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30
+
+   * - row
+     - failing case
+     - severity
+     - fix
+   * - P1
+     - A jump along a row is checked against the position before it. Lane 0
+       at (40, 100) jumps to (400, 100), and the next record (``mvx``
+       +1023, ``mvy`` +255) writes group (432, 108), whose word is still
+       row 92's word 11, since an 8-bit address difference shows 11 where
+       the true distance is 267.
+     - serious
+     - Check a jump's target plus three groups against the oldest undrained
+       word of each parity, with linear word numbers, and hold two
+       boundaries when it fails.
+   * - P2
+     - Sparse passes still miss. With drains only in turns without a
+       record, a stream lags about 15 words a sparse row, and the model gave
+       94.1% to 95.0% with one or two words of margin, and 94.5% with the
+       present two-entry ``prop`` FIFO.
+     - serious
+     - Drain in the slot of a jump record, which writes nothing (95.9% in
+       the model), and give each lane about four ``prop`` entries to cover
+       the credit loop.
+   * - P3
+     - A fixed interleave fails either way. Even and odd words of one index
+       together need 270 live words, and strict row order with one stream a
+       turn gave 94.4% and 94.2% on dense passes.
+     - serious
+     - Tag each ``prop`` beat with its row parity, and define ``prop_last``
+       and the end of a pass again.
+   * - P4
+     - The reset sweep writes addresses 0 to 239 only, and the circular
+       buffer uses all 256.
+     - serious
+     - Sweep 256 words.
+   * - P5
+     - Narrow frames keep a stride of 30 words a pair, so almost no lag is
+       allowed. The model gave 80.4% at W = 4 and 89.3% at W = 17.
+     - minor
+     - Address rows with a stride of ``ceil(W / 16)`` from a running base,
+       and finish a word at column ``min(16c + 47, W - 1)``.
