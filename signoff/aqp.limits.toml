@@ -94,3 +94,8 @@ max = 17
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 2:1 at 53% starting utilisation, die 276.48 x 138.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 38220.6
