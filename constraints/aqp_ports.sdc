@@ -13,7 +13,7 @@ set_output_delay {*}$core -max $stat_budget [get_ports stat_ready]
 set_output_delay {*}$core -min 0 [get_ports stat_ready]
 
 # Propagate stream, south edge
-set prop_outputs [get_ports {prop_valid prop_data[*] prop_lane prop_last}]
+set prop_outputs [get_ports {prop_valid prop_data[*] prop_lane prop_row_odd prop_last}]
 set_output_delay {*}$core -max $prop_budget $prop_outputs
 set_output_delay {*}$core -min 0 $prop_outputs
 set_input_delay {*}$core -max $prop_budget [get_ports prop_ready]

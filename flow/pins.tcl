@@ -52,7 +52,7 @@ set west [expr {$centre - $pitch - [llength $slot0] * $pitch}]
 place_row $slot0 M5 south $west $pitch
 place_row {clk rst_n} M5 south [expr {$centre - $pitch / 2}] $pitch
 place_row $slot1 M5 south [expr {$centre + 1.5 * $pitch}] $pitch
-set prop [concat [lreverse [ports {prop_data[*]}]] {prop_last prop_lane prop_valid prop_ready}]
+set prop [concat [lreverse [ports {prop_data[*]}]] {prop_last prop_row_odd prop_lane prop_valid prop_ready}]
 place_row $prop M5 south [expr {$west - 4.32 - [llength $prop] * $pitch}] $pitch
 
 # East edge, on M4, low beside the mapper

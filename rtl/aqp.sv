@@ -16,6 +16,7 @@ module aqp #(
     input  logic         prop_ready,
     output logic [127:0] prop_data,
     output logic         prop_lane,
+    output logic         prop_row_odd,
     output logic         prop_last,
 
     output logic         qp_valid,
@@ -85,7 +86,6 @@ module aqp #(
     logic        write_toggle;
     logic        status_request;
     logic [15:0] status_dropped;
-    logic [15:0] status_clamped;
     logic        status_acknowledge;
 
     logic [5:0]  base_qp;
@@ -100,19 +100,23 @@ module aqp #(
     logic [1:0]  lane_enable;
 
     // Core signals
-    logic [LANES-1:0]        lane_record_valid;
-    logic [LANES-1:0][87:0]  lane_record;
-    logic [LANES-1:0]        lane_ok;
-    logic [LANES-1:0][8:0]   jump_row_limit;
-    logic [LANES-1:0]        drain_valid;
-    logic [LANES-1:0][511:0] drain_words;
-    logic [LANES-1:0]        drain_last;
-    logic [LANES-1:0]        drain_credit;
-    logic [LANES-1:0]        clamped;
-    logic                    mapper_record_valid;
-    logic [87:0]             mapper_record;
-    logic                    mapper_ok;
-    logic [1:0]              dropped_count;
+    logic [LANES-1:0]           lane_record_valid;
+    logic [LANES-1:0][87:0]     lane_record;
+    logic [LANES-1:0]           lane_ok;
+    logic [LANES-1:0][1:0][9:0] window_row_limit;
+    logic [LANES-1:0][1:0][9:0] window_column_limit;
+    logic [LANES-1:0][1:0]      window_row_full;
+    logic [LANES-1:0][8:0]      wrap_column;
+    logic [LANES-1:0]           drain_valid;
+    logic [LANES-1:0][511:0]    drain_words;
+    logic [LANES-1:0]           drain_even;
+    logic [LANES-1:0]           drain_odd;
+    logic [LANES-1:0]           drain_last;
+    logic [LANES-1:0]           drain_credit;
+    logic                       mapper_record_valid;
+    logic [87:0]                mapper_record;
+    logic                       mapper_ok;
+    logic [1:0]                 dropped_count;
 
     aqp_input #(
         .LANES (LANES)
@@ -125,7 +129,10 @@ module aqp #(
         .stat_data           (stat_data),
         .lane_enable         (lane_enable),
         .lane_ok             (lane_ok),
-        .jump_row_limit      (jump_row_limit),
+        .window_row_limit    (window_row_limit),
+        .window_column_limit (window_column_limit),
+        .window_row_full     (window_row_full),
+        .wrap_column         (wrap_column),
         .mapper_ok           (mapper_ok),
         .lane_record_valid   (lane_record_valid),
         .lane_record         (lane_record),
@@ -135,38 +142,46 @@ module aqp #(
     );
 
     aqp_lane u_lane0 (
-        .clk            (clk),
-        .reset          (reset),
-        .scan_en        (scan_en),
-        .record_valid   (lane_record_valid[0]),
-        .record         (lane_record[0]),
-        .frame_width    (frame_width),
-        .frame_height   (frame_height),
-        .lane_ok        (lane_ok[0]),
-        .drain_valid    (drain_valid[0]),
-        .drain_words    (drain_words[0]),
-        .drain_last     (drain_last[0]),
-        .drain_credit   (drain_credit[0]),
-        .clamped        (clamped[0]),
-        .jump_row_limit (jump_row_limit[0])
+        .clk                 (clk),
+        .reset               (reset),
+        .scan_en             (scan_en),
+        .record_valid        (lane_record_valid[0]),
+        .record              (lane_record[0]),
+        .frame_width         (frame_width),
+        .frame_height        (frame_height),
+        .lane_ok             (lane_ok[0]),
+        .drain_valid         (drain_valid[0]),
+        .drain_words         (drain_words[0]),
+        .drain_even          (drain_even[0]),
+        .drain_odd           (drain_odd[0]),
+        .drain_last          (drain_last[0]),
+        .drain_credit        (drain_credit[0]),
+        .window_row_limit    (window_row_limit[0]),
+        .window_column_limit (window_column_limit[0]),
+        .window_row_full     (window_row_full[0]),
+        .wrap_column         (wrap_column[0])
     );
 
     if (LANES > 1) begin : lane1
         aqp_lane u_lane1 (
-            .clk            (clk),
-            .reset          (reset),
-            .scan_en        (scan_en),
-            .record_valid   (lane_record_valid[1]),
-            .record         (lane_record[1]),
-            .frame_width    (frame_width),
-            .frame_height   (frame_height),
-            .lane_ok        (lane_ok[1]),
-            .drain_valid    (drain_valid[1]),
-            .drain_words    (drain_words[1]),
-            .drain_last     (drain_last[1]),
-            .drain_credit   (drain_credit[1]),
-            .clamped        (clamped[1]),
-            .jump_row_limit (jump_row_limit[1])
+            .clk                 (clk),
+            .reset               (reset),
+            .scan_en             (scan_en),
+            .record_valid        (lane_record_valid[1]),
+            .record              (lane_record[1]),
+            .frame_width         (frame_width),
+            .frame_height        (frame_height),
+            .lane_ok             (lane_ok[1]),
+            .drain_valid         (drain_valid[1]),
+            .drain_words         (drain_words[1]),
+            .drain_even          (drain_even[1]),
+            .drain_odd           (drain_odd[1]),
+            .drain_last          (drain_last[1]),
+            .drain_credit        (drain_credit[1]),
+            .window_row_limit    (window_row_limit[1]),
+            .window_column_limit (window_column_limit[1]),
+            .window_row_full     (window_row_full[1]),
+            .wrap_column         (wrap_column[1])
         );
     end
 
@@ -179,12 +194,15 @@ module aqp #(
         .scan_en      (scan_en),
         .drain_valid  (drain_valid),
         .drain_words  (drain_words),
+        .drain_even   (drain_even),
+        .drain_odd    (drain_odd),
         .drain_last   (drain_last),
         .drain_credit (drain_credit),
         .prop_valid   (prop_valid),
         .prop_ready   (prop_ready),
         .prop_data    (prop_data),
         .prop_lane    (prop_lane),
+        .prop_row_odd (prop_row_odd),
         .prop_last    (prop_last)
     );
 
@@ -235,13 +253,10 @@ module aqp #(
         .write_toggle       (write_toggle),
         .status_request     (status_request),
         .status_dropped     (status_dropped),
-        .status_clamped     (status_clamped),
         .status_acknowledge (status_acknowledge)
     );
 
-    aqp_config #(
-        .LANES (LANES)
-    ) u_config (
+    aqp_config u_config (
         .clk                    (clk),
         .reset                  (reset),
         .scan_en                (scan_en),
@@ -259,10 +274,8 @@ module aqp #(
         .ring_reset_state       (ring_reset),
         .status_request         (status_request),
         .status_dropped         (status_dropped),
-        .status_clamped         (status_clamped),
         .status_acknowledge     (status_acknowledge),
         .dropped_count          (dropped_count),
-        .clamped                (clamped),
         .base_qp                (base_qp),
         .tree_strength          (tree_strength),
         .activity_strength      (activity_strength),

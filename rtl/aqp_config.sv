@@ -1,46 +1,42 @@
 // The clk side keeps its own copies of the ring registers and loads all of
 // them when the synchronised write toggle changes, and once after its own
 // reset. While the ring domain is in reset the toggle is followed but not
-// acted on, so a ring reset alone never reaches the core. The status counters
-// go back to the ring as snapshots, one per request and acknowledge.
-module aqp_config #(
-    parameter int LANES = 2
-) (
-    input  logic             clk,
-    input  logic             reset,
-    input  logic             scan_en,
+// acted on, so a ring reset alone never reaches the core. The status counter
+// goes back to the ring as snapshots, one per request and acknowledge.
+module aqp_config (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        scan_en,
 
-    input  logic [5:0]       ring_base_qp,
-    input  logic [7:0]       ring_tree_strength,
-    input  logic [7:0]       ring_activity_strength,
-    input  logic [11:0]      ring_frame_mean,
-    input  logic [2:0]       ring_dead_zone,
-    input  logic [5:0]       ring_qp_min,
-    input  logic [5:0]       ring_qp_max,
-    input  logic [8:0]       ring_frame_width,
-    input  logic [8:0]       ring_frame_height,
-    input  logic [1:0]       ring_lane_enable,
-    input  logic             write_toggle,
-    input  logic             ring_reset_state,
+    input  logic [5:0]  ring_base_qp,
+    input  logic [7:0]  ring_tree_strength,
+    input  logic [7:0]  ring_activity_strength,
+    input  logic [11:0] ring_frame_mean,
+    input  logic [2:0]  ring_dead_zone,
+    input  logic [5:0]  ring_qp_min,
+    input  logic [5:0]  ring_qp_max,
+    input  logic [8:0]  ring_frame_width,
+    input  logic [8:0]  ring_frame_height,
+    input  logic [1:0]  ring_lane_enable,
+    input  logic        write_toggle,
+    input  logic        ring_reset_state,
 
-    output logic             status_request,
-    output logic [15:0]      status_dropped,
-    output logic [15:0]      status_clamped,
-    input  logic             status_acknowledge,
+    output logic        status_request,
+    output logic [15:0] status_dropped,
+    input  logic        status_acknowledge,
 
-    input  logic [1:0]       dropped_count,
-    input  logic [LANES-1:0] clamped,
+    input  logic [1:0]  dropped_count,
 
-    output logic [5:0]       base_qp,
-    output logic [7:0]       tree_strength,
-    output logic [7:0]       activity_strength,
-    output logic [11:0]      frame_mean,
-    output logic [2:0]       dead_zone,
-    output logic [5:0]       qp_min,
-    output logic [5:0]       qp_max,
-    output logic [8:0]       frame_width,
-    output logic [8:0]       frame_height,
-    output logic [1:0]       lane_enable
+    output logic [5:0]  base_qp,
+    output logic [7:0]  tree_strength,
+    output logic [7:0]  activity_strength,
+    output logic [11:0] frame_mean,
+    output logic [2:0]  dead_zone,
+    output logic [5:0]  qp_min,
+    output logic [5:0]  qp_max,
+    output logic [8:0]  frame_width,
+    output logic [8:0]  frame_height,
+    output logic [1:0]  lane_enable
 );
 
     // Crossings from the ring domain
@@ -121,35 +117,27 @@ module aqp_config #(
         end
     end
 
-    // Saturating status counters. The increments are registered first, so
-    // that the counters start from flops and not from the router.
+    // Saturating status counter. The increment is registered first, so that
+    // the counter starts from flops and not from the router.
     logic [15:0] dropped_records;
-    logic [15:0] clamped_records;
     logic [1:0]  dropped_step;
-    logic [1:0]  clamped_step;
     logic [16:0] dropped_sum;
-    logic [16:0] clamped_sum;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             dropped_step <= 2'd0;
-            clamped_step <= 2'd0;
         end else begin
             dropped_step <= dropped_count;
-            clamped_step <= 2'(clamped[0]) + ((LANES > 1) ? 2'(clamped[LANES-1]) : 2'd0);
         end
     end
 
     assign dropped_sum = {1'b0, dropped_records} + {15'd0, dropped_step};
-    assign clamped_sum = {1'b0, clamped_records} + {15'd0, clamped_step};
 
     always_ff @(posedge clk) begin
         if (reset) begin
             dropped_records <= 16'd0;
-            clamped_records <= 16'd0;
         end else begin
             dropped_records <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
-            clamped_records <= clamped_sum[16] ? 16'hffff : clamped_sum[15:0];
         end
     end
 
@@ -169,7 +157,6 @@ module aqp_config #(
     always_ff @(posedge clk) begin
         if (~reset & snapshot_free) begin
             status_dropped <= dropped_records;
-            status_clamped <= clamped_records;
         end
     end
 

@@ -1,31 +1,35 @@
-// The lane adds each record's propagated amount, split bilinearly over four groups, into a
-// 16-row window of its reference frame held in four banks, and drains finished row pairs.
-// Every update takes exactly 17 cycles from acceptance to its bank write. The arithmetic runs
-// from E2 to E15, each bank reads at E14 and writes at E17, and when the next record reads the
-// same word a cycle before that write, the pending word replaces its read word. Drains use the
-// slots that carry no record, and after reset the window is swept to zero before lane_ok rises.
+// The lane adds each record's propagated amount, split bilinearly over four groups, into the
+// window of its reference frame: four banks used as circular buffers of 256 words, with rows
+// laid out ceil(W / 16) words apart. Every update takes exactly 17 cycles from acceptance to its
+// bank write, and when the next record reads the same word a cycle before that write, the pending
+// word replaces its read word. The even and the odd rows drain as two streams of finished words in
+// every slot without an update, and admission keeps each write clear of words not yet drained.
 
 module aqp_lane (
-    input  logic         clk,
-    input  logic         reset,
-    input  logic         scan_en,
-    input  logic         record_valid,
+    input  logic            clk,
+    input  logic            reset,
+    input  logic            scan_en,
+    input  logic            record_valid,
     // verilator lint_off UNUSEDSIGNAL
-    input  logic [87:0]  record,
+    input  logic [87:0]     record,
     // verilator lint_on UNUSEDSIGNAL
-    input  logic [8:0]   frame_width,
-    input  logic [8:0]   frame_height,
-    output logic         lane_ok,
-    output logic         drain_valid,
-    output logic [511:0] drain_words,
-    output logic         drain_last,
-    input  logic         drain_credit,
-    output logic         clamped,
-    output logic [8:0]   jump_row_limit
+    input  logic [8:0]      frame_width,
+    input  logic [8:0]      frame_height,
+    output logic            lane_ok,
+    output logic            drain_valid,
+    output logic [511:0]    drain_words,
+    output logic            drain_even,
+    output logic            drain_odd,
+    output logic            drain_last,
+    input  logic            drain_credit,
+    output logic [1:0][9:0] window_row_limit,
+    output logic [1:0][9:0] window_column_limit,
+    output logic [1:0]      window_row_full,
+    output logic [8:0]      wrap_column
 );
 
     typedef struct packed {
-        logic [1:0][2:0] row_slot;
+        logic [1:0][7:0] row_base;
         logic [1:0][4:0] column_word;
         logic [1:0][2:0] column_field;
         logic [3:0]      active;
@@ -33,6 +37,25 @@ module aqp_lane (
         logic            row_odd;
         logic            drain_last;
     } slot_t;
+
+    // Newest word that the records up to (row, column) can reach, against the limit of one row
+    // parity. Row R + 1 is column-limited too, except after a wrap, where the records still at the
+    // end of the row before reach its last column word.
+    function automatic logic window_safe(
+        input logic [9:0] row,
+        input logic [8:0] column,
+        input logic [9:0] row_limit,
+        input logic [9:0] column_limit,
+        input logic       row_full,
+        input logic       wrapped
+    );
+        logic column_safe;
+
+        column_safe = row_full || {1'b0, column} < column_limit;
+        window_safe = row < row_limit
+            || (row == row_limit && column_safe)
+            || (row == row_limit + 10'd1 && (wrapped ? row_full : column_safe));
+    endfunction
 
     // Turn phase and valid pipeline
     logic        phase;
@@ -112,6 +135,7 @@ module aqp_lane (
     logic [1:0]  step_e1;
     logic        share_e1;
     logic        last_e1;
+    logic        update_e1;
 
     always_ff @(posedge clk) begin
         if (reset)
@@ -131,6 +155,9 @@ module aqp_lane (
         share_e1 <= record[86];
         last_e1 <= record[87];
     end
+
+    // A jump record carries no update, so its slot is free for a drain.
+    assign update_e1 = valid_e1 && step_e1 != 2'd2;
 
     // Cost terms
     logic [14:0] intra_less_inter;
@@ -168,21 +195,15 @@ module aqp_lane (
         end
     end
 
-    // Vertical clamp
-    logic       vertical_below;
-    logic       vertical_above;
-    logic [8:0] vertical;
-
-    assign vertical_below = $signed(vector_y_e1) < -9'sd192;
-    assign vertical_above = $signed(vector_y_e1) > 9'sd192;
-    assign vertical = vertical_above ? 9'd192 : vertical_below ? 9'(-192) : vector_y_e1;
-
     // Position
     logic       pass_open;
+    logic       finishing;
     logic [8:0] position_x;
     logic [8:0] position_y;
     logic [8:0] width;
     logic [8:0] height;
+    logic [4:0] stride;
+    logic [4:0] last_column;
     logic [8:0] base_x;
     logic [8:0] base_y;
     logic [8:0] following_x;
@@ -224,7 +245,7 @@ module aqp_lane (
 
     // Reference position, added for every candidate position and then selected
     assign horizontal = {{5{vector_x_e1[10]}}, vector_x_e1[10:5]};
-    assign vertical_rows = {{7{vertical[8]}}, vertical[8:5]};
+    assign vertical_rows = {{7{vector_y_e1[8]}}, vector_y_e1[8:5]};
 
     always_comb begin
         logic [10:0] column_here;
@@ -250,39 +271,69 @@ module aqp_lane (
         end
     end
 
-    // Drain schedule
-    logic       finishing;
-    logic       finish_ready;
-    logic [7:0] drain_pair;
-    logic [4:0] drain_column;
-    logic [4:0] last_column;
-    logic [1:0] credits;
-    logic [8:0] pair_row;
-    logic       pair_in_frame;
-    logic       pair_finished;
-    logic       drain_due;
-    logic       pair_end;
+    // Frame size. It follows the configuration while no pass is open, and the first record of a
+    // pass fixes it.
+    logic [4:0] frame_last_column;
 
-    assign last_column = 5'((width - 9'd1) >> 4);
-    assign pair_row = {drain_pair, 1'b0};
-    assign pair_in_frame = pair_row < height;
-    assign pair_finished = finish_ready || {1'b0, position_y} >= {1'b0, pair_row} + 10'd8;
+    assign frame_last_column = 5'((frame_width - 9'd1) >> 4);
 
-    // Drain state also moves only at boundaries, so the decision terms are registered a cycle early.
     always_ff @(posedge clk) begin
-        if (reset)
-            drain_due <= 1'b0;
-        else
-            drain_due <= (pass_open || finish_ready) && pair_in_frame && pair_finished;
+        if (!pass_open && !finishing) begin
+            width <= frame_width;
+            height <= frame_height;
+            last_column <= frame_last_column;
+            stride <= frame_last_column + 5'd1;
+        end
     end
 
-    always_ff @(posedge clk)
-        pair_end <= drain_column == last_column;
+    // Drain streams, one per row parity. Each keeps its oldest undrained word as a row pair and
+    // a column word, and that word's bank address.
+    logic            finish_ready;
+    logic [1:0][7:0] head_pair;
+    logic [1:0][4:0] head_column;
+    logic [1:0][7:0] head_address;
+    logic [1:0]      stream_due;
+    logic [1:0]      stream_final;
+    logic [1:0]      drain_streams;
+    logic            drain_final;
+    logic [3:0]      credits;
 
-    assign drain_take = phase && !valid_e1 && drain_due && credits != 2'd0;
+    // Stream state moves only at boundaries, so the decision terms are registered a cycle early.
+    // A word is finished once the lane has passed column 16c + 47 of row r + 8.
+    always_ff @(posedge clk) begin
+        for (int parity = 0; parity < 2; parity++) begin
+            logic [8:0] head_row;
+            logic [9:0] reach_row;
+            logic [9:0] reach_column;
+            logic       in_frame;
+            logic       finished;
 
-    // Pass and drain state, updated at turn boundaries. A pass end releases the remaining pairs
-    // one slot late (finish_ready), so that the last record's write lands before its pair is read.
+            head_row = {head_pair[parity], 1'(parity)};
+            reach_row = {1'b0, head_pair[parity] + 8'd4, 1'(parity)};
+            reach_column = {1'b0, head_column[parity] + 5'd3, 4'd0};
+            in_frame = head_row < height;
+            finished = finish_ready
+                || {1'b0, position_y} > reach_row
+                || ({1'b0, position_y} == reach_row && {1'b0, position_x} >= reach_column);
+            if (reset)
+                stream_due[parity] <= 1'b0;
+            else
+                stream_due[parity] <= (pass_open || finish_ready) && in_frame && finished;
+            stream_final[parity] <= head_column[parity] == last_column
+                && {1'b0, head_pair[parity] + 8'd1, 1'(parity)} >= {1'b0, height};
+        end
+    end
+
+    // Credits count prop words. With one credit left only one stream drains, the even one first.
+    assign drain_take = phase && !update_e1 && stream_due != 2'b00 && credits != 4'd0;
+    assign drain_streams[0] = drain_take && stream_due[0];
+    assign drain_streams[1] = drain_take && stream_due[1] && (credits > 4'd1 || !stream_due[0]);
+    assign drain_final = finish_ready
+        && (!stream_due[0] || (drain_streams[0] && stream_final[0]))
+        && (!stream_due[1] || (drain_streams[1] && stream_final[1]));
+
+    // Pass and stream state, updated at turn boundaries. A pass end releases the remaining words
+    // one slot late (finish_ready), so that the last record's write lands before its word is read.
     always_ff @(posedge clk) begin
         if (reset) begin
             pass_open <= 1'b0;
@@ -290,8 +341,9 @@ module aqp_lane (
             finish_ready <= 1'b0;
             position_x <= '0;
             position_y <= '0;
-            drain_pair <= '0;
-            drain_column <= '0;
+            head_pair <= '0;
+            head_column <= '0;
+            head_address <= '0;
         end else if (phase) begin
             finish_ready <= finishing;
             if (valid_e1) begin
@@ -300,47 +352,103 @@ module aqp_lane (
                 pass_open <= !last_e1;
                 if (last_e1)
                     finishing <= 1'b1;
-            end else if (drain_take) begin
-                if (pair_end) begin
-                    drain_column <= '0;
-                    drain_pair <= drain_pair + 8'd1;
-                end else begin
-                    drain_column <= drain_column + 5'd1;
-                end
-            end else if (finishing && !pair_in_frame) begin
-                finishing <= 1'b0;
-                finish_ready <= 1'b0;
-                drain_pair <= '0;
-                drain_column <= '0;
             end
-        end
-    end
-
-    // Frame size of the pass
-    always_ff @(posedge clk) begin
-        if (valid_e1 && !pass_open) begin
-            width <= frame_width;
-            height <= frame_height;
+            if (drain_take) begin
+                for (int parity = 0; parity < 2; parity++) begin
+                    if (drain_streams[parity]) begin
+                        head_address[parity] <= head_address[parity] + 8'd1;
+                        if (head_column[parity] == last_column) begin
+                            head_column[parity] <= '0;
+                            head_pair[parity] <= head_pair[parity] + 8'd1;
+                        end else begin
+                            head_column[parity] <= head_column[parity] + 5'd1;
+                        end
+                    end
+                end
+                if (drain_final) begin
+                    finishing <= 1'b0;
+                    finish_ready <= 1'b0;
+                    head_pair <= '0;
+                    head_column <= '0;
+                    head_address <= '0;
+                end
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset)
-            credits <= 2'd2;
+            credits <= 4'd8;
         else
-            credits <= credits + 2'(drain_credit) - 2'(drain_take);
+            credits <= credits + 4'(drain_credit) - 4'(drain_streams[0]) - 4'(drain_streams[1]);
     end
 
-    // Admission window
-    logic [9:0] ahead_row;
-    logic [9:0] reach_pair;
+    // Admission window. Each stream's limit is its oldest undrained word plus 255, as a row pair
+    // and a column word, starting from 255 div S and 255 mod S.
+    logic [1:0][8:0] limit_pair;
+    logic [1:0][4:0] limit_column;
+    logic [8:0]      start_pair;
+    logic [4:0]      start_column;
+
+    always_comb begin
+        start_pair = 9'd255;
+        start_column = 5'd0;
+        for (int words = 2; words <= 30; words++) begin
+            if (frame_last_column == 5'(words - 1)) begin
+                start_pair = 9'(255 / words);
+                start_column = 5'(255 % words);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int parity = 0; parity < 2; parity++) begin
+            if (!pass_open && !finishing) begin
+                limit_pair[parity] <= start_pair;
+                limit_column[parity] <= start_column;
+            end else if (drain_streams[parity]) begin
+                if (limit_column[parity] == last_column) begin
+                    limit_column[parity] <= '0;
+                    limit_pair[parity] <= limit_pair[parity] + 9'd1;
+                end else begin
+                    limit_column[parity] <= limit_column[parity] + 5'd1;
+                end
+            end
+        end
+    end
+
+    // Window bounds, also taken by the input for the jump check. The newest word that a record
+    // on row R_p or R_p + 1 can reach is below the limit up to column X_p, and at every column
+    // when the limit is a row end.
+    always_ff @(posedge clk) begin
+        for (int parity = 0; parity < 2; parity++) begin
+            window_row_limit[parity] <= {limit_pair[parity], 1'b0} - (parity == 0 ? 10'd8 : 10'd7);
+            window_column_limit[parity] <= limit_column[parity] < 5'd2 ? 10'd0
+                : {1'b0, limit_column[parity], 4'd0} - 10'd19;
+            window_row_full[parity] <= limit_column[parity] == last_column;
+        end
+        wrap_column <= width - 9'd3;
+    end
+
+    // Both cases of the three-group lead are checked, and the wrap picks one.
+    logic       ahead_wrap;
+    logic [1:0] safe_here;
+    logic [1:0] safe_wrapped;
     logic       window_ok;
 
-    assign ahead_row = {1'b0, position_y} + 10'({1'b0, position_x} + 10'd3 >= {1'b0, width});
-    assign reach_pair = (ahead_row + 10'd6) >> 1;
+    assign ahead_wrap = position_x >= wrap_column;
+
+    always_comb begin
+        for (int parity = 0; parity < 2; parity++) begin
+            safe_here[parity] = window_safe({1'b0, position_y}, position_x,
+                window_row_limit[parity], window_column_limit[parity], window_row_full[parity], 1'b0);
+            safe_wrapped[parity] = window_safe({1'b0, position_y} + 10'd1, 9'd0,
+                window_row_limit[parity], window_column_limit[parity], window_row_full[parity], 1'b1);
+        end
+    end
 
     always_ff @(posedge clk)
-        window_ok <= !pass_open || reach_pair < {2'b00, drain_pair} + 10'd8;
+        window_ok <= !pass_open || (ahead_wrap ? safe_wrapped == 2'b11 : safe_here == 2'b11);
 
     always_ff @(posedge clk) begin
         if (reset)
@@ -349,21 +457,7 @@ module aqp_lane (
             lane_ok <= !sweeping && !finishing && !(valid_e1 && last_e1) && window_ok;
     end
 
-    // Farthest jump target row that needs no admission hold. The records at the next two
-    // boundaries reach at most row target + 7, the last row of pair drain_pair + 7, whose
-    // words were freed by the drain of pair drain_pair - 1.
-    logic [9:0] pair_limit;
-
-    assign pair_limit = {1'b0, drain_pair, 1'b0} + 10'd8;
-
-    always_ff @(posedge clk) begin
-        if (reset)
-            jump_row_limit <= 9'd8;
-        else
-            jump_row_limit <= pair_limit[9] ? 9'd511 : pair_limit[8:0];
-    end
-
-    // Sweep after reset
+    // Sweep after reset, all 256 words
     logic [7:0] sweep_address;
 
     always_ff @(posedge clk) begin
@@ -371,7 +465,7 @@ module aqp_lane (
             sweeping <= 1'b1;
             sweep_address <= '0;
         end else if (sweeping) begin
-            sweeping <= sweep_address != 8'd239;
+            sweeping <= sweep_address != 8'd255;
             sweep_address <= sweep_address + 8'd1;
         end
     end
@@ -381,23 +475,22 @@ module aqp_lane (
         if (reset) begin
             update_stage <= '0;
             drain_stage <= '0;
-            clamped <= 1'b0;
         end else begin
-            update_stage <= {update_stage[14:2], valid_e1 && step_e1 != 2'd2};
+            update_stage <= {update_stage[14:2], update_e1};
             drain_stage <= {drain_stage[14:2], drain_take};
-            clamped <= valid_e1 && step_e1 != 2'd2 && (vertical_below || vertical_above);
         end
     end
 
-    // Footprint in the banks
-    slot_t       footprint;
-    logic [10:0] column_e2;
-    logic [10:0] row_e2;
-    logic [4:0]  fraction_x_e2;
-    logic [4:0]  fraction_y_e2;
-    logic [2:0]  drain_slot_e2;
-    logic [4:0]  drain_word_e2;
-    logic        drain_last_e2;
+    // Footprint in the banks. A record carries the row pair of each row parity until the stride
+    // multiply at E4, and a drain carries its streams' bank addresses with column word 0.
+    slot_t           footprint;
+    logic [10:0]     column_e2;
+    logic [10:0]     row_e2;
+    logic [4:0]      fraction_x_e2;
+    logic [4:0]      fraction_y_e2;
+    logic [1:0][7:0] drain_address_e2;
+    logic [1:0]      drain_streams_e2;
+    logic            drain_last_e2;
 
     always_comb begin
         logic [1:0]      column_inside;
@@ -406,7 +499,7 @@ module aqp_lane (
         logic [1:0]      row_zero;
         logic [1:0][4:0] column_word;
         logic [1:0][2:0] column_field;
-        logic [1:0][2:0] row_slot;
+        logic [1:0][7:0] row_pair;
         logic [3:0]      active;
 
         for (int parity = 0; parity < 2; parity++) begin
@@ -426,17 +519,17 @@ module aqp_lane (
             group_y = row_e2 + 11'(far_y);
             row_inside[parity] = !group_y[10] && group_y[9:0] < {1'b0, height};
             row_zero[parity] = far_y && fraction_y_e2 == '0;
-            row_slot[parity] = group_y[3:1];
+            row_pair[parity] = group_y[8:1];
         end
 
         for (int bank = 0; bank < 4; bank++)
             active[bank] = column_inside[bank % 2] && row_inside[bank / 2]
                 && !column_zero[bank % 2] && !row_zero[bank / 2];
 
-        footprint.row_slot = drain_stage[2] ? {2{drain_slot_e2}} : row_slot;
-        footprint.column_word = drain_stage[2] ? {2{drain_word_e2}} : column_word;
+        footprint.row_base = drain_stage[2] ? drain_address_e2 : row_pair;
+        footprint.column_word = drain_stage[2] ? '0 : column_word;
         footprint.column_field = column_field;
-        footprint.active = active;
+        footprint.active = drain_stage[2] ? {{2{drain_streams_e2[1]}}, {2{drain_streams_e2[0]}}} : active;
         footprint.column_odd = column_e2[0];
         footprint.row_odd = row_e2[0];
         footprint.drain_last = drain_stage[2] && drain_last_e2;
@@ -638,6 +731,16 @@ module aqp_lane (
         end
     end
 
+    // Row base: the row pair times the stride, mod 256. A drain's base is its bank address already.
+    slot_t scaled_slot;
+
+    always_comb begin
+        scaled_slot = slot_e3;
+        if (!drain_stage[3])
+            for (int parity = 0; parity < 2; parity++)
+                scaled_slot.row_base[parity] = 8'(slot_e3.row_base[parity] * {3'b000, stride});
+    end
+
     // Even stages E2 to E12
     always_ff @(posedge clock_arith_even) begin
         difference_e2 <= difference;
@@ -648,10 +751,10 @@ module aqp_lane (
         column_e2 <= column;
         row_e2 <= row;
         fraction_x_e2 <= vector_x_e1[4:0];
-        fraction_y_e2 <= vertical[4:0];
-        drain_slot_e2 <= drain_pair[2:0];
-        drain_word_e2 <= drain_column;
-        drain_last_e2 <= pair_end;
+        fraction_y_e2 <= vector_y_e1[4:0];
+        drain_address_e2 <= head_address;
+        drain_streams_e2 <= drain_streams;
+        drain_last_e2 <= drain_final;
 
         estimate_rows_e4 <= estimate_rows;
         numerator_e4 <= numerator_rows_e3[0] + numerator_rows_e3[1];
@@ -660,7 +763,7 @@ module aqp_lane (
         factor_e4 <= factor_e3;
         fraction_x_e4 <= fraction_x_e3;
         fraction_y_e4 <= fraction_y_e3;
-        slot_e4 <= slot_e3;
+        slot_e4 <= scaled_slot;
 
         reciprocal_rows_e6 <= reciprocal_rows;
         numerator_e6 <= numerator_e5;
@@ -749,16 +852,11 @@ module aqp_lane (
     logic [3:0] access_e12;
 
     always_comb begin
-        logic [1:0][2:0] row_slot;
-        logic [1:0][4:0] column_word;
-
-        row_slot = slot_e12.row_slot;
-        column_word = slot_e12.column_word;
         for (int bank = 0; bank < 4; bank++)
-            word_e12[bank] = {5'b00000, row_slot[bank / 2]} * 8'd30 + {3'b000, column_word[bank % 2]};
+            word_e12[bank] = slot_e12.row_base[bank / 2] + {3'b000, slot_e12.column_word[bank % 2]};
     end
 
-    assign access_e12 = {4{drain_stage[12]}} | ({4{update_stage[12]}} & slot_e12.active);
+    assign access_e12 = {4{slot_stage[12]}} & slot_e12.active;
 
     // Parts
     logic [3:0][1:0][27:0] part_rows;
@@ -843,7 +941,7 @@ module aqp_lane (
         active_e15 <= active_e14;
     end
 
-    assign access_e15 = {4{drain_stage[15]}} | ({4{update_stage[15]}} & active_e15);
+    assign access_e15 = {4{slot_stage[15]}} & active_e15;
 
     // Read-modify-write
     for (genvar bank = 0; bank < 4; bank++) begin : update
@@ -926,13 +1024,18 @@ module aqp_lane (
     );
 
     // Drain output. A drained word never needs the forward, because the slot before a drain
-    // cannot write a finished pair, so the raw read words go out as they are.
+    // cannot write a finished word, so the raw read words go out as they are. They hold for the
+    // whole turn.
     always_ff @(posedge clk) begin
         if (reset) begin
             drain_valid <= 1'b0;
+            drain_even <= 1'b0;
+            drain_odd <= 1'b0;
             drain_last <= 1'b0;
         end else begin
             drain_valid <= drain_stage[14];
+            drain_even <= drain_stage[14] && active_e14[0];
+            drain_odd <= drain_stage[14] && active_e14[2];
             drain_last <= drain_stage[14] && drain_last_e14;
         end
     end

@@ -1,7 +1,7 @@
 // The ring node forwards every byte and strobe through one register and acts
 // on three-byte commands for its own node address. Writes land in the register
 // file when the strobe falls and flip a toggle that the clk side follows. Reads
-// replace bytes 1 and 2 as they pass, and the status counters arrive from the
+// replace bytes 1 and 2 as they pass, and the status counter arrives from the
 // clk side by request and acknowledge.
 module aqp_ring #(
     parameter int LANES = 2,
@@ -30,7 +30,6 @@ module aqp_ring #(
 
     input  logic        status_request,
     input  logic [15:0] status_dropped,
-    input  logic [15:0] status_clamped,
     output logic        status_acknowledge
 );
 
@@ -123,7 +122,6 @@ module aqp_ring #(
     // Status snapshot from the clk side
     logic        request_sync;
     logic [15:0] dropped_records;
-    logic [15:0] clamped_records;
 
     aqp_sync u_sync_request (
         .clk (ring_clk),
@@ -135,11 +133,9 @@ module aqp_ring #(
         if (ring_reset) begin
             status_acknowledge <= 1'b0;
             dropped_records <= 16'd0;
-            clamped_records <= 16'd0;
         end else if (request_sync != status_acknowledge) begin
             status_acknowledge <= request_sync;
             dropped_records <= status_dropped;
-            clamped_records <= status_clamped;
         end
     end
 
@@ -159,7 +155,6 @@ module aqp_ring #(
             4'd8: read_value = {7'd0, frame_height};
             4'd9: read_value = {14'd0, lane_enable};
             4'd12: read_value = dropped_records;
-            4'd13: read_value = clamped_records;
             4'd14: read_value = 16'(LANES);
             default: read_value = 16'd0;
         endcase

@@ -25,11 +25,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains after synthesis, and scan_en is held at 0 in functional mode"
 
-[[coverage.exclude]]
-module = "aqp_lane"
-text = ["jump_row_limit <= pair_limit[9] ? 9'd511"]
-reason = "the saturation arm needs a pair index above 251, and a frame of at most 270 rows has at most 135 pairs"
-
 # QP fields are eight bits wide on the port, and a QP of 0 to 51 needs six
 [[allow]]
 what = "constant_output"
@@ -62,9 +57,9 @@ to = ["u_config.base_qp", "u_config.tree_strength", "u_config.activity_strength"
       "u_config.frame_height", "u_config.lane_enable"]
 reason = "the ring registers hold still for at least three ring cycles after a write, and the clk side loads them only when the synchronised write toggle changes"
 
-# Status snapshots to the ring
+# Status snapshot to the ring
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.status_dropped", "u_config.status_clamped"]
-to = ["u_ring.dropped_records", "u_ring.clamped_records"]
+from = ["u_config.status_dropped"]
+to = ["u_ring.dropped_records"]
 reason = "the clk side holds each snapshot until the synchronised acknowledge returns, and the ring side loads it only when the synchronised request changes"
