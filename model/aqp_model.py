@@ -4,9 +4,8 @@ from dataclasses import dataclass
 from fractions import Fraction
 
 NODE = 0
-CLAMP = 192
 SATURATION = 65535
-DRAIN_LAG_ROWS = 8
+BANK_WORDS = 256
 
 
 # Tables
@@ -123,12 +122,6 @@ def weight_factor(weight, share):
     return 64 - weight if share else weight
 
 
-def clamp_mvy(mvy):
-    """Returns the clamped vertical vector and whether it was out of range."""
-    clamped = max(-CLAMP, min(CLAMP, mvy))
-    return clamped, clamped != mvy
-
-
 def split(x, y, mvx, mvy):
     """The four bilinear parts as (gx, gy, weight), in the order 00, 10, 01, 11."""
     big_x = 32 * x + mvx
@@ -147,16 +140,27 @@ def part_value(scaled, weight):
     return (scaled * weight + 512) >> 10
 
 
-def bank_location(gx, gy):
-    """Bank, word and field of group (gx, gy) in a lane's window."""
+def stride(width):
+    """Words per row in each bank of a row parity."""
+    return (width + 15) >> 4
+
+
+def word_number(gx, gy, width):
+    """Row parity and linear word number of group (gx, gy)."""
+    return gy & 1, (gy >> 1) * stride(width) + (gx >> 4)
+
+
+def bank_location(gx, gy, width):
+    """Bank, address and field of group (gx, gy) in a lane's window."""
     bank = 2 * (gy & 1) + (gx & 1)
-    word = ((gy >> 1) & 7) * 30 + ((gx >> 1) >> 3)
+    _, number = word_number(gx, gy, width)
     field = (gx >> 1) & 7
-    return bank, word, field
+    return bank, number % BANK_WORDS, field
 
 
-def words_per_pair(width):
-    return (width + 15) // 16
+def finished(row, column_word, x, y):
+    """Whether no record at or after position (x, y) can reach the word."""
+    return y >= row + 9 or (y == row + 8 and x >= 16 * column_word + 48)
 
 
 def pack_fields(fields, width=16):
@@ -170,14 +174,16 @@ def pack_fields(fields, width=16):
 
 class Lane:
     def __init__(self):
-        self.banks = [[[0] * 8 for _ in range(256)] for _ in range(4)]
+        self.banks = [[[0] * 8 for _ in range(BANK_WORDS)] for _ in range(4)]
+        self.holders = [[None] * BANK_WORDS for _ in range(2)]
         self.busy = False
+        self.passes = 0
         self.width = 0
         self.height = 0
         self.x = 0
         self.y = 0
-        self.next_pair = 0
-        self.beats = []
+        self.heads = [0, 0]
+        self.streams = ([], [])
         self.parts = []
 
     def start(self, config):
@@ -188,10 +194,9 @@ class Lane:
         self.busy = True
         self.x = 0
         self.y = 0
-        self.next_pair = 0
+        self.heads = [0, 0]
 
     def accept(self, record, config):
-        """Takes one admitted record and returns True if its mvy was clamped."""
         if not self.busy:
             self.start(config)
 
@@ -212,50 +217,63 @@ class Lane:
         if self.x >= self.width or self.y >= self.height:
             raise ValueError(f'position ({self.x}, {self.y}) outside the frame')
 
-        # finished pairs
-        while 2 * self.next_pair < self.height and 2 * self.next_pair + DRAIN_LAG_ROWS <= self.y:
-            self.drain(self.next_pair)
+        # finished words
+        for parity in (0, 1):
+            while self.due(parity, ended=False):
+                self.drain(parity)
 
         # update
-        clamped = False
         entry = 0
         if step != 2:
-            mvy, clamped = clamp_mvy(record.mvy)
             value = amount(record.intra, record.inter, record.propagate)
             scaled = (value * weight_factor(record.weight, record.share)) >> 6
-            for gx, gy, weight in split(self.x, self.y, record.mvx, mvy):
+            for gx, gy, weight in split(self.x, self.y, record.mvx, record.mvy):
                 if weight == 0 or not (0 <= gx < self.width and 0 <= gy < self.height):
                     continue
                 self.add(gx, gy, part_value(scaled, weight))
-                bank, word, _ = bank_location(gx, gy)
-                entry |= (0x100 | word) << (9 * bank)
+                bank, address, _ = bank_location(gx, gy, self.width)
+                entry |= (0x100 | address) << (9 * bank)
         self.parts.append(entry)
 
         # pass end
         if record.last:
-            while 2 * self.next_pair < self.height:
-                self.drain(self.next_pair)
+            for parity in (0, 1):
+                while self.due(parity, ended=True):
+                    self.drain(parity)
             self.busy = False
-        return clamped
+            self.passes += 1
+
+    def head(self, parity):
+        """Row and column word of the stream's oldest undrained word."""
+        pair, column_word = divmod(self.heads[parity], stride(self.width))
+        return 2 * pair + parity, column_word
+
+    def due(self, parity, ended):
+        row, column_word = self.head(parity)
+        if row >= self.height:
+            return False
+        return ended or finished(row, column_word, self.x, self.y)
 
     def add(self, gx, gy, part):
-        pair = gy >> 1
-        if not (self.next_pair <= pair < self.next_pair + 8):
-            raise ValueError(f'row {gy} is not in the window')
-        bank, word, field = bank_location(gx, gy)
-        fields = self.banks[bank][word]
+        parity, number = word_number(gx, gy, self.width)
+        address = number % BANK_WORDS
+        if number < self.heads[parity]:
+            raise ValueError(f'group ({gx}, {gy}) lies in a drained word')
+        holder = self.holders[parity][address]
+        if holder is not None and holder != number:
+            raise ValueError(f'group ({gx}, {gy}) meets an undrained word at address {address}')
+        self.holders[parity][address] = number
+        bank, _, field = bank_location(gx, gy, self.width)
+        fields = self.banks[bank][address]
         fields[field] = min(SATURATION, fields[field] + part)
 
-    def drain(self, pair):
-        count = words_per_pair(self.width)
-        for c in range(count):
-            word = (pair & 7) * 30 + c
-            for bank in range(4):
-                fields = self.banks[bank][word]
-                last = bank == 3 and c == count - 1
-                self.beats.append((int(last), pack_fields(fields)))
-                self.banks[bank][word] = [0] * 8
-        self.next_pair = pair + 1
+    def drain(self, parity):
+        address = self.heads[parity] % BANK_WORDS
+        for bank in (2 * parity, 2 * parity + 1):
+            self.streams[parity].append((self.passes, pack_fields(self.banks[bank][address])))
+            self.banks[bank][address] = [0] * 8
+        self.holders[parity][address] = None
+        self.heads[parity] += 1
 
 
 # Mapper
@@ -378,7 +396,6 @@ REGISTERS = [
     (8, 'frame_height', 9, 270, True),
     (9, 'lane_enable', 2, 3, True),
     (12, 'dropped_records', 16, 0, False),
-    (13, 'clamped_records', 16, 0, False),
     (14, 'lanes', 2, None, False),
 ]
 
@@ -405,7 +422,6 @@ class Block:
         self.lanes = [Lane() for _ in range(lanes)]
         self.mapper = Mapper()
         self.dropped = 0
-        self.clamped = 0
         self.beat_count = 0
         self.starts = []
 
@@ -430,7 +446,6 @@ class Block:
         self.lanes = [Lane() for _ in range(self.lane_count)]
         self.mapper = Mapper()
         self.dropped = 0
-        self.clamped = 0
         self.config = dict(self.registers)
 
     def read(self, address):
@@ -438,8 +453,6 @@ class Block:
             return self.registers[WRITABLE[address][0]]
         if address == 12:
             return self.dropped
-        if address == 13:
-            return self.clamped
         if address == 14:
             return self.lane_count
         return 0
@@ -467,6 +480,5 @@ class Block:
             lane = self.lanes[index]
             if not lane.busy:
                 self.starts.append((self.beat_count, f'lane{index}'))
-            if lane.accept(record, self.config):
-                self.clamped = min(SATURATION, self.clamped + 1)
+            lane.accept(record, self.config)
         self.beat_count += 1

@@ -16,10 +16,11 @@ LANE_DEST = {0: 1, 1: 2}
 MAPPER_DEST = 3
 
 STIMULUS_BITS = 180
-PROP_BITS = 129
+PROP_BITS = 136
 QP_BITS = 65
 PARTS_BITS = 36
 STATUS_BITS = 16
+STREAMS = ('even', 'odd')
 
 KIND_BEAT = 0
 KIND_WRITE = 1
@@ -161,7 +162,7 @@ def cost_fields(rng, bipred=0.5, propagate=None, horizontal=96):
     if rng.random() < 0.7:
         mvy = rng.randint(-64, 63)
     else:
-        mvy = rng.randint(-model.CLAMP, model.CLAMP)
+        mvy = rng.randint(-256, 255)
     if rng.random() < bipred:
         share = rng.randrange(2)
         weight = rng.randrange(64)
@@ -272,20 +273,25 @@ def random_mapper_frame(rng, width, height):
     return records
 
 
+def stream_groups(parity, index, width):
+    """Groups of beat index of a drain stream, as (x, y) per field."""
+    count = model.stride(width)
+    pair, rest = divmod(index, 2 * count)
+    column_word, column_parity = divmod(rest, 2)
+    y = 2 * pair + parity
+    return [(16 * column_word + 2 * field + column_parity, y) for field in range(8)]
+
+
 def lane_costs(records, width, height):
     """Final propagate costs of one pass, as the DMA reads them back."""
     block = model.Block(1, dict(model.reset_registers(), frame_width=width, frame_height=height))
     for record, _ in records:
         block.beat(model.pack_beat(replace(record, dest=1)))
     costs = {}
-    count = model.words_per_pair(width)
-    for index, (_, data) in enumerate(block.lanes[0].beats):
-        pair, rest = divmod(index, 4 * count)
-        c, bank = divmod(rest, 4)
-        for field in range(8):
-            x = 16 * c + 2 * field + (bank & 1)
-            y = 2 * pair + (bank >> 1)
-            costs[(x, y)] = data >> (16 * field) & 0xFFFF
+    for parity, stream in enumerate(block.lanes[0].streams):
+        for index, (_, data) in enumerate(stream):
+            for field, group in enumerate(stream_groups(parity, index, width)):
+                costs[group] = data >> (16 * field) & 0xFFFF
     return costs
 
 
@@ -682,6 +688,9 @@ def crafted_groups(rng, width, height, special, make):
     return groups
 
 
+REACH_MVY = (-256, -255, -193, 192, 255)
+
+
 def case_edges():
     rng = random.Random(8)
     stimulus = Stimulus()
@@ -711,6 +720,17 @@ def case_edges():
         (20, 8): [fields(intra=12000, inter=0, propagate=40000)] * 3,
         (22, 9): [saturating],
     }
+
+    # every vertical extreme, each with both horizontal extremes and a small
+    # vector, on the first, a middle and the last rows and columns
+    reach = {}
+    for y in (0, height // 2, height - 1):
+        for x in (0, width // 2, width - 1):
+            reach[(x, y)] = [fields(mvx=mvx, mvy=mvy, propagate=rng.randrange(65536))
+                             for mvy in REACH_MVY for mvx in (-1024, 1023, rng.randint(-40, 40))]
+    for group, items in reach.items():
+        special[group] = special.get(group, []) + items
+
     lane0 = lane_pass_records(0, crafted_groups(
         rng, width, height, special, lambda x, y: cost_fields(rng, 0.5)))
 
@@ -723,7 +743,7 @@ def case_edges():
             values['propagate'] = 65535
         return values
 
-    lane1 = lane_pass_records(1, crafted_groups(rng, width, height, {}, extreme))
+    lane1 = lane_pass_records(1, crafted_groups(rng, width, height, reach, extreme))
     mixer = Mixer(rng, stimulus)
     mixer.add(1, lane0)
     mixer.add(2, lane1)
@@ -993,7 +1013,9 @@ def pass_position(records, width):
 
 
 JUMP_SOURCES = ('first', 'last', 'middle')
-SPREAD_MVY = list(range(-192, 193, 32))
+# Sixteen vectors that reach every row from eight above to eight below,
+# the last two through +255
+SPREAD_MVY = list(range(-256, 224, 32)) + [255]
 
 
 def jump_column(kind, width):
@@ -1014,10 +1036,10 @@ def far_jump_records(rng, lane, width, height, start, plan):
     """One pass of jumps over 1 to 16 rows, as (distance, source column kind).
 
     The pass jumps start rows down right after its first record. Before each
-    planned jump the source row writes every row from six above to six below,
-    so whichever slot the target row reuses holds a sum. The first records
-    after a jump reach six rows up and down with the widest horizontal
-    vectors. The pass ends with a jump that carries last.
+    planned jump the source row writes every row from eight above to eight
+    below, so whichever word the target row reuses holds a sum. The first
+    records after a jump reach eight rows up and down with the widest
+    horizontal vectors. The pass ends with a jump that carries last.
     """
     def values(mvx, mvy):
         return dict(cost_fields(rng, 0.5), mvx=mvx, mvy=mvy)
@@ -1026,7 +1048,7 @@ def far_jump_records(rng, lane, width, height, start, plan):
     groups.append((0, 0, [values(0, 0)]))
     x, y = landing_column(plan[0][1], width, rng), start
     for number, (distance, kind) in enumerate(plan):
-        groups.append((x, y, [values(-1024, 0), values(1023, 192), values(rng.choice((-1024, 1023)), -192)]))
+        groups.append((x, y, [values(-1024, 0), values(1023, 255), values(rng.choice((-1024, 1023)), -256)]))
         source = jump_column(kind, width)
         spread = [values(rng.randint(-40, 40), mvy) for mvy in SPREAD_MVY]
         rng.shuffle(spread)
@@ -1039,7 +1061,7 @@ def far_jump_records(rng, lane, width, height, start, plan):
         following = plan[number + 1][1] if number + 1 < len(plan) else 'middle'
         x, y = landing_column(following, width, rng), y + distance
         assert y < height
-    groups.append((x, y, [values(-1024, 0), values(1023, 192), values(1023, -192)]))
+    groups.append((x, y, [values(-1024, 0), values(1023, 255), values(1023, -256)]))
 
     records = lane_pass_records(lane, groups)
     records[-1][0].last = 0
@@ -1059,6 +1081,50 @@ def far_jump_part(rng, stimulus, width, height, plans):
             start = rng.randint(1, height - 17 - sum(distance for distance, _ in plan))
             mixer.add(LANE_DEST[lane], far_jump_records(rng, lane, width, height, start, plan))
     mixer.run()
+
+
+def row_jump_records(rng, lane, width, height, row):
+    """One pass of jumps along a row and down rows that land against the
+    oldest undrained word of each parity.
+
+    Rows row - 8 to row - 1 get records in word 11. The pass then jumps from
+    (43, row) to (400, row), and the records there reach (435, row + 8) in
+    word 27. In a 480-wide frame that word shares its address with word 11
+    of row - 8, which stays undrained until the lane passes column 224 of
+    row. The same follows on row + 1. On row + 2 the pass jumps into the last
+    three columns, whose records reach the last word of row + 10 while word 13
+    of row - 6 at its address may still be undrained. Jumps of one to three
+    rows follow.
+    """
+    def values(mvx, mvy):
+        return dict(cost_fields(rng, 0.5), mvx=mvx, mvy=mvy)
+
+    def reach(x, y, count=4):
+        return [(x + index, y, [values(1023, 255)]) for index in range(count)]
+
+    groups = Groups(width)
+    groups.append((0, 0, [values(0, 0)]))
+    for y in range(row - 8, row):
+        for x in (176, 183, 190, 214):
+            groups.append((x, y, [values(rng.randint(-8, 8), rng.randint(-8, 8))]))
+
+    # along the row, both parities
+    for y in (row, row + 1):
+        groups += [(x, y, [values(rng.randint(-40, 40), rng.randint(-256, 255))]) for x in range(40, 44)]
+        groups += reach(400, y)
+
+    # into the last three columns, where the rest of the row still reaches the
+    # end of row + 10 and its address is word 13 of row - 6
+    groups += [(x, row + 2, [values(rng.randint(-40, 40), rng.randint(-8, 8))]) for x in range(40, 44)]
+    groups += [(x, row + 2, [values(0, 255), values(16, 240)]) for x in (width - 2, width - 1)]
+
+    # down rows
+    groups.append((430, row + 3, [values(1023, 255), values(-1024, 255), values(1023, -256)]))
+    groups += reach(100, row + 5)
+    groups.append((width - 2, row + 8, [values(1023, 255), values(0, -256)]))
+    groups += reach(0, row + 9, 2)
+    groups.append((width - 1, height - 1, [values(-1024, -256)]))
+    return lane_pass_records(lane, groups)
 
 
 def case_forwarding():
@@ -1110,31 +1176,77 @@ def case_forwarding():
                 rng.shuffle(plan)
             plans.append(plan)
     far_jump_part(rng, stimulus, 32, 232, [(plans[0], plans[2]), (plans[1], plans[3])])
+
+    # jumps against the oldest undrained word, lane 1 a row lower
+    width, height = 480, 32
+    stimulus.configure(frame_width=width, frame_height=height)
+    stimulus.filler(WRITE_MARGIN_BEATS)
+    mixer = Mixer(rng, stimulus)
+    for lane in (0, 1):
+        mixer.add(LANE_DEST[lane], row_jump_records(rng, lane, width, height, 20 + lane))
+    mixer.run()
     return stimulus, {}
+
+
+def wide_fields(rng):
+    values = cost_fields(rng, 0.5)
+    values['mvx'] = rng.randint(-1024, 1023)
+    if rng.random() < 0.5:
+        values['mvy'] = rng.randint(-256, 255)
+    return values
+
+
+def banded_groups(rng, width, height, bands, make):
+    """Groups of the rows in bands only, so that a tall pass stays short."""
+    groups = Groups(width)
+    for first, last in bands:
+        for y in range(first, last + 1):
+            for x in range(width):
+                if rng.random() < 0.9 or (x, y) == (0, 0):
+                    groups.append((x, y, [make(x, y) for _ in range(1 + (rng.random() < 0.1))]))
+    return groups
 
 
 def case_small():
     rng = random.Random(12)
     stimulus = Stimulus()
-    plan = [(4, 1, 3, 2), (4, 2, 2, 0), (4, 3, 2, 0), (4, 17, 1, 0),
-            (5, 1, 2, 0), (5, 2, 2, 0), (5, 3, 2, 2), (5, 17, 1, 0)]
+
+    # width, height, passes, mapper frames, full vector range
+    plan = [(4, 1, 3, 2, False), (4, 2, 2, 0, False), (4, 3, 2, 0, False), (4, 17, 1, 0, False),
+            (5, 1, 2, 0, False), (5, 2, 2, 0, False), (5, 3, 2, 2, False), (5, 17, 1, 0, False),
+            (4, 30, 2, 0, True), (17, 19, 2, 1, True), (32, 12, 2, 0, True)]
     stimulus.configure(base_qp=33, tree_strength=90, activity_strength=60, frame_mean=1900,
                        dead_zone=1)
-    for index, (width, height, passes, mapper_frames) in enumerate(plan):
+    for index, (width, height, passes, mapper_frames, wide) in enumerate(plan):
         stimulus.configure(frame_width=width, frame_height=height)
         if index:
             stimulus.filler(WRITE_MARGIN_BEATS)
+        if wide:
+            make = lambda x, y: wide_fields(rng)
+        else:
+            make = lambda x, y: cost_fields(rng, 0.5, horizontal=40)
         mixer = Mixer(rng, stimulus)
         for _ in range(passes):
             for lane in (0, 1):
-                groups = random_groups(rng, width, height, double=0.15, skip=0.1,
-                                       make=lambda x, y: cost_fields(rng, 0.5, horizontal=40))
+                groups = random_groups(rng, width, height, double=0.15, skip=0.1, make=make)
                 mixer.add(LANE_DEST[lane], lane_pass_records(lane, groups))
         for _ in range(mapper_frames):
             mixer.add(MAPPER_DEST, random_mapper_frame(rng, width, height))
         mixer.rate[MAPPER_DEST] = 0.5
         mixer.run()
         stimulus.idle(rng.randint(1, 40))
+
+    # A 32-wide pass of 270 rows, with records in three bands, takes the
+    # circular addresses past 255 at a stride of two words.
+    width, height = 32, 270
+    stimulus.configure(frame_width=width, frame_height=height)
+    stimulus.filler(WRITE_MARGIN_BEATS)
+    mixer = Mixer(rng, stimulus)
+    for lane in (0, 1):
+        groups = banded_groups(rng, width, height, [(0, 2), (126, 129), (258, 269)],
+                               lambda x, y: wide_fields(rng))
+        mixer.add(LANE_DEST[lane], lane_pass_records(lane, groups))
+    mixer.run()
     return stimulus, {}
 
 
@@ -1176,10 +1288,12 @@ def case_files(events, block):
     files = {'stimulus.hex': hex_lines(STIMULUS_BITS, [encode_event(*event) for event in events])}
     for index in range(2):
         lane = block.lanes[index] if index < block.lane_count else model.Lane()
-        files[f'prop{index}.hex'] = hex_lines(PROP_BITS, [last << 128 | data for last, data in lane.beats])
+        for name, stream in zip(STREAMS, lane.streams):
+            entries = [(number & 0xFF) << 128 | data for number, data in stream]
+            files[f'prop{index}_{name}.hex'] = hex_lines(PROP_BITS, entries)
         files[f'parts{index}.hex'] = hex_lines(PARTS_BITS, lane.parts)
     files['qp.hex'] = hex_lines(QP_BITS, [last << 64 | data for last, data in block.mapper.beats])
-    files['status.hex'] = hex_lines(STATUS_BITS, [block.dropped, block.clamped])
+    files['status.hex'] = hex_lines(STATUS_BITS, [block.dropped])
     return files
 
 

@@ -10,8 +10,8 @@ import aqp_model as model
 import make_cases
 
 CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
-WIDTHS = {'stimulus.hex': 180, 'prop0.hex': 129, 'prop1.hex': 129, 'qp.hex': 65,
-          'parts0.hex': 36, 'parts1.hex': 36, 'status.hex': 16}
+WIDTHS = {'stimulus.hex': 180, 'prop0_even.hex': 136, 'prop0_odd.hex': 136, 'prop1_even.hex': 136,
+          'prop1_odd.hex': 136, 'qp.hex': 65, 'parts0.hex': 36, 'parts1.hex': 36, 'status.hex': 16}
 
 
 def stimulus_events(name):
@@ -49,9 +49,40 @@ def test_case_file_format(name):
         assert int(lines[1], 16) == len(lines) - 2
 
 
+@pytest.mark.parametrize('name', sorted(make_cases.CASES))
+def test_case_streams_cover_every_pass(name):
+    # 2S beats a row pair per parity, tagged with the lane's pass number
+    block = model.Block(2, stimulus_registers(name))
+    sizes = {0: [], 1: []}
+    for kind, payload in stimulus_events(name):
+        if kind == 'write':
+            block.ring_command(*payload)
+        elif kind == 'ring_reset':
+            block.ring_reset()
+        elif kind == 'beat':
+            for lane in {record.dest - 1 for record in model.unpack_beat(payload)} & set(sizes):
+                if not block.lanes[lane].busy and block.config['lane_enable'] >> lane & 1:
+                    sizes[lane].append((block.config['frame_width'], block.config['frame_height']))
+            block.beat(payload)
+    assert len(make_cases.read_hex(CASES / name / 'status.hex')) == 1
+    for lane, passes in sizes.items():
+        for parity, stream in enumerate(('even', 'odd')):
+            entries = make_cases.read_hex(CASES / name / f'prop{lane}_{stream}.hex')
+            expected = []
+            for number, (width, height) in enumerate(passes):
+                expected += [number & 0xFF] * (2 * model.stride(width) * ((height + 1 - parity) // 2))
+            assert [entry >> 128 for entry in entries] == expected, (lane, stream)
+
+
 def test_cases_stay_small():
     total = sum(path.stat().st_size for path in CASES.rglob('*') if path.is_file())
     assert total < 6 << 20
+
+
+def stimulus_registers(name):
+    if name != 'core_reset_b':
+        return None
+    return make_cases.run(stimulus_events('core_reset_a')).registers
 
 
 def test_committed_stimulus_replays_to_the_committed_results():
@@ -76,7 +107,7 @@ def test_workload_shape():
     assert 11000 < len(lane0) < 13000 and 11000 < len(lane1) < 13000
     costs = [r for r in lane0 + lane1 if r.step != 2]
     assert 0.4 < sum(r.weight != 0 or r.share == 0 for r in costs) / len(costs) < 0.6
-    assert all(abs(r.mvy) <= 192 for r in costs)
+    assert sum(r.mvy < -192 or r.mvy > 192 for r in costs) > 500
     assert 0.005 < len(mapper) / len(beats) < 0.015
     assert sum(r.last for r in mapper) >= 1
 
@@ -147,6 +178,29 @@ def test_sparse_has_intra_regions():
         assert all(count < width for count in others)
 
 
+def placed_records(events, dest, width):
+    """(frame width, x, y, record) of every lane record with an update."""
+    x, y = 0, 0
+    placed = []
+    for kind, payload in events:
+        if kind == 'write' and payload[0] & 0xF == model.ADDRESSES['frame_width']:
+            width = payload[1] << 8 | payload[2]
+        if kind != 'beat':
+            continue
+        for record in model.unpack_beat(payload):
+            if record.dest != dest:
+                continue
+            if record.step == 1:
+                x, y = (x + 1, y) if x + 1 < width else (0, y + 1)
+            elif record.step == 2:
+                x, y = record.intra & 0x1FF, record.inter & 0x1FF
+            if record.step != 2:
+                placed.append((width, x, y, record))
+            if record.last:
+                x, y = 0, 0
+    return placed
+
+
 def test_edges_cover_vector_limits():
     costs = [r for dest in (1, 2) for r in records(stimulus_events('edges'), dest) if r.step != 2]
     assert {-256, -193, -192, 191, 192, 255} <= {r.mvy for r in costs}
@@ -154,6 +208,26 @@ def test_edges_cover_vector_limits():
     assert {0, 1} <= {r.intra for r in costs}
     assert any(r.propagate == 65535 for r in costs)
     assert any(r.inter > r.intra for r in costs)
+
+
+@pytest.mark.parametrize('dest', [1, 2])
+def test_edges_reach_from_first_middle_and_last_rows_and_columns(dest):
+    found = {(x, y, r.mvx, r.mvy) for _, x, y, r in placed_records(stimulus_events('edges'), dest, 40)}
+    for y in (0, 6, 12):
+        for x in (0, 20, 39):
+            for mvy in (-256, -255, -193, 192, 255):
+                assert {(x, y, -1024, mvy), (x, y, 1023, mvy)} <= found, (x, y, mvy)
+
+
+def test_small_has_narrow_frames_over_the_full_vector_range():
+    placed = [item for dest in (1, 2) for item in placed_records(stimulus_events('small'), dest, 4)]
+    for width in (4, 17, 32):
+        vectors = [(r.mvx, r.mvy) for w, _, _, r in placed if w == width]
+        assert min(mvx for mvx, _ in vectors) < -1000 and max(mvx for mvx, _ in vectors) > 1000
+        assert min(mvy for _, mvy in vectors) < -250 and max(mvy for _, mvy in vectors) > 250
+    starts = [(w, y) for w, x, y, r in placed if (x, y) == (0, 0)]
+    assert all(sum(w == width for w, _ in starts) >= 4 for width in (4, 17, 32))
+    assert any(w == 32 and y > 256 for w, _, y, _ in placed)
 
 
 def test_edges_reach_the_reciprocal_truncation():
@@ -206,6 +280,21 @@ def lane_jumps(events, dest, width):
             if record.last:
                 x, y = 0, 0
     return jumps
+
+
+@pytest.mark.parametrize('dest', [1, 2])
+def test_forwarding_jumps_along_a_row_against_the_oldest_word(dest):
+    # From (43, y) to (400, y), and on to records that reach word 27 of row
+    # y + 8, for an even and an odd row
+    events = stimulus_events('forwarding')
+    rows = set()
+    previous = None
+    for width, x, y, record in placed_records(events, dest, 48):
+        if (width == 480 and previous and previous[:2] == (43, y) and x == 400
+                and (record.mvx, record.mvy) == (1023, 255)):
+            rows.add(y)
+        previous = (x, y)
+    assert {y & 1 for y in rows} == {0, 1}
 
 
 def test_forwarding_has_far_jumps_from_every_column():

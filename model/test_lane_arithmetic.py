@@ -70,24 +70,24 @@ def test_weight_factor():
     assert model.weight_factor(0, 0) == 0
 
 
-@pytest.mark.parametrize('mvy, used, counted', [
-    (-256, -192, True),
-    (-193, -192, True),
-    (-192, -192, False),
-    (191, 191, False),
-    (192, 192, False),
-    (255, 192, True),
+@pytest.mark.parametrize('mvy, rows', [
+    (-256, {2}),
+    (-255, {2, 3}),
+    (-193, {3, 4}),
+    (192, {16}),
+    (255, {17, 18}),
 ])
-def test_vertical_clamp_r8(mvy, used, counted):
-    assert model.clamp_mvy(mvy) == (used, counted)
+def test_vertical_reach_r8(mvy, rows):
+    assert {gy for _, gy, w in model.split(0, 10, 0, mvy) if w} == rows
 
 
-def test_clamped_reach_is_six_rows_r8():
-    for mvy in (-256, 255):
-        rows = {gy for _, gy, weight in model.split(5, 10, 3, model.clamp_mvy(mvy)[0]) if weight}
-        assert min(rows) >= 4 and max(rows) <= 16
-    assert {gy for _, gy, w in model.split(0, 10, 0, -192) if w} == {4}
-    assert {gy for _, gy, w in model.split(0, 10, 0, 191) if w} == {15, 16}
+def test_reach_is_eight_rows_and_32_columns():
+    # rows y - 8 to y + 8 and columns x - 32 to x + 32, as the admission check assumes
+    for mvy in range(-256, 256):
+        for mvx in (-1024, -1, 0, 1, 1023):
+            for gx, gy, weight in model.split(40, 10, mvx, mvy):
+                if weight:
+                    assert 2 <= gy <= 18 and 8 <= gx <= 72
 
 
 def test_bilinear_split_by_hand():
@@ -110,20 +110,27 @@ def test_part_rounds_half_up():
 
 
 def test_bank_word_field_mapping():
-    assert model.bank_location(0, 0) == (0, 0, 0)
-    assert model.bank_location(1, 0) == (1, 0, 0)
-    assert model.bank_location(0, 1) == (2, 0, 0)
-    assert model.bank_location(1, 1) == (3, 0, 0)
-    assert model.bank_location(2, 0) == (0, 0, 1)
-    assert model.bank_location(16, 0) == (0, 1, 0)
-    assert model.bank_location(0, 2) == (0, 30, 0)
-    assert model.bank_location(0, 16) == (0, 0, 0)
-    assert model.bank_location(479, 269) == (3, 209, 7)
+    assert model.bank_location(0, 0, 480) == (0, 0, 0)
+    assert model.bank_location(1, 0, 480) == (1, 0, 0)
+    assert model.bank_location(0, 1, 480) == (2, 0, 0)
+    assert model.bank_location(1, 1, 480) == (3, 0, 0)
+    assert model.bank_location(2, 0, 480) == (0, 0, 1)
+    assert model.bank_location(16, 0, 480) == (0, 1, 0)
+    assert model.bank_location(0, 2, 480) == (0, 30, 0)
+    assert model.bank_location(0, 16, 480) == (0, 240, 0)
+    assert model.bank_location(479, 269, 480) == (3, (134 * 30 + 29) % 256, 7)
+
+
+def test_stride_follows_the_width():
+    assert [model.stride(width) for width in (4, 16, 17, 32, 33, 479, 480)] == [1, 1, 2, 2, 3, 30, 30]
+    assert model.bank_location(5, 7, 4) == (3, 3, 2)
+    assert model.bank_location(31, 269, 32) == (3, (134 * 2 + 1) % 256, 7)
+    assert model.word_number(20, 9, 17) == (1, 4 * 2 + 1)
 
 
 def test_footprint_touches_each_bank_once():
     for x, y, mvx, mvy in ((0, 0, 5, 7), (3, 4, -17, 33), (10, 9, 64, -64)):
-        banks = sorted(model.bank_location(gx, gy)[0] for gx, gy, _ in model.split(x, y, mvx, mvy))
+        banks = sorted(model.bank_location(gx, gy, 480)[0] for gx, gy, _ in model.split(x, y, mvx, mvy))
         assert banks == [0, 1, 2, 3]
 
 

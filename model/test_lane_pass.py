@@ -1,10 +1,12 @@
 """Lane position, window and drain order."""
 
+import random
+
 import pytest
 
 import aqp_model as model
 from aqp_model import Record
-from make_cases import Groups, lane_pass_records
+from make_cases import Groups, cost_fields, lane_pass_records, stream_groups
 
 
 def lane_block(width, height, lanes=2):
@@ -37,14 +39,12 @@ def test_drain_order_of_a_tiny_frame_r13():
          cost(step=1, mvy=32),
          Record(dest=1, step=2, intra=4, inter=2),
          cost(step=0, last=1))
-    lane = block.lanes[0]
+    even, odd = block.lanes[0].streams
 
-    # pair 0 then pair 1, one word each, banks in order, last on bank 3
-    assert lane.beats == [
-        (0, 179), (0, 0), (0, 0), (1, 179),
-        (0, 179 << 32), (0, 0), (0, 0), (1, 0),
-    ]
-    assert lane.parts == [0x100, 0x100 << 27, 0, 0x100 | 30]
+    # rows 0 and 2 in the even stream, row 1 in the odd one, bank rx = 0 first
+    assert even == [(0, 179), (0, 0), (0, 179 << 32), (0, 0)]
+    assert odd == [(0, 0), (0, 179)]
+    assert block.lanes[0].parts == [0x100, 0x100 << 27, 0, 0x100 | 1]
 
 
 def test_drain_order_over_several_words_r13():
@@ -53,26 +53,42 @@ def test_drain_order_over_several_words_r13():
          cost(step=0),
          Record(dest=1, step=2, intra=17, inter=0),
          cost(step=0, last=1))
-    beats = block.lanes[0].beats
-    assert [last for last, _ in beats] == [0, 0, 0, 0, 0, 0, 0, 1]
-    assert field(beats[0][1], 0) == 179
-    assert field(beats[5][1], 0) == 179
+    even, odd = block.lanes[0].streams
+    assert len(even) == 4 and odd == []
+    assert field(even[0][1], 0) == 179
+    assert field(even[3][1], 0) == 179
 
 
-def test_pair_drains_when_position_reaches_its_row_plus_eight():
-    block = lane_block(4, 20)
-    send(block, cost(step=0), Record(dest=1, step=2, intra=3, inter=7))
-    assert block.lanes[0].beats == []
+def test_word_finishes_when_the_lane_passes_its_row_plus_eight():
+    # Word c of row r is finished at column 16c + 48 of row r + 8, or at row r + 9.
+    block = lane_block(64, 30)
+    even, odd = block.lanes[0].streams
+    send(block, cost(step=0), Record(dest=1, step=2, intra=47, inter=8))
+    assert even == []
     send(block, cost(step=1))
-    assert len(block.lanes[0].beats) == 4
-    send(block, Record(dest=1, step=2, intra=0, inter=12))
-    assert len(block.lanes[0].beats) == 12
+    assert len(even) == 2
+    send(block, Record(dest=1, step=2, intra=63, inter=8))
+    assert len(even) == 2
+    send(block, cost(step=1))
+    assert len(even) == 8 and odd == []
+    send(block, Record(dest=1, step=2, intra=48, inter=9))
+    assert len(odd) == 2
 
 
-def test_odd_height_drains_last_half_pair():
+def test_narrow_frame_words_finish_at_row_plus_nine():
+    block = lane_block(47, 30)
+    even, _ = block.lanes[0].streams
+    send(block, cost(step=0), Record(dest=1, step=2, intra=46, inter=8))
+    assert even == []
+    send(block, cost(step=1))
+    assert len(even) == 6
+
+
+def test_streams_of_an_odd_height():
     block = lane_block(4, 17)
     send(block, cost(step=0, last=1))
-    assert len(block.lanes[0].beats) == 9 * 4
+    even, odd = block.lanes[0].streams
+    assert len(even) == 2 * 9 and len(odd) == 2 * 8
 
 
 def test_step_one_wraps_to_next_row():
@@ -86,7 +102,7 @@ def test_step_one_wraps_to_next_row():
 def test_step_three_is_taken_as_zero():
     block = lane_block(4, 2)
     send(block, cost(step=0), cost(step=3, last=1))
-    assert field(block.lanes[0].beats[0][1], 0) == 2 * 179
+    assert field(block.lanes[0].streams[0][0][1], 0) == 2 * 179
 
 
 def test_jump_uses_low_nine_bits_and_carries_no_update():
@@ -110,7 +126,7 @@ def test_parts_outside_the_frame_are_suppressed():
     block = lane_block(4, 2)
     send(block, cost(step=0, intra=1000, inter=0, propagate=0, mvx=-5, mvy=-3, last=1))
     assert block.lanes[0].parts == [0x100]
-    assert field(block.lanes[0].beats[0][1], 0) == model.part_value(1000 - 1, 783)
+    assert field(block.lanes[0].streams[0][0][1], 0) == model.part_value(1000 - 1, 783)
 
 
 def test_parts_with_zero_weight_are_not_written():
@@ -125,7 +141,7 @@ def test_zero_amount_parts_are_still_written():
     block = lane_block(4, 2)
     send(block, cost(step=0, intra=0, propagate=65535, last=1))
     assert block.lanes[0].parts == [0x100]
-    assert block.lanes[0].beats[0] == (0, 0)
+    assert block.lanes[0].streams[0][0] == (0, 0)
 
 
 def test_window_entry_saturates_at_16_bits():
@@ -135,23 +151,31 @@ def test_window_entry_saturates_at_16_bits():
     assert block.lanes[0].banks[0][0][0] == 65535
     send(block, cost(step=1, intra=12000, inter=0, propagate=40000),
          cost(step=0, intra=12000, inter=0, propagate=40000, last=1))
-    assert field(block.lanes[0].beats[1][1], 0) == 65535
+    assert field(block.lanes[0].streams[0][1][1], 0) == 65535
 
 
-def test_clamped_vectors_are_counted_r8():
-    block = lane_block(8, 16)
+def test_full_vertical_vectors_are_used_r8():
+    block = lane_block(8, 18)
     send(block, cost(step=0), Record(dest=1, step=2, intra=0, inter=8))
-    for mvy in (-256, -193, -192, 191, 192, 255):
+    rows = []
+    for mvy in (-256, -255, -193, 192, 255):
         send(block, cost(step=1, mvy=mvy))
-    assert block.clamped == 3
+        rows.append(block.lanes[0].parts[-1])
+    assert block.read(13) == 0
+
+    # -256 lands whole on row 0, +255 on rows 15 and 16
+    assert rows[0] == 0x100 << 9
+    assert rows[4] == (0x100 | 7) << 27 | (0x100 | 8) << 9
 
 
 def test_next_pass_starts_with_a_cleared_window():
     block = lane_block(4, 1)
     send(block, cost(step=0, last=1), cost(step=0, intra=1000, inter=0, propagate=0, last=1))
-    beats = block.lanes[0].beats
-    assert field(beats[0][1], 0) == 179
-    assert field(beats[4][1], 0) == model.amount(1000, 0, 0)
+    even = block.lanes[0].streams[0]
+    assert [number for number, _ in even] == [0, 0, 1, 1]
+    assert field(even[0][1], 0) == 179
+    assert field(even[2][1], 0) == model.amount(1000, 0, 0)
+    assert all(fields == [0] * 8 for bank in block.lanes[0].banks for fields in bank)
 
 
 def test_frame_size_is_taken_at_pass_start():
@@ -159,9 +183,9 @@ def test_frame_size_is_taken_at_pass_start():
     send(block, cost(step=0))
     block.ring_command(*model.write_command('frame_width', 40))
     send(block, cost(step=1), cost(step=1, last=1))
-    assert len(block.lanes[0].beats) == 4
+    assert len(block.lanes[0].streams[0]) == 2
     send(block, cost(step=0, last=1))
-    assert len(block.lanes[0].beats) == 4 + 3 * 4
+    assert len(block.lanes[0].streams[0]) == 2 + 3 * 2
 
 
 def test_multireference_sum_r3():
@@ -185,30 +209,109 @@ def test_multireference_sum_r3():
             groups.append((index % width, index // width, [s[index] for s in source_list]))
         block = lane_block(width, height)
         send(block, *[record for record, _ in lane_pass_records(0, groups)])
-        return block.lanes[0].beats
+        return block.lanes[0].streams[0] + block.lanes[0].streams[1]
 
     combined = drained(sources)
     separate = [drained([s]) for s in sources]
-    for index, (last, data) in enumerate(combined):
+    for index, (_, data) in enumerate(combined):
         for f in range(8):
             total = sum(field(beats[index][1], f) for beats in separate)
             assert total < 65535
             assert field(data, f) == total
-        assert last == separate[0][index][0]
     assert any(data for _, data in combined)
 
 
-@pytest.mark.xfail(strict=True, reason='the window clamps the vertical reach to six rows')
 def test_full_vertical_vector_of_the_requirements():
     # mvy = +255 on row 100 is 7.97 rows down, so the cost belongs to rows 107 and 108
     width, height = 16, 112
     block = lane_block(width, height)
     send(block, cost(step=0, intra=0), Record(dest=1, step=2, intra=5, inter=100),
          cost(step=0, intra=3000, inter=1000, propagate=5000, mvy=255, last=1))
-    count = model.words_per_pair(width)
     rows = set()
-    for index, (_, data) in enumerate(block.lanes[0].beats):
-        pair, rest = divmod(index, 4 * count)
-        if data:
-            rows.add(2 * pair + (rest % 4 >> 1))
+    for parity, stream in enumerate(block.lanes[0].streams):
+        for index, (_, data) in enumerate(stream):
+            if data:
+                rows.add(stream_groups(parity, index, width)[0][1])
     assert rows == {107, 108}
+
+
+def frame_sums(records, width, height):
+    """Final costs as the plain sum of every part over the frame, in record order."""
+    sums = {}
+    x, y = 0, 0
+    for record in records:
+        if record.step == 1:
+            x, y = (x + 1, y) if x + 1 < width else (0, y + 1)
+        elif record.step == 2:
+            x, y = record.intra & 0x1FF, record.inter & 0x1FF
+            continue
+        value = model.amount(record.intra, record.inter, record.propagate)
+        scaled = (value * model.weight_factor(record.weight, record.share)) >> 6
+        for gx, gy, weight in model.split(x, y, record.mvx, record.mvy):
+            if weight and 0 <= gx < width and 0 <= gy < height:
+                total = sums.get((gx, gy), 0) + model.part_value(scaled, weight)
+                sums[(gx, gy)] = min(model.SATURATION, total)
+    return sums
+
+
+@pytest.mark.parametrize('width, height', [(4, 9), (17, 12), (48, 11), (480, 20)])
+def test_streams_hold_the_frame_sums_in_beat_order(width, height):
+    rng = random.Random(width)
+    groups = Groups(width)
+    for y in range(height):
+        for x in range(width):
+            if rng.random() < 0.8 or (x, y) == (0, 0):
+                values = cost_fields(rng, 0.5)
+                values['mvx'] = rng.choice([rng.randint(-1024, 1023), rng.randint(-40, 40)])
+                values['mvy'] = rng.choice([rng.randint(-256, 255), -256, 255])
+                groups.append((x, y, [values]))
+    records = [record for record, _ in lane_pass_records(0, groups)]
+    block = lane_block(width, height)
+    send(block, *records)
+
+    sums = frame_sums(records, width, height)
+    stride = model.stride(width)
+    for parity, stream in enumerate(block.lanes[0].streams):
+        assert len(stream) == 2 * stride * ((height + 1 - parity) // 2)
+        for index, (number, data) in enumerate(stream):
+            assert number == 0
+            for f, (x, y) in enumerate(stream_groups(parity, index, width)):
+                assert field(data, f) == sums.get((x, y), 0)
+    assert any(sums.values())
+
+
+def test_circular_address_wraps_after_255():
+    # stride 30: row 16 starts at word 240, row 18 at word 270, that is address 14
+    block = lane_block(480, 24)
+    send(block, cost(step=0), Record(dest=1, step=2, intra=0, inter=16), cost(step=0),
+         Record(dest=1, step=2, intra=1, inter=18), cost(step=0))
+    parts = block.lanes[0].parts
+    assert parts[2] == 0x100 | 240
+    assert parts[4] == (0x100 | 14) << 9
+
+
+def test_window_takes_the_widest_vectors_at_every_width():
+    # The lane refuses a write that meets an older undrained word, so a dense
+    # pass of extreme vectors must run through.
+    for width in (4, 17, 32, 49, 480):
+        height = 20
+        rng = random.Random(width)
+        groups = Groups(width)
+        for y in range(height):
+            for x in range(width):
+                mvx = rng.choice([-1024, 1023])
+                mvy = rng.choice([-256, 255])
+                groups.append((x, y, [dict(intra=900, inter=100, mvx=mvx, mvy=mvy, weight=0,
+                                           share=1, propagate=50, activity=0)]))
+        block = lane_block(width, height)
+        send(block, *[record for record, _ in lane_pass_records(0, groups)])
+        assert all(holder is None for holders in block.lanes[0].holders for holder in holders)
+
+
+def test_write_into_an_undrained_word_is_refused():
+    # the check behind the previous test, seen to fail
+    block = lane_block(480, 24)
+    send(block, cost(step=0))
+    lane = block.lanes[0]
+    with pytest.raises(ValueError):
+        lane.add(256, 16, 1)

@@ -66,19 +66,13 @@ def test_counters_saturate():
         block.beat(model.pack_beat(lane_record(1), lane_record(2)))
     assert block.dropped == 65535
 
-    block = small_block()
-    block.clamped = 65534
-    block.beat(model.pack_beat(lane_record(1, mvy=-256)))
-    block.beat(model.pack_beat(lane_record(1, mvy=255)))
-    assert block.clamped == 65535
 
-
-def test_mapper_and_dropped_records_are_not_clamped():
+def test_address_13_reads_zero_after_the_widest_vectors():
     block = small_block()
-    write(block, 'lane_enable', 1)
-    block.beat(model.pack_beat(Record(dest=3, mvy=-256), lane_record(2, mvy=255)))
-    block.beat(model.pack_beat(lane_record(1, step=2, intra=1, inter=1, mvy=0)))
-    assert block.clamped == 0
+    block.beat(model.pack_beat(lane_record(1, mvy=-256), lane_record(2, mvy=255)))
+    block.beat(model.pack_beat(lane_record(1, step=1, mvy=-193), lane_record(2, step=1, mvy=193)))
+    assert block.read(13) == 0
+    assert 13 not in {address for address, *_ in model.REGISTERS}
 
 
 def test_register_reset_values():
