@@ -84,4 +84,5 @@ sparse-rate-control:
 	flow/bench_run.sh $(CHECK_DIR)/sparse_rate_control +test=unipred
 
 own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
-  clock-report clock-report-fault sparse-rate sparse-rate-control
+  clock-report clock-report-fault sparse-rate sparse-rate-control clock-gate-idle clock-gate-idle-fault \
+  readback readback-fault

@@ -3,7 +3,9 @@
 CHECK_DIR ?= build/checks
 OPENROAD_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 
-.PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault ci signoff
+.PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault \
+  mutant-proof mutant-proof-fault ci signoff \
+  clock-gate-idle clock-gate-idle-fault
 
 # Model and its cases
 model-test:
@@ -35,7 +37,38 @@ four-state: $(BUILD)/synth/aqp.v
 four-state-fault: $(BUILD)/synth/aqp.v
 	! flow/four_state.sh $(CHECK_DIR)/four_state_fault $(BUILD)/synth/aqp.v +no_reset
 
-CI_STEPS = model-test function-signoff place early-signoff targets targets-fault four-state four-state-fault
+# Gated bank clocks quiet while their lane has nothing in flight. The probes look into the RTL,
+# which the sign-off bench may not, so these are builds of the same bench with AQP_CLOCK_PROBES.
+CLOCK_PROBES = BENCH_DEFINES=+define+AQP_CLOCK_PROBES
+
+clock-gate-idle:
+	$(CLOCK_PROBES) flow/bench_run.sh $(CHECK_DIR)/clock_gate_idle/small +test=small
+	$(CLOCK_PROBES) flow/bench_run.sh $(CHECK_DIR)/clock_gate_idle/ring_config +test=ring_config
+
+# The same check on copies of the RTL with one bank clock gate's test enable held high
+clock-gate-idle-fault:
+	for gate in even odd; do \
+	  folder=$(CHECK_DIR)/clock_gate_fault/$$gate; \
+	  rm -rf $$folder && mkdir -p $$folder/rtl && cp rtl/*.sv $$folder/rtl/ || exit 1; \
+	  sed -i "/u_gate_bank_$$gate (/,/);/s/(scan_en)/(1)/" $$folder/rtl/aqp_lane.sv; \
+	  grep -A6 "u_gate_bank_$$gate (" $$folder/rtl/aqp_lane.sv | grep -q "scan_en *(1)" || exit 1; \
+	  ! RTL_DIR=$$folder/rtl $(CLOCK_PROBES) flow/bench_run.sh $$folder/run +test=small || exit 1; \
+	  grep -q "^ERROR .*lane 0: clock_bank_$$gate rose" $$folder/run/run.log || exit 1; \
+	done
+
+# The inverted reserved[2] of the QP output credit proved equivalent where admission samples
+# mapper_ok, and two cases that sby must refute with a counterexample: reserved[1] inverted, and
+# reserved[2] with mapper_ok compared in every cycle
+mutant-proof:
+	mkdir -p $(CHECK_DIR)/mutant_proof
+	sby -f -d $(CHECK_DIR)/mutant_proof/reserved2 tests/mutant_proof/mutant_proof.sby reserved2
+
+mutant-proof-fault:
+	mkdir -p $(CHECK_DIR)/mutant_proof
+	sby -f -d $(CHECK_DIR)/mutant_proof/reserved1 tests/mutant_proof/mutant_proof.sby reserved1
+	sby -f -d $(CHECK_DIR)/mutant_proof/alone tests/mutant_proof/mutant_proof.sby alone
+
+CI_STEPS = model-test function-signoff mutant-proof mutant-proof-fault place early-signoff targets targets-fault four-state four-state-fault
 
 # Make stops at the first step that fails, so reaching the summary means every step passed.
 ci: $(CI_STEPS)
@@ -48,3 +81,27 @@ signoff: $(BUILD)/final/aqp.gds $(BUILD)/views/aqp.lef
 	signoff run signoff/aqp.toml --out build/signoff/aqp || status=1; \
 	$(MAKE) -k own-checks targets four-state || status=1; \
 	exit $$status
+
+# Read-back of the hand-off views, each in a fresh session
+.PHONY: readback readback-fault
+readback: $(BUILD)/views/aqp.lef
+	flow/readback.sh $(BUILD)/views $(CHECK_DIR)/readback
+
+# The same on a copy with three views cut short: the abstract at half its bytes, the slow
+# parasitics before their middle net (which reads without an error) and the functional
+# constraints at 1,200 lines
+READBACK_FAULT = $(CHECK_DIR)/readback_fault
+
+readback-fault: $(BUILD)/views/aqp.lef
+	rm -rf $(READBACK_FAULT) && mkdir -p $(READBACK_FAULT)/views
+	ln -s $(abspath $(BUILD)/views)/aqp* $(READBACK_FAULT)/views/
+	rm $(READBACK_FAULT)/views/{aqp.lef,aqp_slow.spef,aqp_func.sdc}
+	head -c $$(( $$(stat -c %s $(BUILD)/views/aqp.lef) / 2 )) $(BUILD)/views/aqp.lef > $(READBACK_FAULT)/views/aqp.lef
+	middle=$$(grep -n '^\*D_NET' $(BUILD)/views/aqp_slow.spef | awk -F: '{line[NR] = $$1} END {print line[int(NR / 2)]}'); \
+	  head -n $$((middle - 1)) $(BUILD)/views/aqp_slow.spef > $(READBACK_FAULT)/views/aqp_slow.spef
+	head -n 1200 $(BUILD)/views/aqp_func.sdc > $(READBACK_FAULT)/views/aqp_func.sdc
+	! flow/readback.sh $(READBACK_FAULT)/views $(READBACK_FAULT) > $(READBACK_FAULT)/readback.log 2>&1
+	grep -q "^FAIL  abstract: " $(READBACK_FAULT)/readback.log
+	grep -q "^FAIL  aqp.lef: " $(READBACK_FAULT)/readback.log
+	grep -q "^FAIL  aqp_slow.spef: [0-9]* drivers unannotated" $(READBACK_FAULT)/readback.log
+	grep -q "^FAIL  aqp_func.sdc: .*ending with the design rule section" $(READBACK_FAULT)/readback.log

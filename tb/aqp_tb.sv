@@ -3,7 +3,7 @@
 module aqp_tb;
 
   localparam int STIMULUS_DEPTH = 1 << 16;
-  localparam int BEAT_DEPTH = 1 << 14;
+  localparam int BEAT_DEPTH = 1 << 15;
   localparam int RECORD_DEPTH = 1 << 16;
   localparam int LANES = 2;
   localparam int BANKS = 4;
@@ -45,6 +45,7 @@ module aqp_tb;
   logic prop_ready = 1'b1;
   logic [127:0] prop_data;
   logic prop_lane;
+  logic prop_row_odd;
   logic prop_last;
 
   logic qp_valid;
@@ -73,6 +74,7 @@ module aqp_tb;
     .prop_ready(prop_ready),
     .prop_data(prop_data),
     .prop_lane(prop_lane),
+    .prop_row_odd(prop_row_odd),
     .prop_last(prop_last),
     .qp_valid(qp_valid),
     .qp_ready(qp_ready),
@@ -142,16 +144,19 @@ module aqp_tb;
   end
 
   // Case files
+  // Each prop stream entry is {pass, data}, the pass counted per lane from 0.
   bit [179:0] stimulus [0:STIMULUS_DEPTH];
-  bit [128:0] prop_expected0 [0:BEAT_DEPTH];
-  bit [128:0] prop_expected1 [0:BEAT_DEPTH];
+  bit [135:0] prop_even0 [0:BEAT_DEPTH];
+  bit [135:0] prop_odd0 [0:BEAT_DEPTH];
+  bit [135:0] prop_even1 [0:BEAT_DEPTH];
+  bit [135:0] prop_odd1 [0:BEAT_DEPTH];
   bit [64:0] qp_expected [0:BEAT_DEPTH];
   bit [35:0] parts0 [0:RECORD_DEPTH];
   bit [35:0] parts1 [0:RECORD_DEPTH];
-  bit [15:0] status_expected [0:2];
+  bit [15:0] status_expected [0:1];
 
   int stimulus_count = 0;
-  int prop_count [LANES];
+  int prop_count [LANES][2];
   int qp_count = 0;
   int parts_count [LANES];
   string case_name = "";
@@ -164,35 +169,67 @@ module aqp_tb;
     return int'(first);
   endfunction
 
+  function automatic bit [135:0] prop_entry(int lane, int parity, int index);
+    case ({lane == 1, parity == 1})
+      2'b00: return prop_even0[index];
+      2'b01: return prop_odd0[index];
+      2'b10: return prop_even1[index];
+      default: return prop_odd1[index];
+    endcase
+  endfunction
+
+  function automatic void set_prop_entry(int lane, int parity, int index, bit [135:0] value);
+    case ({lane == 1, parity == 1})
+      2'b00: prop_even0[index] = value;
+      2'b01: prop_odd0[index] = value;
+      2'b10: prop_even1[index] = value;
+      default: prop_odd1[index] = value;
+    endcase
+  endfunction
+
+  function automatic string parity_name(int parity);
+    return (parity == 0) ? "even" : "odd";
+  endfunction
+
   task automatic load_case(input string name);
     string folder;
+    string file;
     folder = {"tests/cases/", name, "/"};
     case_name = name;
     stimulus[0] = '0;
-    prop_expected0[0] = '0;
-    prop_expected1[0] = '0;
+    prop_even0[0] = '0;
+    prop_odd0[0] = '0;
+    prop_even1[0] = '0;
+    prop_odd1[0] = '0;
     qp_expected[0] = '0;
     parts0[0] = '0;
     parts1[0] = '0;
     status_expected[0] = '0;
     $readmemh({folder, "stimulus.hex"}, stimulus);
-    $readmemh({folder, "prop0.hex"}, prop_expected0);
-    $readmemh({folder, "prop1.hex"}, prop_expected1);
+    $readmemh({folder, "prop0_even.hex"}, prop_even0);
+    $readmemh({folder, "prop0_odd.hex"}, prop_odd0);
+    $readmemh({folder, "prop1_even.hex"}, prop_even1);
+    $readmemh({folder, "prop1_odd.hex"}, prop_odd1);
     $readmemh({folder, "qp.hex"}, qp_expected);
     $readmemh({folder, "parts0.hex"}, parts0);
     $readmemh({folder, "parts1.hex"}, parts1);
     $readmemh({folder, "status.hex"}, status_expected);
     stimulus_count = entry_count({folder, "stimulus.hex"}, stimulus[0], STIMULUS_DEPTH, 1'b0);
-    prop_count[0] = entry_count({folder, "prop0.hex"}, 180'(prop_expected0[0]), BEAT_DEPTH, 1'b1);
-    prop_count[1] = entry_count({folder, "prop1.hex"}, 180'(prop_expected1[0]), BEAT_DEPTH, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        file = $sformatf("%sprop%0d_%s.hex", folder, lane, parity_name(parity));
+        prop_count[lane][parity] = entry_count(file, 180'(prop_entry(lane, parity, 0)), BEAT_DEPTH, 1'b1);
+      end
+    end
     qp_count = entry_count({folder, "qp.hex"}, 180'(qp_expected[0]), BEAT_DEPTH, 1'b1);
     parts_count[0] = entry_count({folder, "parts0.hex"}, 180'(parts0[0]), RECORD_DEPTH, 1'b1);
     parts_count[1] = entry_count({folder, "parts1.hex"}, 180'(parts1[0]), RECORD_DEPTH, 1'b1);
-    if (status_expected[0] != 2) begin
-      fail($sformatf("%sstatus.hex does not hold two entries", folder));
+    if (status_expected[0] != 1) begin
+      fail($sformatf("%sstatus.hex does not hold one entry", folder));
     end
-    $display("case %s: %0d stimulus entries, %0d and %0d prop beats, %0d QP beats, %0d and %0d lane records",
-             name, stimulus_count, prop_count[0], prop_count[1], qp_count, parts_count[0], parts_count[1]);
+    $display("case %s: %0d stimulus entries, prop beats %0d even and %0d odd in lane 0, %0d even and %0d odd in lane 1, %0d QP beats, %0d and %0d lane records",
+             name, stimulus_count, prop_count[0][0], prop_count[0][1], prop_count[1][0], prop_count[1][1], qp_count,
+             parts_count[0], parts_count[1]);
   endtask
 
   // Ring register file as the ring side holds it
@@ -234,10 +271,10 @@ module aqp_tb;
     end
   endfunction
 
-  // Counters (12, 13) change with traffic, so only the final read checks them.
+  // The counter at 12 changes with traffic, so only the final read checks it.
   function automatic bit register_known(int address, output int unsigned value);
     value = 0;
-    if (address == 12 || address == 13) begin
+    if (address == 12) begin
       return 1'b0;
     end
     if (address == 14) begin
@@ -263,7 +300,11 @@ module aqp_tb;
   bit beat_taken = 1'b0;
   int beats_accepted = 0;
   int lane_accepted [LANES];
-  int prop_received [LANES];
+  int prop_received [LANES][2];
+  int word_open [LANES];
+  bit lane_in_pass [LANES];
+  int lane_passes_open [LANES];
+  longint lane_quiet_from [LANES];
   int qp_received = 0;
   int dropped_by_bench = 0;
   longint writes_checked_from = NEVER;
@@ -272,7 +313,9 @@ module aqp_tb;
   beat_entry_t beat_log[$];
   bit own_traffic = 1'b0;
 
-  function automatic void take_lane_record(int lane, longint clock_edge);
+  // A lane's next pass can start while the last beats of the one before
+  // still wait in the prop FIFO, so passes are counted, not flagged.
+  function automatic void take_lane_record(int lane, longint clock_edge, bit last);
     lane_record_t record;
     int index;
     index = lane_accepted[lane];
@@ -281,6 +324,13 @@ module aqp_tb;
     record.parts = '0;
     record.lost_after = NEVER;
     record.written = -1;
+    if (!lane_in_pass[lane]) begin
+      lane_passes_open[lane]++;
+    end
+    lane_in_pass[lane] = !last;
+    if (clock_edge + LATENCY + 8 > lane_quiet_from[lane]) begin
+      lane_quiet_from[lane] = clock_edge + LATENCY + 8;
+    end
     if (own_traffic) begin
       record.parts = '0;
     end else if (index >= parts_count[lane]) begin
@@ -306,7 +356,7 @@ module aqp_tb;
 
     if (first == 2'd1 || first == 2'd2) begin
       if (core_lane_enable[int'(first) - 1]) begin
-        take_lane_record(int'(first) - 1, clock_edge);
+        take_lane_record(int'(first) - 1, clock_edge, data[87]);
       end else begin
         dropped_by_bench++;
       end
@@ -316,29 +366,97 @@ module aqp_tb;
       dropped_by_bench++;
     end else if (second == 2'd1 || second == 2'd2) begin
       if (core_lane_enable[int'(second) - 1]) begin
-        take_lane_record(int'(second) - 1, clock_edge);
+        take_lane_record(int'(second) - 1, clock_edge, data[175]);
       end else begin
         dropped_by_bench++;
       end
     end
   endfunction
 
+  // One prop beat against the next entry of its lane's stream. The two beats
+  // of a word come one after the other among the lane's beats, and prop_last
+  // marks the beat after which neither stream holds a beat of its pass.
   function automatic void check_prop_beat();
     int lane;
-    bit [128:0] seen;
-    bit [128:0] expected;
+    int parity;
+    int other;
+    int index;
+    int other_index;
+    bit [135:0] expected;
+    bit [135:0] other_next;
+    bit [135:0] following;
+    bit [7:0] pass;
+    bit signed [7:0] pass_step;
+    bit last_expected;
     lane = int'(prop_lane);
-    seen = {prop_last, prop_data};
-    if (prop_received[lane] >= prop_count[lane]) begin
-      fail($sformatf("prop beat %0d of lane %0d is one too many: %h", prop_received[lane], lane, seen));
+    parity = int'(prop_row_odd);
+    other = 1 - parity;
+    index = prop_received[lane][parity];
+    other_index = prop_received[lane][other];
+    prop_received[lane][parity]++;
+
+    if (index >= prop_count[lane][parity]) begin
+      fail($sformatf("lane %0d %s stream: beat %0d is one too many (last %0d, data %h)",
+                     lane, parity_name(parity), index, prop_last, prop_data));
+      return;
+    end
+    expected = prop_entry(lane, parity, index + 1);
+    pass = expected[135:128];
+    other_next = (other_index < prop_count[lane][other]) ? prop_entry(lane, other, other_index + 1) : '0;
+
+    // Words whole
+    if (index % 2 == 0) begin
+      if (word_open[lane] >= 0) begin
+        fail($sformatf("lane %0d %s stream: beat %0d starts a word while the second beat of a %s word is due",
+                       lane, parity_name(parity), index, parity_name(word_open[lane])));
+      end
+      word_open[lane] = parity;
     end else begin
-      expected = (lane == 0) ? prop_expected0[prop_received[lane] + 1] : prop_expected1[prop_received[lane] + 1];
-      if (seen != expected) begin
-        fail($sformatf("prop beat %0d of lane %0d: expected last %0d data %h, seen last %0d data %h",
-                       prop_received[lane], lane, expected[128], expected[127:0], seen[128], seen[127:0]));
+      if (word_open[lane] != parity) begin
+        fail($sformatf("lane %0d %s stream: beat %0d, the second of its word, does not follow the first",
+                       lane, parity_name(parity), index));
+      end
+      word_open[lane] = -1;
+    end
+
+    if (prop_data != expected[127:0]) begin
+      if (other_index < prop_count[lane][other] && prop_data == other_next[127:0]) begin
+        fail($sformatf("lane %0d: beat with prop_row_odd %0d holds beat %0d of the %s stream (%h), expected beat %0d of the %s stream (%h)",
+                       lane, parity, other_index, parity_name(other), prop_data, index, parity_name(parity), expected[127:0]));
+      end else begin
+        fail($sformatf("lane %0d %s stream: beat %0d of pass %0d, expected %h, seen %h",
+                       lane, parity_name(parity), index, pass, expected[127:0], prop_data));
       end
     end
-    prop_received[lane]++;
+
+    // Passes do not overlap
+    pass_step = pass - other_next[135:128];
+    if (other_index < prop_count[lane][other] && pass_step > 0) begin
+      fail($sformatf("lane %0d %s stream: beat %0d of pass %0d while the %s stream still holds beat %0d of pass %0d",
+                     lane, parity_name(parity), index, pass, parity_name(other), other_index, other_next[135:128]));
+    end
+
+    last_expected = 1'b1;
+    following = (index + 1 < prop_count[lane][parity]) ? prop_entry(lane, parity, index + 2) : '0;
+    if (index + 1 < prop_count[lane][parity] && following[135:128] == pass) begin
+      last_expected = 1'b0;
+    end
+    if (other_index < prop_count[lane][other] && other_next[135:128] == pass) begin
+      last_expected = 1'b0;
+    end
+    if (prop_last != last_expected) begin
+      fail($sformatf("lane %0d %s stream: beat %0d of pass %0d has prop_last %0d, expected %0d (%0d of %0d even and %0d of %0d odd beats taken)",
+                     lane, parity_name(parity), index, pass, prop_last, last_expected,
+                     prop_received[lane][0], prop_count[lane][0], prop_received[lane][1], prop_count[lane][1]));
+    end
+
+    // The lane is quiet a few cycles after its pass has left.
+    if (last_expected) begin
+      lane_passes_open[lane]--;
+      if (banks_swept) begin
+        lane_quiet_from[lane] = aqp_bench_pkg::cycle + 8;
+      end
+    end
   endfunction
 
   function automatic void check_qp_beat();
@@ -392,9 +510,9 @@ module aqp_tb;
 
     // Watchdog
     if (current_edge > watchdog_cycles) begin
-      $display("ERROR at cycle %0d: watchdog, %0d beats accepted, prop beats %0d/%0d and %0d/%0d, QP beats %0d/%0d",
-               current_edge, beats_accepted, prop_received[0], prop_count[0], prop_received[1], prop_count[1],
-               qp_received, qp_count);
+      $display("ERROR at cycle %0d: watchdog, %0d beats accepted, prop beats %0d/%0d %0d/%0d and %0d/%0d %0d/%0d, QP beats %0d/%0d",
+               current_edge, beats_accepted, prop_received[0][0], prop_count[0][0], prop_received[0][1], prop_count[0][1],
+               prop_received[1][0], prop_count[1][0], prop_received[1][1], prop_count[1][1], qp_received, qp_count);
       $display("BENCH FAIL: watchdog after %0d core cycles", current_edge);
       $finish;
     end
@@ -671,6 +789,187 @@ module aqp_tb;
     end
   endtask
 
+  // Bank contents after each sweep. The bench cannot look into the design,
+  // so it rebuilds every macro's memory from the model's write log, and a
+  // word that was never written holds its random power-up value.
+  bit [127:0] bank_contents [8][256];
+  bit bank_known [8][256];
+  longint bank_written_at [8][256];
+  int contents_position = 0;
+  bit sweep_check_due = 1'b0;
+  bit banks_swept = 1'b0;
+  longint sweep_release = 0;
+  int beats_at_release = 0;
+
+  function automatic void update_bank_contents();
+    aqp_bench_pkg::bank_write_t entry;
+    while (contents_position < aqp_bench_pkg::writes.size()) begin
+      entry = aqp_bench_pkg::writes[contents_position];
+      if (entry.bank >= 0 && entry.bank < 8) begin
+        bank_contents[entry.bank][entry.address] = entry.data;
+        bank_known[entry.bank][entry.address] = 1'b1;
+        bank_written_at[entry.bank][entry.address] = entry.cycle;
+      end
+      contents_position++;
+    end
+  endfunction
+
+  function automatic void clear_bank_contents();
+    for (int macro = 0; macro < 8; macro++) begin
+      for (int word = 0; word < 256; word++) begin
+        bank_contents[macro][word] = '0;
+        bank_known[macro][word] = 1'b0;
+        bank_written_at[macro][word] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void lanes_in_reset();
+    banks_swept = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_in_pass[lane] = 1'b0;
+      lane_passes_open[lane] = 0;
+      lane_quiet_from[lane] = NEVER;
+      word_open[lane] = -1;
+    end
+  endfunction
+
+  function automatic void check_swept_banks();
+    int unknown;
+    int nonzero;
+    int swept;
+    if (aqp_bench_pkg::banks != 2 * BANKS) begin
+      fail($sformatf("%0d fakeram_256x128 macros found, expected %0d", aqp_bench_pkg::banks, 2 * BANKS));
+      return;
+    end
+    update_bank_contents();
+    unknown = 0;
+    nonzero = 0;
+    swept = 0;
+    for (int macro = 0; macro < 2 * BANKS; macro++) begin
+      for (int word = 0; word < 256; word++) begin
+        if (bank_known[macro][word] && bank_written_at[macro][word] >= sweep_release) begin
+          swept++;
+        end
+        if (!bank_known[macro][word]) begin
+          unknown++;
+          if (unknown + nonzero <= 4) begin
+            fail($sformatf("after the sweep, word %0d of macro %0d has never been written", word, macro));
+          end
+        end else if (bank_contents[macro][word] != '0) begin
+          nonzero++;
+          if (unknown + nonzero <= 4) begin
+            fail($sformatf("after the sweep, word %0d of macro %0d holds %h (last written at cycle %0d)",
+                           word, macro, bank_contents[macro][word], bank_written_at[macro][word]));
+          end
+        end
+      end
+    end
+    if (unknown + nonzero > 4) begin
+      fail($sformatf("after the sweep, %0d words were never written and %0d are not zero", unknown, nonzero));
+    end
+    $display("banks after the sweep at cycle %0d: %0d of %0d words zero, %0d written since the reset",
+             aqp_bench_pkg::cycle, 2 * BANKS * 256 - unknown - nonzero, 2 * BANKS * 256, swept);
+  endfunction
+
+  // Checked in the cycle after the first beat that follows a reset, which
+  // the lanes take only once their sweep is done, and whose own writes come
+  // 17 cycles later. With no lane enabled, stat_ready can rise during the
+  // sweep, so its first rise is no sign.
+  always @(negedge clk) begin : sweep_monitor
+    if (!rst_n) begin
+      sweep_release = aqp_bench_pkg::cycle;
+      beats_at_release = beats_accepted;
+    end
+    if (sweep_check_due && beats_accepted > beats_at_release) begin
+      sweep_check_due = 1'b0;
+      check_swept_banks();
+      banks_swept = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_passes_open[lane] == 0) begin
+          lane_quiet_from[lane] = aqp_bench_pkg::cycle + 8;
+        end
+      end
+    end
+  end
+
+`ifdef AQP_CLOCK_PROBES
+  // Gated bank-stage clocks, which must not run while their lane is quiet:
+  // no pass open, no record within its latency, and the sweep done. These
+  // probes look into the design, so only an RTL build with this define has
+  // them, because the sign-off bench also runs on flat netlists.
+  bit lane_quiet [LANES];
+  longint quiet_cycles [LANES];
+  int quiet_edges [LANES][4];
+  longint first_quiet_edge [LANES][4];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_quiet[lane] = 1'b0;
+      quiet_cycles[lane] = 0;
+      for (int probe = 0; probe < 4; probe++) begin
+        quiet_edges[lane][probe] = 0;
+        first_quiet_edge[lane][probe] = 0;
+      end
+    end
+  end
+
+  always @(negedge clk) begin : quiet_monitor
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_quiet[lane] = banks_swept && lane_passes_open[lane] == 0 && aqp_bench_pkg::cycle >= lane_quiet_from[lane];
+      if (lane_quiet[lane]) begin
+        quiet_cycles[lane]++;
+      end
+    end
+  end
+
+  function automatic string probe_name(int probe);
+    case (probe)
+      0: return "clock_bank_even";
+      1: return "clock_bank_odd";
+      2: return "u_gate_bank_even.gated_clk";
+      default: return "u_gate_bank_odd.gated_clk";
+    endcase
+  endfunction
+
+  function automatic void note_bank_edge(int lane, int probe);
+    if (!lane_quiet[lane]) begin
+      return;
+    end
+    if (quiet_edges[lane][probe] == 0) begin
+      first_quiet_edge[lane][probe] = aqp_bench_pkg::cycle;
+      fail($sformatf("lane %0d: %s rose with nothing in flight in the lane", lane, probe_name(probe)));
+    end
+    quiet_edges[lane][probe]++;
+  endfunction
+
+  always @(posedge dut.u_lane0.clock_bank_even) note_bank_edge(0, 0);
+  always @(posedge dut.u_lane0.clock_bank_odd) note_bank_edge(0, 1);
+  always @(posedge dut.u_lane0.u_gate_bank_even.gated_clk) note_bank_edge(0, 2);
+  always @(posedge dut.u_lane0.u_gate_bank_odd.gated_clk) note_bank_edge(0, 3);
+  always @(posedge dut.lane1.u_lane1.clock_bank_even) note_bank_edge(1, 0);
+  always @(posedge dut.lane1.u_lane1.clock_bank_odd) note_bank_edge(1, 1);
+  always @(posedge dut.lane1.u_lane1.u_gate_bank_even.gated_clk) note_bank_edge(1, 2);
+  always @(posedge dut.lane1.u_lane1.u_gate_bank_odd.gated_clk) note_bank_edge(1, 3);
+
+  function automatic void check_quiet_clocks();
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d quiet for %0d cycles, gated bank clock edges in them: %0d %0d %0d %0d",
+               lane, quiet_cycles[lane], quiet_edges[lane][0], quiet_edges[lane][1], quiet_edges[lane][2],
+               quiet_edges[lane][3]);
+      if (quiet_cycles[lane] < 200) begin
+        fail($sformatf("lane %0d was quiet for only %0d cycles, too few to judge its clock gates", lane, quiet_cycles[lane]));
+      end
+      for (int probe = 0; probe < 4; probe++) begin
+        if (quiet_edges[lane][probe] != 0) begin
+          fail($sformatf("lane %0d: %s rose %0d times in quiet cycles, first at cycle %0d",
+                         lane, probe_name(probe), quiet_edges[lane][probe], first_quiet_edge[lane][probe]));
+        end
+      end
+    end
+  endfunction
+`endif
+
   // Stimulus driver, at falling edges of clk
   bit driver_busy = 1'b0;
   bit driver_abort = 1'b0;
@@ -776,10 +1075,11 @@ module aqp_tb;
   // Walks the write log for one lane, whose banks 0 to 3 are the macros
   // numbered in map (four bits each), and pairs every record with parts
   // with the one edge that writes all of them. Writes that belong to no
-  // record must be zero (drain write-back or sweep). A zero write of all
-  // four banks at one word can be either, so it is taken as the record's
-  // when its latency equals the last one seen, and otherwise only once a
-  // later write shows that the record is not still to come.
+  // record must be zero (drain write-back or sweep). A zero write that has
+  // the shape of a drain (both banks of a row parity at one word, for one or
+  // both parities) can be either, so it is taken as the record's when its
+  // latency equals the last one seen, and otherwise only once a later write
+  // shows that the record is not still to come.
   function automatic int match_lane(int lane, bit [15:0] map, int cap, bit final_pass);
     int errors;
     int head;
@@ -825,7 +1125,8 @@ module aqp_tb;
       if (mask == '0 || clock_edge < writes_checked_from) begin
         continue;
       end
-      drain_shape = zero && mask == 4'hf && address[0] == address[1] && address[0] == address[2] && address[0] == address[3];
+      drain_shape = zero && (mask == 4'b0011 || mask == 4'b1100 || mask == 4'b1111)
+                    && (!mask[0] || address[0] == address[1]) && (!mask[2] || address[2] == address[3]);
 
       handled = 1'b0;
       while (!handled) begin
@@ -1234,8 +1535,10 @@ module aqp_tb;
              start, stop, records[0], rate[0], records[1], rate[1], window_beats, 100.0 * window_beats / ((stop - start) / 2.0), mapper_share);
     $display("FIGURE lane_rate_pct %0.2f", least);
 
-    if (least < 95.0) begin
-      fail($sformatf("lane rate %0.2f%% is below 95%%", least));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rate[lane] < 95.0) begin
+        fail($sformatf("lane %0d rate %0.2f%% is below 95%%", lane, rate[lane]));
+      end
     end
   endfunction
 
@@ -1257,7 +1560,14 @@ module aqp_tb;
   endfunction
 
   function automatic bit outputs_complete();
-    return prop_received[0] >= prop_count[0] && prop_received[1] >= prop_count[1] && qp_received >= qp_count;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (prop_received[lane][parity] < prop_count[lane][parity]) begin
+          return 1'b0;
+        end
+      end
+    end
+    return qp_received >= qp_count;
   endfunction
 
   // Power-up. rst_n is low across exactly two rising edges of clk, the
@@ -1273,6 +1583,7 @@ module aqp_tb;
         repeat (2) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
+        sweep_check_due = 1'b1;
         writes_checked_from = aqp_bench_pkg::cycle + 3;
       end
     join_none
@@ -1334,6 +1645,7 @@ module aqp_tb;
     end
     #(clk_period_ns / 4.0);
     rst_n = 1'b0;
+    lanes_in_reset();
     fork
       begin
         repeat (6) @(negedge clk);
@@ -1369,7 +1681,9 @@ module aqp_tb;
     load_case("core_reset_b");
     watchdog_cycles = aqp_bench_pkg::cycle + 4 * case_cycles() + 20000;
     for (int lane = 0; lane < LANES; lane++) begin
-      prop_received[lane] = 0;
+      prop_received[lane][0] = 0;
+      prop_received[lane][1] = 0;
+      word_open[lane] = -1;
       lane_accepted[lane] = 0;
     end
     qp_received = 0;
@@ -1381,14 +1695,15 @@ module aqp_tb;
     // after the release, and core_reset_b's first beat takes its place at
     // edge 4, the first cycle after the reset ends.
     rst_n = 1'b1;
+    sweep_check_due = 1'b1;
     $display("rst_n high at cycle %0d", aqp_bench_pkg::cycle);
     repeat (3) @(negedge clk);
     run_stimulus(1'b0);
   endtask
 
-  // A lane record at (0, 0) whose vertical vector is clamped, and whose
-  // parts then all fall outside a frame one row high
-  function automatic bit [87:0] clamped_record(int dest, bit last);
+  // A lane record at (0, 0) whose vertical vector lies beyond the old clamp
+  // of -192 to +192, so that all its parts fall outside a frame one row high
+  function automatic bit [87:0] outside_record(int dest, bit last);
     bit [87:0] record;
     record = 88'({random_next(), random_next(), random_next()});
     record[38:28] = 11'(int'(random_next() % 33) - 16);
@@ -1399,9 +1714,28 @@ module aqp_tb;
     return record;
   endfunction
 
-  // Both status counters driven past 65,535 after the case: one pass per
-  // lane of clamped records in a 4x1 frame, which drains as four zero words,
-  // and then two records for disabled lanes in every beat.
+  function automatic bit [7:0] next_pass(int lane);
+    bit [135:0] entry;
+    bit [7:0] pass;
+    bit any;
+    pass = '0;
+    any = 1'b0;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (prop_count[lane][parity] > 0) begin
+        entry = prop_entry(lane, parity, prop_count[lane][parity]);
+        if (!any || entry[135:128] > pass) begin
+          pass = entry[135:128];
+        end
+        any = 1'b1;
+      end
+    end
+    return any ? pass + 8'd1 : 8'd0;
+  endfunction
+
+  // The dropped-record counter driven past 65,535 after the case: one pass
+  // per lane of far vertical vectors in a 4x1 frame, which drains as one even
+  // zero word, and then two records for disabled lanes in every beat. No
+  // record counts anywhere else, and address 13 stays zero.
   task automatic saturate_counters();
     int beats;
     beats = 32768;
@@ -1411,14 +1745,15 @@ module aqp_tb;
     push_ring(RING_WRITE, {4'h8, 4'd8, 16'd1});
     wait_ring_idle();
     repeat (64) @(negedge clk);
-    for (int word = 1; word <= BANKS; word++) begin
-      prop_expected0[prop_count[0] + word] = {word == BANKS, 128'h0};
-      prop_expected1[prop_count[1] + word] = {word == BANKS, 128'h0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [7:0] pass;
+      pass = next_pass(lane);
+      set_prop_entry(lane, 0, prop_count[lane][0] + 1, {pass, 128'h0});
+      set_prop_entry(lane, 0, prop_count[lane][0] + 2, {pass, 128'h0});
+      prop_count[lane][0] += 2;
     end
-    prop_count[0] += BANKS;
-    prop_count[1] += BANKS;
     for (int index = 0; index < beats; index++) begin
-      offer_beat({clamped_record(2, index == beats - 1), clamped_record(1, index == beats - 1)});
+      offer_beat({outside_record(2, index == beats - 1), outside_record(1, index == beats - 1)});
     end
     while (!outputs_complete()) begin
       @(negedge clk);
@@ -1428,7 +1763,7 @@ module aqp_tb;
     wait_ring_idle();
     repeat (64) @(negedge clk);
     for (int index = 0; index < beats; index++) begin
-      offer_beat({clamped_record(2, 1'b0), clamped_record(1, 1'b0)});
+      offer_beat({outside_record(2, 1'b0), outside_record(1, 1'b0)});
     end
     repeat (64) @(negedge clk);
 
@@ -1439,7 +1774,7 @@ module aqp_tb;
     wait_ring_idle();
     repeat (2) @(negedge ring_clk);
     check_reply(12, 16'hffff, "after more than 65,535 dropped records");
-    check_reply(13, 16'hffff, "after more than 65,535 clamped records");
+    check_reply(13, 16'h0000, "after 65,536 lane records with vertical vectors beyond 192 quarter-pel");
   endtask
 
   // End of run
@@ -1468,8 +1803,8 @@ module aqp_tb;
     if (replies[12] != int'(status_expected[1])) begin
       fail($sformatf("dropped_records reads %0d, expected %0d", replies[12], status_expected[1]));
     end
-    if (replies[13] != int'(status_expected[2])) begin
-      fail($sformatf("clamped_records reads %0d, expected %0d", replies[13], status_expected[2]));
+    if (replies[13] != 0) begin
+      fail($sformatf("address 13 reads %0d, expected 0", replies[13]));
     end
     if (dropped_by_bench != int'(status_expected[1])) begin
       fail($sformatf("the bench dropped %0d records where %s counts %0d", dropped_by_bench, case_name, status_expected[1]));
@@ -1482,8 +1817,8 @@ module aqp_tb;
       end
     end
     $display("%0d beats accepted, lane records %0d and %0d, prop beats %0d and %0d, QP beats %0d, %0d bank writes, %0d core cycles",
-             beats_accepted, lane_records[0].size(), lane_records[1].size(), prop_received[0], prop_received[1],
-             qp_received, aqp_bench_pkg::writes.size(), aqp_bench_pkg::cycle);
+             beats_accepted, lane_records[0].size(), lane_records[1].size(), prop_received[0][0] + prop_received[0][1],
+             prop_received[1][0] + prop_received[1][1], qp_received, aqp_bench_pkg::writes.size(), aqp_bench_pkg::cycle);
 
     if (test_name == "ring_config") begin
       saturate_counters();
@@ -1492,6 +1827,9 @@ module aqp_tb;
     if (test_name == "workload" || test_name == "unipred" || test_name == "sparse") begin
       check_lane_rate();
     end
+`ifdef AQP_CLOCK_PROBES
+    check_quiet_clocks();
+`endif
 
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1511,15 +1849,22 @@ module aqp_tb;
     backpressure = (test_name == "backpressure");
     reset_ring_registers();
     for (int lane = 0; lane < LANES; lane++) begin
-      prop_received[lane] = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        prop_received[lane][parity] = 0;
+        prop_count[lane][parity] = 0;
+      end
+      word_open[lane] = -1;
+      lane_in_pass[lane] = 1'b0;
+      lane_passes_open[lane] = 0;
+      lane_quiet_from[lane] = NEVER;
       lane_accepted[lane] = 0;
-      prop_count[lane] = 0;
       parts_count[lane] = 0;
     end
     for (int address = 0; address < 16; address++) begin
       replies[address] = 0;
       reply_seen[address] = 1'b0;
     end
+    clear_bank_contents();
     $display("test %s, seed %0d", test_name, seed);
 
     case (test_name)
