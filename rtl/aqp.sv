@@ -103,6 +103,7 @@ module aqp #(
     logic [LANES-1:0]           lane_record_valid;
     logic [LANES-1:0][87:0]     lane_record;
     logic [LANES-1:0]           lane_ok;
+    logic [LANES-1:0]           lane_swept;
     logic [LANES-1:0][1:0][9:0] window_row_limit;
     logic [LANES-1:0][1:0][9:0] window_column_limit;
     logic [LANES-1:0][1:0]      window_row_full;
@@ -129,6 +130,7 @@ module aqp #(
         .stat_data           (stat_data),
         .lane_enable         (lane_enable),
         .lane_ok             (lane_ok),
+        .lane_swept          (lane_swept),
         .window_row_limit    (window_row_limit),
         .window_column_limit (window_column_limit),
         .window_row_full     (window_row_full),
@@ -150,6 +152,7 @@ module aqp #(
         .frame_width         (frame_width),
         .frame_height        (frame_height),
         .lane_ok             (lane_ok[0]),
+        .swept               (lane_swept[0]),
         .drain_valid         (drain_valid[0]),
         .drain_words         (drain_words[0]),
         .drain_even          (drain_even[0]),
@@ -172,6 +175,7 @@ module aqp #(
             .frame_width         (frame_width),
             .frame_height        (frame_height),
             .lane_ok             (lane_ok[1]),
+            .swept               (lane_swept[1]),
             .drain_valid         (drain_valid[1]),
             .drain_words         (drain_words[1]),
             .drain_even          (drain_even[1]),

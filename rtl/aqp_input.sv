@@ -16,6 +16,7 @@ module aqp_input #(
 
     input  logic [1:0]                 lane_enable,
     input  logic [LANES-1:0]           lane_ok,
+    input  logic [LANES-1:0]           lane_swept,
     input  logic [LANES-1:0][1:0][9:0] window_row_limit,
     input  logic [LANES-1:0][1:0][9:0] window_column_limit,
     input  logic [LANES-1:0][1:0]      window_row_full,
@@ -173,7 +174,7 @@ module aqp_input #(
     logic admit;
 
     assign lanes_ready = &(lane_ok | ~lane_open[LANES-1:0]);
-    assign admit = ~reset & ~phase & (turn != DRAIN_TURN) & lanes_ready & mapper_ok & ~jump_now & ~jump_delay[1] & ~last_now;
+    assign admit = ~reset & ~phase & (turn != DRAIN_TURN) & lanes_ready & (&lane_swept) & mapper_ok & ~jump_now & ~jump_delay[1] & ~last_now;
 
     always_ff @(posedge clk) begin
         if (reset_early) begin

@@ -16,6 +16,7 @@ module aqp_lane (
     input  logic [8:0]      frame_width,
     input  logic [8:0]      frame_height,
     output logic            lane_ok,
+    output logic            swept,
     output logic            drain_valid,
     output logic [511:0]    drain_words,
     output logic            drain_even,
@@ -455,6 +456,15 @@ module aqp_lane (
             lane_ok <= 1'b0;
         else
             lane_ok <= !sweeping && !finishing && !(valid_e1 && last_e1) && window_ok;
+    end
+
+    // A sweeping lane holds the stream even while it is disabled, because lane_enable may be
+    // loaded from the ring before the sweep ends.
+    always_ff @(posedge clk) begin
+        if (reset)
+            swept <= 1'b0;
+        else
+            swept <= !sweeping;
     end
 
     // Sweep after reset, all 256 words
