@@ -9,8 +9,9 @@ Every finding of that review (R1 to R15) led to a change of the plan, the
 specification carries each fix, and the table gives the test or run that
 covers it. A second reading of the plan against the requirements, after the
 RTL was built, gave R16 to R19. Each of them got a directed test that was run
-on the design as it stands. R16 and R19 were already handled. R17 and R18 are
-open, and ``signoff/pending`` lists them.
+on the design as it stands. R16 and R19 were already handled. R17 and R18 led
+to circular banks drained word by word, whose own review gave P1 to P5 (Later
+changes, below).
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +111,9 @@ open, and ``signoff/pending`` lists them.
        rows. A 16-row window that drains pairs within 5% reaches only 6 rows
        each way, and one-row drains cost 6.25% without bi-prediction.
      - serious
-     - ``mvy`` is clamped to -192 to +192 quarter-pel, stated as a deviation
-       from the requirements, and clamped records are counted in
-       ``clamped_records``.
-     - ``+test=edges`` (``mvy`` of -256, -193, -192, 191, 192 and 255), model
-       tests of the clamp, its count and its six-row reach
+     - First fixed by clamping ``mvy`` to -192 to +192 quarter-pel. That was
+       a deviation from the requirements, and R17 removed it.
+     - See R17
    * - R9
      - Stage E2 was too full
      - E2 held the vertical clamp, the fractions and the 6x6 weight products,
@@ -153,12 +152,14 @@ open, and ``signoff/pending`` lists them.
        neither the meaning of ``prop_last`` nor the groups in each beat were
        defined.
      - minor
-     - ``prop_last`` marks the last beat of a row pair, and the interface
-       specification gives the beat order (banks within a drain turn, word
-       index across turns, pairs in order).
-     - Every bench run compares each ``prop`` beat with its lane's expected
-       sequence, ``+test=small`` covers ``W`` of 4 and 5 and odd ``H``,
-       model tests of the drain order
+     - The interface specification gives the beat order. With the circular
+       banks (P3) each lane sends an even and an odd stream, tagged by
+       ``prop_row_odd``, with a fixed order inside each stream, and
+       ``prop_last`` marks the last beat of a lane's pass.
+     - Every bench run compares each ``prop`` beat with its lane's and
+       parity's expected stream and checks ``prop_last``; ``+test=small``
+       covers ``W`` of 4, 5, 17 and 32 and odd ``H``; model tests of the
+       stream order
    * - R14
      - A ring reset in the middle of a command broke framing downstream
      - A ring reset just after byte 0 of a write left the nodes counting
@@ -185,9 +186,9 @@ open, and ``signoff/pending`` lists them.
        its sum, so both rows would come out wrong.
      - serious
      - Already handled. A skip is a jump record, which writes nothing. After
-       a jump beyond row 2D + 8 ``stat_ready`` is held for two boundaries,
-       and the window check then holds it until the target's pairs are
-       drained.
+       a jump that fails the window check ``stat_ready`` is held for two
+       boundaries, and the window check then holds it until the words that
+       the target reaches are free (P1 gives the word-level form).
      - ``+test=forwarding`` (jumps of 1 to 16 rows from the first, middle
        and last column at W = 480 and W = 32, with extreme vectors right
        after each jump). On a copy of the RTL without the far-jump hold this
@@ -202,10 +203,14 @@ open, and ``signoff/pending`` lists them.
        bank of one row parity then holds at most 8 x 30 + 5 live words, and
        the drain cost stays at 3.3%.
      - serious
-     - Open. The change touches the addressing, the drain order, the
-       admission check and the ``prop`` beat order.
-     - Model test ``test_full_vertical_vector_of_the_requirements``, marked
-       as an expected failure
+     - Circular banks with a stride of ``ceil(W/16)``, word finishing, two
+       drain streams and a word-level window check (P1 to P5). The clamp and
+       ``clamped_records`` are gone.
+     - Model test ``test_full_vertical_vector_of_the_requirements`` (passes);
+       ``+test=edges`` (``mvy`` of -256, -255, -193, 192 and 255 with ``mvx``
+       of -1024 and +1023 on the first, a middle and the last rows and
+       columns) and ``+test=small`` (full vectors at ``W`` = 4, 17 and 32)
+       pass on the RTL of commit 7f51788
    * - R18
      - Sparse passes fall below 95%
      - When 30% of the blocks are intra and send no record, a pair has about
@@ -219,11 +224,12 @@ open, and ``signoff/pending`` lists them.
        two pairs must drain, and the ``prop`` port takes one word index every
        two turns.
      - serious
-     - Open. A window check by word rather than by pair, as in R17, would
-       let a lane enter a pair as soon as the words that it reaches are
-       drained. A far-jump rule that compares with the row already cleared
-       by the window check would stop holding jumps along a row.
-     - ``make sparse-rate`` (the testbench's ``+test=sparse``, which fails)
+     - The circular banks of R17, with draining in jump slots and eight
+       word entries a lane in ``prop`` (P2). The window check by word lets a
+       lane go on as soon as the words that it reaches are free, and a jump
+       along a row is held only when its target's words are not.
+     - ``make sparse-rate``: 95.41% and 95.52% on the RTL of commit 7f51788
+       (the schedule model gives 95.44% and 95.54%)
    * - R19
      - Registers written while three frames are in progress
      - The mapper is halfway through frame N when ``frame_mean`` and
@@ -243,40 +249,30 @@ Later changes
 Work that changes the architecture later gets the same review before it is
 carried out, and its findings are added to this table.
 
-A row's cover is a plan until the run or report is on record in ``runs/``.
+The change for R17 and R18 turns each bank into a 256-word circular buffer,
+addressed ``((y >> 1) * S + (x >> 4)) mod 256`` with ``S = ceil(W/16)``. A
+word of row ``r`` covering columns ``16c`` to ``16c + 15`` is finished once the
+lane has passed column ``16c + 47`` of row ``r + 8``, because no later record
+can reach it. The two banks of one row parity then hold about 8 x 30 + 6 live
+words at ``W = 480``. Each row parity drains as its own stream of finished words
+in row order, and a drain turn serves both streams when both have a word due.
+Admission compares the newest word that a record three groups ahead can reach
+with the oldest undrained word of the same parity.
 
-The change for R17 and R18 has been worked out on paper only. Each bank becomes a 256-word circular buffer, addressed
-``((y >> 1) * 30 + (x >> 4)) mod 256``. A word of row ``r`` covering columns
-``16c`` to ``16c + 15`` is finished once the lane has passed column
-``16c + 47`` of row ``r + 8``, because no later record can reach it. The two
-banks of one row parity then hold about 8 x 30 + 6 live words. Draining
-works on the two banks of one row parity at a time, so each parity has its own
-stream of finished words in row order, and a drain turn serves both streams
-when both have a word due. Admission compares the newest word that a record
-three groups ahead can reach with the oldest undrained word of the same parity.
-
-Three points need the review before the RTL is written. Draining two rows of
-a pair together does not fit, because the even banks would keep row
-``2q - 8`` while row ``2q + 8`` is written, 272 words in all. With separate
-streams the even words fall due during even source rows and the odd words
-during odd ones, so a stream can lag by up to about 14 words at 16 drain turns
-a row, against 11 words of room, and the lane then holds for a few turns.
-The two streams also leave the ``prop`` port in an order that depends on
-timing, so the port needs a tag for the row parity or a fixed interleave.
-
-A review of this sketch, with a turn-level Python model of it rather than a
-simulation of RTL, confirmed 246 live words at W = 480 (10 to 11 words of
-room) and about 16 drain turns a row, and found five faults that the change
-must answer before its RTL is written:
+A review of the first sketch, with a turn-level model of it rather than a
+simulation of RTL, confirmed 246 live words at ``W = 480`` (10 to 11 words of
+room) and found five faults that the change had to answer before its RTL was
+written. The specification carries each fix.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 7 30
+   :widths: 4 26 7 26 22
 
    * - row
      - failing case
      - severity
      - fix
+     - cover
    * - P1
      - A jump along a row is checked against the position before it. Lane 0
        at (40, 100) jumps to (400, 100), and the next record (``mvx``
@@ -284,33 +280,86 @@ must answer before its RTL is written:
        row 92's word 11, since an 8-bit address difference shows 11 where
        the true distance is 267.
      - serious
-     - Check a jump's target plus three groups against the oldest undrained
-       word of each parity, with linear word numbers, and hold two
-       boundaries when it fails.
+     - The input checks a jump's target plus three groups against the oldest
+       undrained word of each parity, with linear word numbers, and holds
+       two boundaries when it fails. After a wrap into the next row the rest
+       of the row still reaches the end of row ``t + 7``, so only a full row
+       passes there.
+     - ``+test=forwarding`` (the same jumps at rows 20 and 21, and a jump
+       into the last three columns followed by ``mvy`` of +240 and +255).
+       A copy of the RTL whose jump check ignores the wrap failed it with
+       ``prop`` mismatches; model tests of the window predicate against a
+       brute-force newest word
    * - P2
      - Sparse passes still miss. With drains only in turns without a
        record, a stream lags about 15 words a sparse row, and the model gave
        94.1% to 95.0% with one or two words of margin, and 94.5% with the
-       present two-entry ``prop`` FIFO.
+       two-entry ``prop`` FIFO of the time.
      - serious
-     - Drain in the slot of a jump record, which writes nothing (95.9% in
-       the model), and give each lane about four ``prop`` entries to cover
-       the credit loop.
+     - Drains also use the slot of a jump record, which writes nothing, and
+       each lane has eight word entries in ``prop`` with a credit for each
+       word. Four entries of one drain turn each gave 94.92% in the model.
+     - ``make sparse-rate`` (95.41% and 95.52%)
    * - P3
      - A fixed interleave fails either way. Even and odd words of one index
        together need 270 live words, and strict row order with one stream a
        turn gave 94.4% and 94.2% on dense passes.
      - serious
-     - Tag each ``prop`` beat with its row parity, and define ``prop_last``
-       and the end of a pass again.
+     - Each ``prop`` beat carries ``prop_row_odd``, the order is fixed inside
+       each stream, and ``prop_last`` marks the last beat of a lane's pass.
+     - Every bench run checks each stream's order, the tag and ``prop_last``
    * - P4
-     - The reset sweep writes addresses 0 to 239 only, and the circular
+     - The reset sweep wrote addresses 0 to 239 only, and the circular
        buffer uses all 256.
      - serious
-     - Sweep 256 words.
+     - The sweep writes all 256 words.
+     - Every bench run checks that all 256 words of every bank are zero after
+       each sweep. On the RTL before the change it failed at word 240.
    * - P5
-     - Narrow frames keep a stride of 30 words a pair, so almost no lag is
+     - Narrow frames kept a stride of 30 words a pair, so almost no lag was
        allowed. The model gave 80.4% at W = 4 and 89.3% at W = 17.
      - minor
-     - Address rows with a stride of ``ceil(W / 16)`` from a running base,
-       and finish a word at column ``min(16c + 47, W - 1)``.
+     - Rows are ``ceil(W/16)`` words apart, and a word finishes at column
+       ``min(16c + 47, W - 1)``.
+     - ``+test=small`` (``W`` of 4, 17 and 32 with full vectors, and a
+       32 by 270 pass whose addresses wrap), and the model figures below
+
+The turn-level schedule model (``model/lane_schedule.py`` at commit f8d0b82)
+gives these lane rates, in percent of one record per two cycles. Its safety
+checks (no word written over an undrained one, no word drained before its last
+write) pass on every case and on these passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - lane 0
+     - lane 1
+   * - testbench case ``workload``
+     - 96.23
+     - 95.51
+   * - testbench case ``unipred``
+     - 96.09
+     - 96.07
+   * - testbench case ``sparse``
+     - 95.44
+     - 95.54
+   * - dense, ``W = 480``, 48 rows
+     - 96.16
+     - 96.16
+   * - sparse, ``W = 480``, 48 rows
+     - 95.96
+     - 95.98
+   * - dense and sparse, ``W = 32``, 270 rows
+     - 96.26 and 96.25
+     - 96.05 and 96.28
+   * - dense and sparse, ``W = 17``, 270 rows
+     - 96.33 and 96.36
+     - 95.94 and 95.89
+   * - dense and sparse, ``W = 4``, 270 rows
+     - 96.19 and 95.99
+     - 95.83 and 95.99
+
+The testbench on the RTL of commit 7f51788 measured 96.19% and 95.47% on
+``workload``, 96.07% and 96.06% on ``unipred`` and 95.41% and 95.52% on
+``sparse``.

@@ -27,9 +27,11 @@ moves it by its ``step`` field:
   A jump carries the target in ``intra[8:0]`` and ``inter[8:0]``, writes
   nothing, and must never move backwards.
 
-A jump to a row beyond ``2D + 8``, where ``D`` is the lane's first row pair not
-yet drained, holds ``stat_ready`` low for the next two turn boundaries. A
-nearer jump costs nothing. When only one or two groups are skipped, records
+A jump whose target lies so far ahead that the next records could reach words
+not yet drained holds ``stat_ready`` low for the next two turn boundaries (the
+window check of the specification, Admission). At ``W = 480`` that is a jump
+to more than about 8 rows past the oldest undrained word of either row parity.
+A nearer jump costs nothing, and its turn drains. When only one or two groups are skipped, records
 with ``intra = 0`` and ``step = 1`` are just as cheap, since they move the
 position and add nothing.
 
@@ -51,7 +53,7 @@ same B1 block with ``share = 1`` and the same weight.
 
 A beat may hold one record for each destination, so a lane-0 and a lane-1
 record, or a lane record and a mapper record, can share a beat. The last
-record of a pass has ``last = 1``. The lane then drains the rows that are
+record of a pass has ``last = 1``. The lane then drains the words that are
 left, and its next record starts a new pass at (0, 0) with ``W`` and ``H``
 taken from the configuration at that moment.
 
@@ -63,15 +65,15 @@ The two lanes run consecutive reference frames. When the newer frame (on lane
 propagate costs that lane 0 is producing at that moment, so lane 1 must run
 behind.
 
-Lane 0 finishes row pair ``k`` once its position reaches row ``2k + 8``.
-A record reaches at most 6 rows up, so the last records that can touch row
-``2k + 1`` lie on row ``2k + 7``. The drain of the pair then ends within the
-next two rows of lane 0's processing, sooner when lane 0 has idle turns. After
-that the DMA still has to collect the beats, write them to memory and read
-them back into lane 1's records. Lane 1's position must therefore stay at
-least 8 rows behind lane 0's, up to 10 rows when the drain gets only every
-30th turn, and the DMA's own turn-around comes on top, counted in
-rows. A row of a 480-wide frame with one record per group takes at least 960
+A record reaches 8 rows up and 32 columns to each side, so lane 0 finishes
+column word ``c`` of row ``r`` once its position has passed column
+``16c + 47`` of row ``r + 8``. Each row parity drains as its own stream, and a
+stream lags its finished words by up to about 14 words (about 220 columns) in a
+dense pass, and less when lane 0 has idle turns or jump records. After that the
+DMA still has to collect the beats, write them to memory and read them back
+into lane 1's records. Lane 1's position must therefore stay at least 8 rows
+and 272 columns behind lane 0's, 10 rows in practice, and the DMA's own
+turn-around comes on top, counted in rows. A row of a 480-wide frame with one record per group takes at least 960
 cycles (about 0.8 us), and more with several records per group. The DMA keeps
 the lag through the records that it puts into each beat.
 
@@ -81,16 +83,10 @@ mapper frame must trail that frame's pass in the same way.
 Vertical search range
 ---------------------
 
-The lane clamps the vertical vector to -192 to +192 quarter-pel, that is 48
-pixels of the half-resolution frame (96 rows of the full frame). This is a
-deviation from the customer's requirement, which allows the whole 9-bit range.
-The reason is the window. It holds 16 rows and drains them in pairs, and with
-the drains inside the 5% throughput allowance it can hold a reach of only 6
-group rows each way. A record whose vector lies outside the range is used at
-the clamped vector and counted in ``clamped_records``. The lookahead must
-therefore keep its vertical search within plus or minus 48 half-resolution
-pixels, including the sub-pixel refinement. Horizontal vectors use their full
-11-bit range.
+The lanes use the whole 9-bit vertical vector (-256 to +255 quarter-pel, that
+is up to 64 pixels of the half-resolution frame, or 128 rows of the full frame)
+and the whole 11-bit horizontal vector. The lookahead's search range is
+therefore not limited by the block.
 
 Mapper frames
 -------------
@@ -106,15 +102,16 @@ Propagate costs to memory
 -------------------------
 
 The DMA's write buffer receives 128-bit beats of eight 16-bit propagate costs,
-with ``prop_lane`` to tell it which reference frame they belong to. The words
-come from the lane's banks, which are split by row and column parity, so a
-beat holds every second column of one row. The buffer must reorder them into
-raster order. For drain turn ``c`` of row pair ``k``, beats 0 and 1 interleave
-into columns ``16c`` to ``16c + 15`` of row ``2k`` (beat 0 the even columns),
-and beats 2 and 3 into the same columns of row ``2k + 1``. Columns beyond
-``W``, and the row below the frame when ``H`` is odd, arrive as zero and must
-not be written. ``prop_last`` closes each row pair, and the buffer counts pairs
-to find the end of a pass.
+with ``prop_lane`` to tell it which reference frame they belong to and
+``prop_row_odd`` to tell it the row parity. The words come from the lane's
+banks, which are split by row and column parity, so a beat holds every second
+column of one row. Each lane sends its even rows and its odd rows as two
+streams whose beats interleave by whole words, so the buffer keeps one write
+position for each lane and parity. In each stream the rows come in order and
+each row as ``ceil(W/16)`` column words, and the two beats of column word ``c``
+interleave into columns ``16c`` to ``16c + 15`` (the first beat the even
+columns). Columns beyond ``W`` arrive as zero and must not be written.
+``prop_last`` marks the last beat of a lane's pass.
 
 The beats of the two lanes can interleave in any order. A write buffer that
 holds ``prop_ready`` low stops the drains, and after a while the whole
@@ -192,27 +189,226 @@ the capture edge and after the last shift edge.
 Hand-off views
 --------------
 
-``make views`` builds the views that the encoder's top level takes, in
-``build/aqp/views``:
+``make views`` writes the views that the encoder's top level takes into
+``build/aqp/views``, each in an OpenROAD session of its own on the finished
+block, and ``make readback`` reads every one of them back in a fresh session
+as the top level would. The figures in this section come from the fourth pass
+(run record "Fourth pass: make signoff from a clean clone", sign-off runs at
+commit ``32b3b1d``) and are to be refreshed from the release run. Figures that
+rest on the abstract SRAM model are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - view
+     - corner or mode
+     - written by
+     - used for
    * - ``aqp.gds``
-     - layout with the kit's cells merged, the SRAMs as empty cells of their own name
+     - none
+     - the finish stage's stream, copied
+     - the chip's GDS, DRC and LVS. The kit's cells are merged, and the SRAMs
+       are empty cells named ``fakeram_256x128``.
    * - ``aqp.lef``
-     - abstract, from the routed block
+     - none
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - floorplan, placement and routing of the top
    * - ``aqp_slow.lib``, ``aqp_fast.lib``
-     - timing models at SS and FF, each written with only its corner loaded
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode
+     - ``write_timing_model``, one corner loaded in each session
+     - timing and clock tree synthesis of the top
    * - ``aqp.v``
-     - netlist without filler cells
-   * - ``aqp.spef``
-     - parasitics of the routed block
+     - none
+     - ``write_verilog``, scan chains stitched, without fill and tap cells
+     - gate-level simulation, flat timing and scan test
+   * - ``aqp_pg.v``
+     - none
+     - ``write_verilog -include_pwr_gnd``, with tap cells, without fill
+     - layout versus schematic
+   * - ``aqp_slow.spef``, ``aqp_fast.spef``
+     - SS with maximum RC, FF with minimum RC
+     - the finish stage's extraction, copied
+     - flat timing with ``aqp.v``
    * - ``aqp_func.sdc``, ``aqp_shift.sdc``
-     - constraints of each mode, with the clock tree built
+     - functional and scan shift
+     - ``write_sdc`` after reading the mode's constraints
+     - timing of ``aqp.v`` alone
 
-The timing models leave out the port drivers of the block's own SDC, which
-stand for the encoder's logic and would otherwise be counted into every arc.
-Figures that rest on the abstract SRAM model are estimates.
+ASAP7's extraction rules hold one model, so both SPEF files come from the one
+extraction, which is the one that sign-off times. The SDC files are plain SDC
+in ps and fF, with no command of this project, so they read in any OpenSTA
+session on ``aqp.v``. Each port budget is written against the register whose
+clock arrival lies nearest the mean at both corners, while sign-off picks
+that register for each corner alone. Read with the SPEF files, the SDC files
+gave sign-off's hold slack at both corners and a setup slack within 1.5 ps of
+sign-off's.
+
+The timing models leave out the port drivers of the block's SDC, which stand
+for the encoder's logic and would otherwise be counted into every arc (21 to
+24 ps on the clock insertion at SS). They carry no on-chip variation either,
+because ``write_timing_model`` ignores the SDC's derates, so the top's derate
+applies to them as to any cell. They model the functional mode, where
+``scan_en`` is held at 0, so the scan ports have no arcs and scan shift is
+timed at the top with ``aqp.v``, the SPEF files and ``aqp_shift.sdc``. In
+that mode OpenSTA passes no clock through the kit's clock gate model while its
+SE input is held at 1, which leaves the registers behind the 21 clock gates
+untimed in a stock session (15,697 endpoints). Sign-off times them.
+
+Pins
+~~~~
+
+Every signal pin is 0.024 by 0.192 um and lies on the die edge. Input delays
+and output delays are the budgets below as a maximum and 0 as a minimum, both
+counted from the mean clock arrival at the block's registers. Sign-off drove
+every input with ``BUFx4_ASAP7_75t_L`` and loaded every output with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and layer
+     - pins, in order along the edge
+     - position (um)
+     - budget in functional mode
+   * - south, M5, pitch 0.432
+     - ``prop_data[127:0]``, ``prop_last``, ``prop_lane``, ``prop_valid``, ``prop_ready``
+     - x 37.6 to 94.2
+     - 380 ps on ``clk``
+   * - south, M5, pitch 0.432
+     - ``stat_data[87:0]`` (bit 0 nearest the centre), ``stat_valid``,
+       ``stat_ready``, ``clk``, ``rst_n``, ``stat_data[175:88]``
+     - x 98.9 to 176.5, ``clk`` at 138.0
+     - 547 ps on ``clk``
+   * - east, M4, pitch 0.48
+     - ``qp_valid``, ``qp_ready``, ``qp_last``, ``qp_data[0]`` to ``qp_data[63]``
+     - y 4.3 to 36.0
+     - 340 ps on ``clk``
+   * - west, M4, pitch 0.48
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_strobe``, ``ring_in_data[0]`` to
+       ``[7]``, ``ring_out_strobe``, ``ring_out_data[0]`` to ``[7]``
+     - y 4.3 to 13.5
+     - 2.5 ns on ``ring_clk``
+   * - west, M4, pitch 0.48
+     - ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - y 16.3 to 31.7
+     - 336.7 ps on ``clk`` (40%), 2 ns on ``ring_clk`` for chain 15
+
+In scan shift every port has 4 ns (40% of the 10 ns shift period). The resets
+are asynchronous, so only the wire from each reset pin to its synchroniser's
+first stage is bounded (841.7 ps), and the top need only meet the pulse width
+of Reset sequencing above.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M9 straps, 1.6 um wide and running from y =
+2.151 to 136.089 um: twelve of ``VDD`` with their left edges at x = 17.56 +
+21.6k um (k = 0 to 11) and thirteen of ``VSS`` at x = 6.76 + 21.6k um (k = 0
+to 12), so the rails alternate every 10.8 um. The abstract obstructs M1 to
+M9 over the whole outline, so the top routes no signal and draws no metal of
+its own across the block. Its grid meets the block on these straps alone,
+with M9 straps of the same net, width and position that continue the block's,
+or with vias from the layer above onto them.
+
+Static IR drop adds across the levels. Sign-off fed each rail at its strap pins
+as ideal sources and found the drops below at TT, on the power of the workload.
+The top's grid must keep its drop at these pins within what is left of the 2%
+limit, taken with the block's current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - left for the top's grid
+   * - ``VDD``
+     - 0.91% (6.4 mV of 0.70 V)
+     - 1.09% (7.6 mV)
+   * - ``VSS``
+     - 1.16% (8.1 mV)
+     - 0.84% (5.9 mV)
+
+Power on the workload run at TT is 73.5 mW. The SRAMs take 58.9 mW of it,
+because sign-off adds an estimate of 4 mW for each SRAM to what their abstract
+model's Liberty gives, so the power and both drops are estimates. The clock
+network takes 3.5 mW, the registers 5.8 mW and the other logic 5.3 mW.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The timing models state the insertion delay at each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``. At SS the earliest ``clk``
+sink is an SRAM's clock pin and the latest a lane register. The mean arrival
+at the registers, from which the port budgets count, is sign-off's and
+includes the delay of the ``BUFx4_ASAP7_75t_L`` that drives the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and corner
+     - minimum (ps)
+     - maximum (ps)
+     - mean at the registers in sign-off (ps)
+   * - ``clk``, SS
+     - 209.1
+     - 378.2
+     - 315.6
+   * - ``clk``, FF
+     - 133.1
+     - 260.7
+     - 198.6
+   * - ``ring_clk``, SS
+     - 97.1
+     - 165.6
+     - 126.3
+   * - ``ring_clk``, FF
+     - 71.0
+     - 118.8
+     - 84.5
+
+The minimum and maximum are for a rising edge at the pin and contain no
+on-chip variation.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are those of Scan above, as stitched in the layout. Chains 0 to 14
+run on ``clk`` and chain 15 on ``ring_clk``. The tester must hold ``scan_en``
+steady around each capture as Scan above requires, because no sign-off mode
+times a change of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - data at ``scan_out``
+   * - 0, 3, 7, 11
+     - ``clk``
+     - 642
+     - as shifted in
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - ``clk``
+     - 643
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 154
+     - as shifted in
+
+Open items
+~~~~~~~~~~
+
+* Every figure here comes from the fourth pass and is to be refreshed from the
+  release run, together with the views themselves.
+* The RTL now has a ``prop_row_odd`` output that these views lack. It needs a
+  pin on the south edge and the 380 ps budget of the ``prop`` stream before
+  the release run.
+* No top has yet been built with these views. The connection of the top's
+  grid to the M9 straps under the abstract's M9 obstruction is untried, and
+  flat timing has not been compared with timing through the models. In the one
+  arc we compared, ``clk`` to ``stat_ready`` at 4 fF, the SS model reads
+  432.2 ps and the block without derates 420.7 ps.
+* There is no timing model for scan shift.
+* The netlist holds 17 ``INVx1`` cells behind the ``bank_weight_e13``
+  registers of both lanes that drive no pin.

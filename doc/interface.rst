@@ -76,12 +76,18 @@ Ports
      - ``clk``
      - south
      - lane whose window the beat comes from
+   * - ``prop_row_odd``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - the beat holds an odd row
    * - ``prop_last``
      - out
      - 1
      - ``clk``
      - south
-     - last beat of a row pair
+     - last beat of the lane's pass
    * - ``qp_valid``
      - out
      - 1
@@ -161,7 +167,7 @@ Ports
      - west
      - scan chain outputs
 
-Data outputs (``prop_data``, ``prop_lane``, ``prop_last``, ``qp_data``,
+Data outputs (``prop_data``, ``prop_lane``, ``prop_row_odd``, ``prop_last``, ``qp_data``,
 ``qp_last``, ``ring_out_data``) are meaningful only while their valid or strobe
 is high.
 
@@ -245,7 +251,7 @@ A beat carries two records, slot 0 in ``stat_data[87:0]`` and slot 1 in
      - not used
    * - 47:39
      - ``mvy``
-     - vertical vector, signed quarter-pel, clamped to -192 to +192
+     - vertical vector, signed quarter-pel
      - not used
    * - 53:48
      - ``weight``
@@ -292,94 +298,83 @@ raster order.
 Propagate beats
 ---------------
 
-A lane drains its window one row pair at a time. A drain turn of pair ``k``
-(rows ``2k`` and ``2k + 1``) and word index ``c`` gives four beats, one from
-each bank ``b = 2*ry + rx`` in bank order 0, 1, 2, 3. Field ``f`` of the beat
-(``prop_data[16f+15:16f]``) holds the propagate cost of the group
+A lane drains its window one word at a time, and the even rows and the odd rows
+of a pass form two separate streams. A word of row ``y`` and column word ``c``
+leaves as two beats, one from each bank of its row parity, first the even
+columns (``rx = 0``) and then the odd ones (``rx = 1``). Field ``f`` of the
+beat (``prop_data[16f+15:16f]``) holds the propagate cost of the group
 
 ::
 
     x = 2*(8c + f) + rx
-    y = 2k + ry
 
-so bank 0 carries the even columns of row ``2k``, bank 1 the odd columns of
-row ``2k``, and banks 2 and 3 the same for row ``2k + 1``. Every value is
-unsigned and saturated at 65,535.
+in row ``y``, and ``prop_row_odd`` is ``y & 1``. Every value is unsigned and
+saturated at 65,535. Fields for columns ``x >= W`` hold zero.
 
-Within one pass of one lane the order is fixed. Pairs come in order
-``k = 0`` to ``ceil(H/2) - 1``, in each pair the word indices
-``c = 0`` to ``ceil(W/16) - 1`` in order, and in each drain turn the banks in
-order. ``prop_last`` is set on the fourth beat of the last word index of every
-pair. Fields for columns ``x >= W`` and the odd row of the last pair when
-``H`` is odd hold zero. A pass therefore gives ``4 * ceil(W/16) * ceil(H/2)``
-beats, which is 16,200 beats for a 480 by 270 frame. The passes of one lane
-follow one another without overlap. ``prop_lane`` names the lane, and beats
-of the two lanes may interleave in any order.
+Within one stream the order is fixed. Rows come in order, ``0, 2, 4, ...`` in
+the even stream and ``1, 3, 5, ...`` in the odd one, and in each row the column
+words ``c = 0`` to ``S - 1`` with ``S = ceil(W/16)``. Beat ``k`` of a stream in
+a pass therefore holds
 
-For example, a pass with ``W = 32`` has two word indices per pair. Pair 0 gives
-these eight beats:
+::
+
+    y  = 2*(k div 2S) + prop_row_odd
+    c  = (k div 2) mod S
+    rx = k mod 2
+
+An even stream has ``2S * ceil(H/2)`` beats and an odd stream
+``2S * floor(H/2)``, which is 16,200 beats in all for a 480 by 270 frame. The
+two streams of a lane interleave in an order that depends on timing, with
+whole words (both beats) kept together. The DMA must therefore count each
+stream on its own, for example with one write address per row parity.
+
+``prop_last`` is set on the last beat of a lane's pass, after which no beat of
+that pass follows from either stream. The passes of one lane follow one
+another without overlap. ``prop_lane`` names the lane, and beats of the two
+lanes may interleave in any order.
+
+For example, a pass with ``W = 32`` has two column words per row. Its even
+stream starts with these beats, and the odd stream with the same pattern for
+rows 1, 3 and so on:
 
 .. list-table::
    :header-rows: 1
 
-   * - beat
-     - bank
-     - ``c``
+   * - beat of the even stream
      - row
+     - ``c``
+     - ``rx``
      - columns in fields 0 to 7
-     - ``prop_last``
    * - 0
      - 0
      - 0
      - 0
      - 0, 2, 4, ... 14
-     - 0
    * - 1
+     - 0
+     - 0
      - 1
-     - 0
-     - 0
      - 1, 3, 5, ... 15
-     - 0
    * - 2
-     - 2
      - 0
      - 1
-     - 0, 2, 4, ... 14
      - 0
+     - 16, 18, 20, ... 30
    * - 3
-     - 3
      - 0
      - 1
-     - 1, 3, 5, ... 15
-     - 0
+     - 1
+     - 17, 19, 21, ... 31
    * - 4
-     - 0
-     - 1
-     - 0
-     - 16, 18, 20, ... 30
-     - 0
-   * - 5
-     - 1
-     - 1
-     - 0
-     - 17, 19, 21, ... 31
-     - 0
-   * - 6
      - 2
-     - 1
-     - 1
-     - 16, 18, 20, ... 30
      - 0
-   * - 7
-     - 3
-     - 1
-     - 1
-     - 17, 19, 21, ... 31
-     - 1
+     - 0
+     - 0, 2, 4, ... 14
 
-Field 3 of beat 5 thus holds group (23, 0). Pair 1 follows with rows 2 and 3
-in the same pattern. With ``W = 20`` the beats would hold the same groups,
-but fields 2 to 7 of beats 4 to 7 (columns 20 and up) would be zero.
+Field 3 of beat 3 thus holds group (23, 0). With ``W = 20`` the beats would
+hold the same groups, but fields 2 to 7 of beats 2 and 3 (columns 20 and up)
+would be zero. A frame with ``H = 1`` has no odd stream, and its last even
+beat has ``prop_last``.
 
 QP beats
 --------
@@ -562,12 +557,6 @@ Registers
      - 0
      - read only
      - saturating count of dropped records
-   * - 13
-     - ``clamped_records``
-     - 16
-     - 0
-     - read only
-     - saturating count of clamped lane records
    * - 14
      - ``lanes``
      - 2
@@ -576,7 +565,7 @@ Registers
      - lanes built
 
 Unused bits read as zero. Writes to read-only or unused addresses are ignored,
-and reads of unused addresses (10, 11 and 15) return zero. A read returns the
+and reads of unused addresses (10, 11, 13 and 15) return zero. A read returns the
 ring-side register, so reading back a written value does not show whether the
 core has loaded it yet.
 
@@ -610,13 +599,14 @@ Latency and throughput
        ``qp_ready`` always high, about 1% of beats carrying mapper records
    * - after a far jump
      - ``stat_ready`` low at the next two turn boundaries
-     - every accepted jump to a row beyond ``2D + 8``
+     - every accepted jump whose target fails the window check (see the
+       specification, Admission)
    * - after a last record
      - ``stat_ready`` low at the next turn boundary
      - every accepted lane record with ``last``
    * - end of a pass
-     - ``stat_ready`` low until the lane has drained its remaining row pairs
-       (at most eight)
+     - ``stat_ready`` low until the lane has drained its remaining words
+       (at most about 8.5 rows of each parity)
      - every record with ``last``
    * - ``prop`` and ``qp``
      - up to one beat per cycle
@@ -689,18 +679,20 @@ Where requests meet
        written word.
    * - records of one pass adding into one group
      - Any order gives the same result, the sum limited to 65,535.
-   * - drain of a row pair against an update of it
-     - Never both. A pair is drained only after its last update has been
-       written, and a record that could reach the rows that later reuse the
-       pair's words is admitted only once the pair has been drained.
+   * - drain of a word against an update of it
+     - Never both. A word is drained only after its last update has been
+       written, and a record that could reach the word 256 later in the same
+       bank is admitted only once the word has been drained.
    * - two records for one destination in a beat
      - Slot 0 is taken, slot 1 is dropped and counted.
    * - record for a disabled or absent lane
      - Dropped and counted. The other slot is taken as usual.
    * - mapper record while the ``qp`` FIFO is full
      - Not possible. ``stat_ready`` stays low until the mapper has room.
-   * - ``prop`` beats of the two lanes
-     - The order between lanes is free. Within one lane it is fixed.
+   * - ``prop`` beats of the two lanes, and of the two row parities
+     - The order between lanes, and between the even and odd streams of one
+       lane, is free. Within one stream it is fixed, and the two beats of a
+       word follow one another.
    * - last record of a pass and the next pass on that lane
      - The next pass is accepted only after the old one has been drained, so
        all its beats come first.

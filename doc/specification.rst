@@ -30,9 +30,9 @@ A lane builds the complete propagate cost of one reference frame in one
 *pass*. The DMA sends the pass every record whose reference is that frame, in
 raster order of the source block that the record comes from. The lane adds
 each record's propagated amount, split bilinearly over the four groups that
-the motion vector points at, into a window of 16 rows of the reference frame.
-Once no later record can reach a pair of rows, the lane drains that pair to the
-``prop`` port and clears it. Two lanes run consecutive reference frames at the
+the motion vector points at, into a window of its reference frame held in four
+banks used as circular buffers. Once no later record can reach a word of the
+window, the lane drains that word to the ``prop`` port and clears it. Two lanes run consecutive reference frames at the
 same time, the older one some rows behind, because its incoming propagate
 costs are the other lane's drained results.
 
@@ -139,25 +139,12 @@ rational arithmetic. For example ``SEED[0] = 65028`` and ``SEED[63] = 32897``.
 The weight factor is ``f = weight`` for ``share = 0`` and ``f = 64 - weight``
 for ``share = 1``, and ``scaled = (amount * f) >> 6``.
 
-Vertical clamp
-~~~~~~~~~~~~~~
-
-``mvy`` is clamped to the range -192 to +192 quarter-pel before use, and each
-lane record whose ``mvy`` lay outside it is counted in ``clamped_records``.
-This is a deviation from the customer's requirement for vectors beyond 48
-half-resolution pixels. The reason is the window: a 16-row window that drains
-row pairs within the 5% throughput allowance can hold a vertical reach of only
-6 rows each way. With the clamp, a record on row ``y`` writes only rows ``y - 6``
-to ``y + 6``. The lookahead must keep its vertical search inside this range.
-Banks addressed as circular buffers and drained word by word would hold the
-whole 9-bit reach (design review R17), and that change is open.
-
 Bilinear split
 ~~~~~~~~~~~~~~
 
 For a record at position ``(x, y)``::
 
-    X  = 32*x + mvx,   Y = 32*y + clamp(mvy)      (signed)
+    X  = 32*x + mvx,   Y = 32*y + mvy             (signed)
     bx = X >> 5,       fx = X & 31                (arithmetic shift)
     by = Y >> 5,       fy = Y & 31
     w00 = (32 - fx) * (32 - fy)    part at (bx,     by)
@@ -166,7 +153,8 @@ For a record at position ``(x, y)``::
     w11 = fx * fy                  part at (bx + 1, by + 1)
     part = (scaled * w + 512) >> 10
 
-The four weights add up to 1024. A part is written only when its group lies
+The four weights add up to 1024. A record on row ``y`` and column ``x`` can
+therefore write rows ``y - 8`` to ``y + 8`` and columns ``x - 32`` to ``x + 32``. A part is written only when its group lies
 inside the frame (``0 <= gx < W`` and ``0 <= gy < H``) and its weight is not
 zero. Each written part is added into its window entry with 16-bit saturation
 (the sum is limited to 65,535).
@@ -181,23 +169,33 @@ there. ``step = 2`` jumps as above and carries no update. The frame size ``W``
 by ``H`` is taken from the configuration when the pass starts, that is at its
 first record. ``W`` must be at least 4.
 
-A record with ``last = 1`` ends the pass. The lane then drains every row pair
+A record with ``last = 1`` ends the pass. The lane then drains every word
 not yet drained, and the next record for that lane starts a new pass at
 ``(0, 0)`` with a cleared window.
 
 Window and banks
 ----------------
 
-A lane's window holds 16 rows of its reference frame in four banks, one for
-each combination of row parity ``ry = y & 1`` and column parity ``rx = x & 1``.
-The bank number is ``2*ry + rx``. In its bank, group ``(x, y)`` lies in::
+A lane's window is held in four banks, one for each combination of row parity
+``ry = y & 1`` and column parity ``rx = x & 1``. The bank number is
+``2*ry + rx``. Each bank is a circular buffer of 256 words of eight 16-bit
+fields. Rows are laid out one after another with a stride of
+``S = ceil(W / 16)`` words, so group ``(x, y)`` lies in::
 
-    word  = ((y >> 1) & 7) * 30 + ((x >> 1) >> 3)
-    field = (x >> 1) & 7            bits 16*field + 15 to 16*field
+    L     = (y >> 1) * S + (x >> 4)     linear word number
+    word  = L mod 256
+    field = (x >> 1) & 7                bits 16*field + 15 to 16*field
 
-The 2x2 footprint of a record touches each bank exactly once. A row pair
-``(2k, 2k + 1)`` uses the words ``(k & 7) * 30`` to ``(k & 7) * 30 + 29`` of every
-bank. Words 240 to 255 are never used.
+The 2x2 footprint of a record touches each bank exactly once. We call the two
+bank words at one address in the banks of one row parity a *word* of that
+parity. It holds 16 columns of one row, and the even and odd rows each form a
+sequence of words numbered by ``L``.
+
+A word may be written only after the word 256 before it in the same sequence has
+been drained. At ``W = 480`` a record reaches 8 row pairs and 64 columns, so the
+words between the oldest one that can still be written and the newest one are
+about 246, which leaves 10 words for the drains to lag. Narrow frames have a
+short stride and much more room (at ``W = 32`` there are 2 words a row).
 
 Each bank is one ``fakeram_256x128`` behind the wrapper ``aqp_bank``, and works
 in two-cycle turns: a read at the even edge of a turn and a write at the odd
@@ -221,12 +219,12 @@ is admitted.
    * - E1
      - copy of the record at the lane
    * - E2
-     - ``min``, ``diff``, ``sum``, leading one of ``intra``, vertical clamp,
+     - ``min``, ``diff``, ``sum``, leading one of ``intra``,
        position update, ``X``, ``Y``, fractions
    * - E3 to E13
      - weights, seed, Newton step, numerator, amount, weight factor, the four
-       split multiplies; bank addresses travel alongside and load the macro
-       address registers at E13
+       split multiplies; the row pair times ``S`` is formed at E4, the word
+       address at E12, and it loads the macro address registers at E13
    * - E14
      - bank read
    * - E15
@@ -248,25 +246,42 @@ early and registered.
 Draining
 --------
 
-Row pair ``k`` (rows ``2k`` and ``2k + 1``) is *finished* once the lane position
-has reached row ``2k + 8`` or the pass has ended. Pairs are drained in order,
-one word index per *drain turn*: the lane reads word ``(k & 7) * 30 + c`` of all
-four banks, sends the four words to the ``prop`` port in bank order, and writes
-zero back to each through the pending-write register, exactly as a record
-would. The words ``c = 0`` to ``ceil(W / 16) - 1`` of each pair are drained, and
-pairs are drained while ``2k < H``. A drain turn takes a pipeline slot that
-carries no record for that lane.
+Each lane drains the even rows and the odd rows as two separate streams. A
+stream takes its words in order, row by row and ``c = 0`` to ``S - 1`` in each
+row, for rows inside the frame. Word ``c`` of row ``r`` is *finished* once no
+later record can reach it, that is, when the pass has ended or the lane
+position has passed column ``16c + 47`` of row ``r + 8``::
 
-Every 30th turn is a shared drain turn, at which no beat is accepted. A lane
-uses it when a word is due and the ``prop`` output has room, and leaves it idle
-otherwise. A lane also drains in any other turn at which it received no
-record, so drains use back-pressure and idle time as well. This gives at least
-33 drain turns in the two rows of processing in which a pair of a 480-wide
-frame is finished and its slots are not yet needed, where the pair needs 30.
+    finished = pass ended
+               or y >= r + 9
+               or (y == r + 8 and x >= 16c + 48)
+
+A word whose ``16c + 47`` lies beyond the row therefore finishes when the lane
+reaches row ``r + 9``. A stream is *due* when its next word is finished.
+
+A *drain turn* is a pipeline slot that carries no update for the lane, which
+is a slot without a record or the slot of a jump record. In a drain turn the
+lane drains the next word of each due stream, so up to two words, if the
+``prop`` output has room for one entry. It reads each word from its two banks,
+sends it to the ``prop`` port, and writes zero back through the pending-write
+register, exactly as a record would. A record in the slot before a drain never
+writes a finished word, so a drained word needs no forward.
+
+Every 30th turn is a shared drain turn, at which no beat is accepted. Each row
+of a dense pass at ``W = 480`` makes 30 words of one parity due, while a lane
+gets about 16 shared drain turns in it. Because a drain turn serves both
+streams, the words of one row parity catch up during the next row, and the
+lag of a stream stays near 14 words. The lane holds for the few turns in which
+the lag exceeds its room, and those turns drain.
+
+After the last record of a pass, every remaining word is due. The pass ends
+with the drain turn after which both streams are empty, and that entry is
+marked last. Every word that a pass writes lies inside the frame and is
+drained, so the banks are all zero when the pass ends.
 
 After reset every bank is swept to zero before the first beat is accepted. The
-sweep writes one word of every bank per turn, so it takes 240 turns, and the
-first beat can be accepted about 490 cycles after the logic leaves reset.
+sweep writes one word of every bank per cycle, all 256 of them, and the first
+beat can be accepted about 260 cycles after the logic leaves reset.
 
 Admission
 ---------
@@ -276,31 +291,48 @@ boundary, not a shared drain turn, and at which every present and enabled lane
 and the mapper can take any record that a beat may hold:
 
 * the lane is not sweeping or finishing a pass,
-* the rows that a record three groups ahead of the lane's known position can
-  reach are in the window, that is, their pair has been drained of its
-  previous contents,
-* no jump for the lane to a row beyond ``2D + 8`` was accepted at either of
-  the two previous boundaries, where ``D`` is the lane's first pair not yet
-  drained (a nearer jump is already covered by the window check),
+* no word that a record three groups ahead of the lane's known position can
+  reach is still taken by an undrained word 256 before it (the window check
+  below),
+* no unsafe jump for the lane was accepted at either of the two previous
+  boundaries,
 * no record with ``last`` was accepted at the previous boundary,
 * the mapper has output room for every record that it may already have been
   given.
+
+The window check works on the linear word numbers. For each parity the lane
+keeps its oldest undrained word ``D`` and the limit ``D + 255`` as a row pair
+``ql`` and a column word ``cl``. At the pass start the limit is
+``(255 div S, 255 mod S)``, and it moves on by one word with every drained word.
+The check looks three groups ahead of the position, at row ``t`` and column
+``u``, where ``t = y`` and ``u = x``, or ``t = y + 1`` and ``u = 0`` when
+``x + 3 >= W`` (a wrap). The next records can then write rows ``t + 7`` and
+``t + 8`` up to column word ``min((u + 35) >> 4, S - 1)``. After a wrap the rest
+of row ``t - 1`` can still write the whole of row ``t + 7``. This gives, for
+each parity ``p``::
+
+    R_0    = 2*ql_0 - 8,   R_1 = 2*ql_1 - 7
+    full_p = cl_p >= S - 1
+    X_p    = max(0, 16*cl_p - 19)
+    safe_p = t < R_p
+             or (t == R_p and (full_p or u < X_p))
+             or (t == R_p + 1 and (full_p or (not wrap and u < X_p)))
+
+Row ``R_p`` has parity ``p``, so it is the row ``t + 8`` of that parity, and row
+``R_p + 1`` is its row ``t + 7``. The lane needs ``safe_0`` and ``safe_1``. The lane exports ``R_p``, ``X_p``,
+``full_p`` and ``W - 3``, and the input applies the same test to the target
+of each jump record in the beat it has just captured. A jump that fails it holds
+the two following boundaries, until the lane's own check has seen the new
+position. For example, the oldest undrained even word of lane 0 at
+``(40, 100)`` of a 480-wide frame is word 0 of row 92, so its even limit is
+row pair 54, word 15. A jump to ``(400, 100)`` is held, because the next
+record could reach word 27 of row 108.
 
 A lane that cannot take a record therefore holds the whole stream, and drains
 meanwhile. ``stat_ready`` may be low at any boundary for these reasons. Each
 lane takes at least 95% of one record every two cycles with ``W = 480``, no
 back-pressure, about 1% of beats carrying mapper records and a record for
-nearly every group. Jump records count as records. The common drain turns
-cost 3.3%, and each far jump two turns.
-
-Sparse passes fall short of this. A drain turn leaves as four 128-bit beats,
-so the ``prop`` port empties one word index of a lane every two turns at
-best. After a jump over a row pair without records, about two pairs must be
-drained before the lane goes on. A lane beyond row ``2D + 8`` while pair ``D``
-is still draining also holds after every jump, even one along its own row.
-With about 30% of the groups in intra regions and one empty row pair in each
-pass, the lanes took 90.8% and 90.9% (testbench case ``sparse``). This misses
-the throughput requirement and is open.
+nearly every group. Jump records count as records.
 
 Mapper
 ------
@@ -438,11 +470,6 @@ passes.
      - bit per lane
    * - 12
      - ``dropped_records``
-     - 16
-     - 0
-     - read only, saturating
-   * - 13
-     - ``clamped_records``
      - 16
      - 0
      - read only, saturating
