@@ -3,9 +3,10 @@
 FLOW_SDC ?= constraints/aqp_func.sdc
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: stitch cts route eco finish views
+.PHONY: stitch cts groute route eco finish views
 stitch: $(BUILD)/stitch/aqp.odb
 cts: $(BUILD)/cts/aqp.odb
+groute: $(BUILD)/groute/aqp.odb
 route: $(BUILD)/route/aqp.odb
 eco: $(BUILD)/eco/aqp.odb
 finish: $(BUILD)/final/aqp.gds
@@ -25,11 +26,18 @@ $(BUILD)/cts/inputs.stamp: FORCE
 $(BUILD)/cts/aqp.odb: $(BUILD)/stitch/aqp.odb $(BUILD)/cts/inputs.stamp
 	INPUT_ODB=$< $(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
-# Global and detailed routing
-$(BUILD)/route/inputs.stamp: FORCE
-	$(STAMP) flow/route.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
+# Global routing and repair on global routes
+$(BUILD)/groute/inputs.stamp: FORCE
+	$(STAMP) flow/groute.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
 
-$(BUILD)/route/aqp.odb: $(BUILD)/cts/aqp.odb $(BUILD)/route/inputs.stamp
+$(BUILD)/groute/aqp.odb: $(BUILD)/cts/aqp.odb $(BUILD)/groute/inputs.stamp
+	INPUT_ODB=$< $(OPENROAD) flow/groute.tcl 2>&1 | tee $(@D)/groute.log
+
+# Detailed routing
+$(BUILD)/route/inputs.stamp: FORCE
+	$(STAMP) flow/route.tcl flow/setup.tcl
+
+$(BUILD)/route/aqp.odb: $(BUILD)/groute/aqp.odb $(BUILD)/route/inputs.stamp
 	INPUT_ODB=$< $(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 # Hold repair on the routed block
@@ -52,12 +60,19 @@ $(BUILD)/final/aqp.gds: $(BUILD)/final/aqp.odb
 	  -rd def_file=aqp.def -rd gds_file=aqp.gds 2>&1 | tee stream.log
 	openroad -python -exit flow/picture.py $(BUILD)/eco/aqp.odb $(@D)/aqp.png > $(@D)/picture.log 2>&1
 
-# Hand-off views: abstract, netlist, timing models at both corners, constraints of both modes,
-# parasitics and GDS, each view in a session of its own
-$(BUILD)/views/aqp.lef: $(BUILD)/final/aqp.gds flow/views.tcl $(SDC)
+# Hand-off views: GDS, parasitics at both corners, timing models at both corners, constraints of
+# both modes, then the netlists and the abstract, each written in a session of its own. ASAP7's
+# extraction rules hold one model, so the slow (max RC) and fast (min RC) parasitics are the same
+# extraction, the one that sign-off times.
+$(BUILD)/views/inputs.stamp: FORCE
+	$(STAMP) flow/views.tcl $(SDC)
+
+$(BUILD)/views/aqp.lef: $(BUILD)/final/aqp.gds $(BUILD)/views/inputs.stamp
 	mkdir -p $(@D)
-	for view in fast func shift slow; do \
-	  INPUT_ODB=$(BUILD)/final/aqp.odb FINAL_DIR=$(BUILD)/final VIEW=$$view STAGE_DIR=$(@D) \
+	cp $(BUILD)/final/aqp.gds $(@D)/
+	cp $(BUILD)/final/aqp.spef $(@D)/aqp_slow.spef
+	cp $(BUILD)/final/aqp.spef $(@D)/aqp_fast.spef
+	for view in slow fast func shift netlist; do \
+	  INPUT_ODB=$(BUILD)/final/aqp.odb SPEF=$(BUILD)/final/aqp.spef VIEW=$$view STAGE_DIR=$(@D) \
 	    timeout $(TIMEOUT) openroad -no_splash -exit flow/views.tcl > $(@D)/$$view.log 2>&1 || exit 1; \
 	done
-	cp $(BUILD)/final/aqp.spef $(BUILD)/final/aqp.gds $(@D)/

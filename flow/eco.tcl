@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Layers and capacities as in the routing stage
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Layers and capacities as in global routing
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15

@@ -1,6 +1,4 @@
-# Hand-off views of the finished block: abstract, netlist, constraints of each mode and one timing
-# model per corner. Each view runs in a session of its own with one corner loaded, because with
-# both corners loaded a fast model can take the slow clock-to-output delays.
+# Hand-off views of the finished block, one view for each session
 set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -8,39 +6,85 @@ source $platform/liberty_suppressions.tcl
 set out $::env(STAGE_DIR)
 set view $::env(VIEW)
 
-# One corner
-set corner [expr {$view eq "fast" ? "fast" : "slow"}]
-set tag [expr {$corner eq "fast" ? "FF" : "SS"}]
-define_corners $corner
-foreach vt {LVT SLVT} {
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+# Corners of the view. A timing model gets its own corner alone, because with both loaded the
+# fast model took the slow clock-to-output delays. The mode constraints take both, so that the
+# register chosen for the port budgets lies near the mean arrival at either corner.
+set corners [dict get {slow slow fast fast func {slow fast} shift {slow fast} netlist {}} $view]
+if {[llength $corners]} {
+  define_corners {*}$corners
 }
-read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+foreach corner $corners {
+  set tag [dict get {slow SS fast FF} $corner]
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+}
 read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
 
-# Timing models. The port drivers in the block's own SDC stand for the encoder's logic outside,
-# and a model would count them into every arc, so they are left out here.
+# Timing models of the functional mode. The port drivers of the block's SDC stand for the
+# encoder's logic, and a model would count the clock port's driver into every arc, so they are
+# dropped here and the top level times its own drivers.
 if {$view in {slow fast}} {
-  rename set_driving_cell flow_set_driving_cell
   proc set_driving_cell {args} {}
-  read_spef $::env(FINAL_DIR)/aqp.spef
   read_sdc constraints/aqp_func.sdc
   write_timing_model -library_name aqp_$view $out/aqp_$view.lib
+
+  # write_timing_model lists the supply ports as signal inputs, which the top level would then
+  # try to drive. They are rewritten as supply pins at the library's voltage.
+  set handle [open $out/aqp_$view.lib]
+  set liberty [read $handle]
+  close $handle
+  regexp {nom_voltage\s*:\s*([0-9.]+);} $liberty -> volts
+  set voltages {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    switch [$bterm getSigType] {
+      POWER {set kind primary_power; set level $volts}
+      GROUND {set kind primary_ground; set level 0}
+      default continue
+    }
+    append voltages "  voltage_map ($name, $level);\n"
+    set supply "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $kind;\n    }"
+    if {![regsub [format {pin\("%s"\) \{[^{}]*\}} $name] $liberty $supply liberty]} {
+      error "no pin $name in aqp_$view.lib"
+    }
+  }
+  regsub {(nom_voltage\s*:[^\n]*\n)} $liberty "\\1$voltages" liberty
+  set handle [open $out/aqp_$view.lib w]
+  puts -nonewline $handle $liberty
+  close $handle
 }
 
-# Abstract and netlist, without fill
-if {$view eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/aqp.lef
-  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $out/aqp.v
-}
-
-# Constraints of each mode, as one file with the tree built
+# Constraints of each mode as plain SDC, with every port budget resolved to its reference
+# register, so that they read without the project's scripts
 if {$view in {func shift}} {
   read_sdc constraints/aqp_$view.sdc
   write_sdc -no_timestamp $out/aqp_$view.sdc
+}
+
+# Abstract and netlists. Fill stays out of both. Taps go into the netlist with supply pins,
+# which layout versus schematic compares, and stay out of the one for simulation and timing.
+if {$view eq "netlist"} {
+  write_abstract_lef -bloat_occupied_layers $out/aqp.lef
+  set fill {}
+  set taps {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      switch [$master getType] {
+        CORE_SPACER {lappend fill [$master getName]}
+        CORE_WELLTAP {lappend taps [$master getName]}
+      }
+    }
+  }
+  write_verilog -remove_cells [concat $fill $taps] $out/aqp.v
+  write_verilog -include_pwr_gnd -remove_cells $fill $out/aqp_pg.v
 }
