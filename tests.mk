@@ -75,10 +75,12 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Whole sign-off: the level from a clean build to GDS, the sign-off command, then the project's
-# own checks. Every step runs, and the target fails if any of them failed.
+# own checks. Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final/aqp.gds $(BUILD)/views/aqp.lef
 	status=0; \
-	signoff run signoff/aqp.toml --out build/signoff/aqp || status=1; \
+	signoff run signoff/aqp.toml $(SIGNOFF_ARGS) --out build/signoff/aqp || status=1; \
 	$(MAKE) -k own-checks targets four-state || status=1; \
 	exit $$status
 
