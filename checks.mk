@@ -85,4 +85,4 @@ sparse-rate-control:
 
 own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
   clock-report clock-report-fault sparse-rate sparse-rate-control clock-gate-idle clock-gate-idle-fault \
-  readback readback-fault
+  bench-fault readback readback-fault

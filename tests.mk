@@ -5,7 +5,7 @@ OPENROAD_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 
 .PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault \
   mutant-proof mutant-proof-fault ci signoff \
-  clock-gate-idle clock-gate-idle-fault
+  clock-gate-idle clock-gate-idle-fault bench-fault
 
 # Model and its cases
 model-test:
@@ -56,6 +56,35 @@ clock-gate-idle-fault:
 	  grep -q "^ERROR .*lane 0: clock_bank_$$gate rose" $$folder/run/run.log || exit 1; \
 	done
 
+# The bench's macro access, sweep and window checks, each on a copy of the RTL with one fault:
+# bank 3 of every lane enabled in every read slot, admission that does not wait for the sweep,
+# the window start sixteen row pairs too far at 22 words a row, and two words short up to 15
+BENCH_FAULT = $(CHECK_DIR)/bench_fault
+
+bench-fault:
+	rm -rf $(BENCH_FAULT)
+	for fault in access sweep window_far window_short; do \
+	  mkdir -p $(BENCH_FAULT)/$$fault/rtl && cp rtl/*.sv $(BENCH_FAULT)/$$fault/rtl/ || exit 1; \
+	done
+	sed -i "s@assign access_e12 = {4{slot_stage\[12\]}} & slot_e12.active;@assign access_e12 = ({4{slot_stage[12]}} \& slot_e12.active) | 4'b1000;@" \
+	  $(BENCH_FAULT)/access/rtl/aqp_lane.sv
+	sed -i "s@ & (&lane_swept)@@" $(BENCH_FAULT)/sweep/rtl/aqp_input.sv
+	sed -i "s@start_pair = 9'(255 / words);@start_pair = 9'(255 / words + (words == 22 ? 16 : 0));@" \
+	  $(BENCH_FAULT)/window_far/rtl/aqp_lane.sv
+	sed -i "s@start_column = 5'(255 % words);@start_column = 5'(255 % words) \& (words <= 15 ? 5'b11101 : 5'b11111);@" \
+	  $(BENCH_FAULT)/window_short/rtl/aqp_lane.sv
+	for fault in access sweep window_far window_short; do \
+	  ! diff -q rtl $(BENCH_FAULT)/$$fault/rtl > /dev/null || exit 1; \
+	done
+	! RTL_DIR=$(BENCH_FAULT)/access/rtl flow/bench_run.sh $(BENCH_FAULT)/access/run +test=small
+	grep -q "^ERROR .*lane 0: bank 3 read word [0-9]* at cycle [0-9]*, and the turn did not write it back" $(BENCH_FAULT)/access/run/run.log
+	! RTL_DIR=$(BENCH_FAULT)/sweep/rtl flow/bench_run.sh $(BENCH_FAULT)/sweep/run +test=core_reset
+	grep -q "^ERROR .*stat_ready high [0-9]* cycles after the reset, before the banks are swept" $(BENCH_FAULT)/sweep/run/run.log
+	! RTL_DIR=$(BENCH_FAULT)/window_far/rtl flow/bench_run.sh $(BENCH_FAULT)/window_far/run +test=forwarding
+	grep -q "^ERROR .*lane 1 even stream: beat [0-9]* of pass 5, expected" $(BENCH_FAULT)/window_far/run/run.log
+	! RTL_DIR=$(BENCH_FAULT)/window_short/rtl flow/bench_run.sh $(BENCH_FAULT)/window_short/run +test=forwarding
+	grep -q "^ERROR .*lane 0 held the stream after a jump to (80, 28), which the window allows" $(BENCH_FAULT)/window_short/run/run.log
+
 # The inverted reserved[2] of the QP output credit proved equivalent where admission samples
 # mapper_ok, and two cases that sby must refute with a counterexample: reserved[1] inverted, and
 # reserved[2] with mapper_ok compared in every cycle
@@ -68,7 +97,7 @@ mutant-proof-fault:
 	sby -f -d $(CHECK_DIR)/mutant_proof/reserved1 tests/mutant_proof/mutant_proof.sby reserved1
 	sby -f -d $(CHECK_DIR)/mutant_proof/alone tests/mutant_proof/mutant_proof.sby alone
 
-CI_STEPS = model-test function-signoff mutant-proof mutant-proof-fault place early-signoff targets targets-fault four-state four-state-fault
+CI_STEPS = model-test function-signoff bench-fault mutant-proof mutant-proof-fault place early-signoff targets targets-fault four-state four-state-fault
 
 # Make stops at the first step that fails, so reaching the summary means every step passed.
 ci: $(CI_STEPS)

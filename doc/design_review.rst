@@ -327,7 +327,9 @@ written. The specification carries each fix.
 The turn-level schedule model (``model/lane_schedule.py`` at commit f8d0b82)
 gives these lane rates, in percent of one record per two cycles. Its safety
 checks (no word written over an undrained one, no word drained before its last
-write) pass on every case and on these passes.
+write) pass on every case and on these passes. The model gives each lane eight words of
+room in ``prop``, one fewer than the RTL, whose output slice holds a ninth, so
+its rates are slightly low where the port stalls.
 
 .. list-table::
    :header-rows: 1

@@ -267,6 +267,11 @@ sends it to the ``prop`` port, and writes zero back through the pending-write
 register, exactly as a record would. A record in the slot before a drain never
 writes a finished word, so a drained word needs no forward.
 
+The ``prop`` output keeps eight word entries for each lane, and an entry is
+free again once the second beat of its word has moved into the port's output
+slice of two beats. While ``prop_ready`` stays low, a lane therefore drains
+nine words in all (eight in its entries and one in the slice) before it holds.
+
 Every 30th turn is a shared drain turn, at which no beat is accepted. Each row
 of a dense pass at ``W = 480`` makes 30 words of one parity due, while a lane
 gets about 16 shared drain turns in it. Because a drain turn serves both
@@ -287,10 +292,11 @@ Admission
 ---------
 
 ``stat_ready`` is a register. It is high only for an edge that is a turn
-boundary, not a shared drain turn, and at which every present and enabled lane
-and the mapper can take any record that a beat may hold:
+boundary, not a shared drain turn, at which no present lane is still sweeping
+its banks, enabled or not, and at which every present and enabled lane and the
+mapper can take any record that a beat may hold:
 
-* the lane is not sweeping or finishing a pass,
+* the lane is not finishing a pass,
 * no word that a record three groups ahead of the lane's known position can
   reach is still taken by an undrained word 256 before it (the window check
   below),

@@ -15,6 +15,7 @@ PROP_WORDS = 8
 ENTRY_DELAY = 14
 LANES = 2
 STALL_LIMIT = 200000
+HOLD_TURNS = 64
 
 
 class ScheduleError(AssertionError):
@@ -86,6 +87,7 @@ class Lane:
         self.returns = deque()
         self.entries = deque()
         self.records = []
+        self.jumps = []
         self.passes = 0
         self.drained = [0, 0]
         self.history = {}
@@ -209,7 +211,10 @@ class Schedule:
         self.events = deque(events)
         self.block = model.Block(lanes, registers)
         self.lanes = [Lane(index) for index in range(lanes)]
-        self.port = Port(prop_ready or (lambda cycle: True))
+        ready = prop_ready or (lambda cycle: True)
+        self.stall = None
+        self.still = 0
+        self.port = Port(lambda cycle: self.stall is None and ready(cycle))
         self.input_gaps = input_gaps
         self.slack = slack
         self.jump_check = jump_check
@@ -261,6 +266,12 @@ class Schedule:
                 if cycle < self.offer_from:
                     return None
                 return payload
+            if kind == 'stall':
+                if any(lane.open or lane.finishing or lane.entries or lane.credits != PROP_WORDS
+                       for lane in self.lanes):
+                    return None
+                self.stall = (payload, len(self.lanes[payload].records))
+                self.still = 0
             self.events.popleft()
             if kind == 'write':
                 self.block.ring_command(*payload)
@@ -311,6 +322,8 @@ class Schedule:
             if record.step != 2:
                 lane.update(turn, written_words(record, x, y, width, height))
             lane.x, lane.y = x, y
+            if record.step == 2:
+                lane.jumps.append((len(lane.records), x, y))
             lane.records.append((turn, record.step))
             if record.last:
                 lane.open = False
@@ -333,7 +346,10 @@ class Schedule:
                 self.events.popleft()
                 taken = self.accept(payload, turn)
                 idle = 0
+                self.still = 0
             else:
+                if payload is not None:
+                    self.still += 1
                 idle += 1
                 if idle > STALL_LIMIT:
                     raise ScheduleError(f'no beat taken for {STALL_LIMIT} turns from turn {turn - idle}')
@@ -349,7 +365,25 @@ class Schedule:
             for lane in self.lanes:
                 self.slot(lane, turn, taken)
             self.turn += 1
+
+            # A stalled prop port opens once the stream has stood still. The lane
+            # must have stopped right after the first jump that its window refuses.
+            if self.stall is not None and self.still >= HOLD_TURNS:
+                self.check_hold(turn, *self.stall)
+                self.stall = None
         return self
+
+    def check_hold(self, turn, index, start):
+        lane = self.lanes[index]
+        jumps = [(number, x, y) for number, x, y in lane.jumps if number >= start]
+        if not jumps or jumps[-1][0] != len(lane.records) - 1:
+            raise ScheduleError(f'lane {index} held the stream at turn {turn} after a record that is not a jump')
+        for number, x, y in jumps:
+            row, column, wrapped = ahead(x, y, lane.width)
+            allowed = safe(lane.heads, lane.width, row, column, wrapped)
+            if allowed == (number == jumps[-1][0]):
+                raise ScheduleError(f'lane {index} held the stream at turn {turn} after record {len(lane.records) - 1}, '
+                                    f'and the window {"allows" if allowed else "refuses"} its jump to ({x}, {y})')
 
     def rates(self):
         """Each lane's accepted records per two cycles over the turns in which both lanes take records."""

@@ -26,6 +26,7 @@ KIND_BEAT = 0
 KIND_WRITE = 1
 KIND_RING_RESET = 2
 KIND_IDLE = 3
+KIND_STALL = 4
 
 
 # Stimulus
@@ -61,6 +62,11 @@ class Stimulus:
     def idle(self, cycles):
         self.events.append(('idle', cycles))
 
+    def stall(self, lane):
+        """Stalls the prop port once neither lane has a pass in flight, until the
+        stream stands still, where lane must have stopped at its window limit."""
+        self.events.append(('stall', lane))
+
 
 def encode_event(kind, payload):
     if kind == 'beat':
@@ -70,6 +76,8 @@ def encode_event(kind, payload):
         return KIND_WRITE << 176 | byte0 << 16 | byte1 << 8 | byte2
     if kind == 'ring_reset':
         return KIND_RING_RESET << 176
+    if kind == 'stall':
+        return KIND_STALL << 176 | payload
     return KIND_IDLE << 176 | payload
 
 
@@ -82,6 +90,8 @@ def decode_entry(entry):
         return 'write', (payload >> 16 & 0xFF, payload >> 8 & 0xFF, payload & 0xFF)
     if kind == KIND_RING_RESET:
         return 'ring_reset', None
+    if kind == KIND_STALL:
+        return 'stall', payload & 1
     return 'idle', payload & 0xFFFF
 
 
@@ -1127,6 +1137,74 @@ def row_jump_records(rng, lane, width, height, row):
     return lane_pass_records(lane, groups)
 
 
+# Window limit with the prop port stalled
+
+STALL_HEADS = (4, 4)
+WINDOW_PASSES = [(0, 112), (1, 352), (0, 224), (1, 64), (0, 480), (1, 464)]
+
+
+def window_targets(width):
+    """Jump targets of a pass that meets the window limit while the prop port
+    is stalled.
+
+    The pass lands where both row parities have at least four finished words,
+    so that the words which the stalled port still takes come from both
+    streams. It goes on row by row, and word by word from the row before the
+    limit. With four words of each parity drained, the first target that the
+    window refuses comes last but three, and a word more or less of drain
+    moves it by one target at most.
+    """
+    import lane_schedule
+
+    count = model.stride(width)
+    landing = (96, 9) if width >= 100 else (0, 10)
+    words = [(16 * c, y) for y in range(landing[1], 270) for c in range(count)
+             if (y, 16 * c) >= (landing[1], landing[0])]
+
+    def refused(target, heads):
+        row, column, wrapped = lane_schedule.ahead(*target, width)
+        return not lane_schedule.safe(heads, width, row, column, wrapped)
+
+    limit = next(index for index, target in enumerate(words) if refused(target, STALL_HEADS))
+    near = words[limit][1] - 1
+    path = [target for target in words[:limit]
+            if target[1] == landing[1] or target[0] == 0 or target[1] >= near]
+    path += words[limit:limit + 4]
+
+    # The first targets pass the window before any word has drained, so the
+    # drains may come at any time in them.
+    assert len(path) > 12 and not any(refused(target, (0, 0)) for target in path[:8])
+    return path
+
+
+def window_fields(rng):
+    values = cost_fields(rng, 0.5)
+    values['inter'] = int(values['intra'] * rng.uniform(0.2, 0.8))
+    values['mvx'] = rng.randint(700, 1023)
+    values['mvy'] = rng.randint(160, 255)
+    return values
+
+
+def window_part(rng, stimulus):
+    """One pass at a time, each against the start of the window for its stride.
+    A looser start lets records write over words not yet drained, and a
+    tighter one holds the stream early."""
+    for lane, width in WINDOW_PASSES:
+        path = window_targets(width)
+        height = min(path[-1][1] + 10, 270)
+        dest = LANE_DEST[lane]
+        records = [Record(dest=dest, step=0, **window_fields(rng))]
+        for x, y in path:
+            records.append(Record(dest=dest, step=2, intra=x, inter=y))
+            records.append(Record(dest=dest, step=0, **window_fields(rng)))
+        records[-1].last = 1
+        stimulus.configure(frame_width=width, frame_height=height)
+        stimulus.filler(WRITE_MARGIN_BEATS)
+        stimulus.stall(lane)
+        for record in records:
+            stimulus.beat(*((record, None) if rng.random() < 0.5 else (None, record)))
+
+
 def case_forwarding():
     rng = random.Random(11)
     stimulus = Stimulus()
@@ -1185,6 +1263,9 @@ def case_forwarding():
     for lane in (0, 1):
         mixer.add(LANE_DEST[lane], row_jump_records(rng, lane, width, height, 20 + lane))
     mixer.run()
+
+    # the window limit at six strides, with the prop port stalled
+    window_part(rng, stimulus)
     return stimulus, {}
 
 

@@ -110,3 +110,12 @@ def test_drain_right_after_a_write_is_caught():
     assert drained_lane(9, 11)
     with pytest.raises(schedule.ScheduleError, match='drained after a write'):
         drained_lane(9, 10)
+
+
+def test_window_hold_is_judged():
+    # the forwarding case stalls the prop port until each of six passes meets its window limit
+    events = schedule.case_events('forwarding')
+    with pytest.raises(schedule.ScheduleError, match='the window allows its jump'):
+        schedule.Schedule(events, slack=-1).run()
+    with pytest.raises(schedule.ScheduleError, match='the window refuses its jump'):
+        schedule.Schedule(events, slack=1).run()

@@ -10,12 +10,15 @@ module aqp_tb;
   localparam int LATENCY = 17;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
+  localparam int WINDOW_HOLD = 128;
+
   localparam int RING_WRITE = 0;
   localparam int RING_RESET = 1;
   localparam int RING_READ = 2;
 
   typedef struct {
     longint accepted;
+    bit [87:0] data;
     bit [35:0] parts;
     longint lost_after;
     longint written;
@@ -308,6 +311,9 @@ module aqp_tb;
   int qp_received = 0;
   int dropped_by_bench = 0;
   longint writes_checked_from = NEVER;
+  longint drains_checked_from = NEVER;
+  longint pairing_gap_from = NEVER;
+  longint pairing_gap_to = -1;
   longint watchdog_cycles = 200000;
   lane_record_t lane_records [LANES][$];
   beat_entry_t beat_log[$];
@@ -315,12 +321,15 @@ module aqp_tb;
 
   // A lane's next pass can start while the last beats of the one before
   // still wait in the prop FIFO, so passes are counted, not flagged.
-  function automatic void take_lane_record(int lane, longint clock_edge, bit last);
+  function automatic void take_lane_record(int lane, longint clock_edge, bit [87:0] data);
     lane_record_t record;
     int index;
+    bit last;
     index = lane_accepted[lane];
     lane_accepted[lane]++;
+    last = data[87];
     record.accepted = clock_edge;
+    record.data = data;
     record.parts = '0;
     record.lost_after = NEVER;
     record.written = -1;
@@ -356,7 +365,7 @@ module aqp_tb;
 
     if (first == 2'd1 || first == 2'd2) begin
       if (core_lane_enable[int'(first) - 1]) begin
-        take_lane_record(int'(first) - 1, clock_edge, data[87]);
+        take_lane_record(int'(first) - 1, clock_edge, data[87:0]);
       end else begin
         dropped_by_bench++;
       end
@@ -366,7 +375,7 @@ module aqp_tb;
       dropped_by_bench++;
     end else if (second == 2'd1 || second == 2'd2) begin
       if (core_lane_enable[int'(second) - 1]) begin
-        take_lane_record(int'(second) - 1, clock_edge, data[175]);
+        take_lane_record(int'(second) - 1, clock_edge, data[175:88]);
       end else begin
         dropped_by_bench++;
       end
@@ -504,6 +513,11 @@ module aqp_tb;
       end
       if (qp_transfer) begin
         check_qp_beat();
+      end
+      if (window_stalled && stat_transfer) begin
+        window_still = 0;
+      end else if (window_stalled && stat_valid) begin
+        window_still++;
       end
     end
     reset_history = {reset_history[1:0], rst_n};
@@ -872,14 +886,65 @@ module aqp_tb;
              aqp_bench_pkg::cycle, 2 * BANKS * 256 - unknown - nonzero, 2 * BANKS * 256, swept);
   endfunction
 
+  // Sweep progress at the macro pins. Every write from the logic's first
+  // edge out of reset counts, because no record can write before the sweep
+  // ends. stat_ready must stay low until all 256 words of all eight macros
+  // have been written, whether or not a lane is enabled.
+  bit [255:0] sweep_words [8];
+  int sweep_macros_done = 0;
+  longint sweep_from = NEVER;
+  longint sweep_done_at = NEVER;
+  int sweep_position = 0;
+  bit early_ready_seen = 1'b0;
+  longint sweep_windows [$];
+
+  function automatic void watch_sweep();
+    sweep_from = aqp_bench_pkg::cycle + 3;
+    sweep_done_at = NEVER;
+    sweep_macros_done = 0;
+    sweep_position = aqp_bench_pkg::writes.size();
+    early_ready_seen = 1'b0;
+    for (int macro = 0; macro < 8; macro++) begin
+      sweep_words[macro] = '0;
+    end
+  endfunction
+
+  function automatic void follow_sweep();
+    aqp_bench_pkg::bank_write_t entry;
+    while (sweep_position < aqp_bench_pkg::writes.size()) begin
+      entry = aqp_bench_pkg::writes[sweep_position];
+      sweep_position++;
+      if (sweep_done_at != NEVER || entry.cycle < sweep_from || entry.bank < 0 || entry.bank >= 8
+          || sweep_words[entry.bank][entry.address]) begin
+        continue;
+      end
+      sweep_words[entry.bank][entry.address] = 1'b1;
+      if (&sweep_words[entry.bank]) begin
+        sweep_macros_done++;
+        if (sweep_macros_done == 2 * BANKS) begin
+          sweep_done_at = entry.cycle;
+          sweep_windows.push_back(sweep_from);
+          sweep_windows.push_back(sweep_done_at);
+        end
+      end
+    end
+    if (rst_n && stat_ready && aqp_bench_pkg::cycle >= sweep_from && sweep_done_at == NEVER && !early_ready_seen) begin
+      early_ready_seen = 1'b1;
+      fail($sformatf("stat_ready high %0d cycles after the reset, before the banks are swept: %0d of %0d macros have had all 256 words written",
+                     aqp_bench_pkg::cycle - sweep_from, sweep_macros_done, 2 * BANKS));
+    end
+  endfunction
+
   // Checked in the cycle after the first beat that follows a reset, which
   // the lanes take only once their sweep is done, and whose own writes come
-  // 17 cycles later. With no lane enabled, stat_ready can rise during the
-  // sweep, so its first rise is no sign.
+  // 17 cycles later.
   always @(negedge clk) begin : sweep_monitor
     if (!rst_n) begin
       sweep_release = aqp_bench_pkg::cycle;
       beats_at_release = beats_accepted;
+      sweep_from = NEVER;
+    end else if (sweep_from != NEVER) begin
+      follow_sweep();
     end
     if (sweep_check_due && beats_accepted > beats_at_release) begin
       sweep_check_due = 1'b0;
@@ -970,6 +1035,56 @@ module aqp_tb;
   endfunction
 `endif
 
+  // Prop port stalled for a window case. The port stops once neither lane
+  // has a pass in flight and opens again when the stream has stood still for
+  // WINDOW_HOLD cycles. The lane then holds with its oldest undrained words
+  // fixed, and the bank analysis judges where it stopped.
+  typedef struct {
+    int lane;
+    int width;
+    longint from;
+    longint held;
+    int records;
+  } window_hold_t;
+
+  window_hold_t window_holds[$];
+  bit window_stalled = 1'b0;
+  int window_lane = 0;
+  int window_width = 0;
+  int window_still = 0;
+  longint window_from = 0;
+
+  task automatic stall_prop_port(input bit [179:0] entry);
+    while (lane_passes_open[0] != 0 || lane_passes_open[1] != 0 || prop_valid) begin
+      @(negedge clk);
+    end
+    window_lane = int'(entry[0]);
+    window_width = int'(ring_registers[7]);
+    window_still = 0;
+    window_from = aqp_bench_pkg::cycle;
+    prop_ready = 1'b0;
+    window_stalled = 1'b1;
+  endtask
+
+  always @(negedge clk) begin : window_monitor
+    window_hold_t hold;
+    if (window_stalled && window_still >= WINDOW_HOLD) begin
+      window_stalled = 1'b0;
+      prop_ready = 1'b1;
+      hold.lane = window_lane;
+      hold.width = window_width;
+      hold.from = window_from;
+      hold.held = aqp_bench_pkg::cycle;
+      hold.records = lane_records[window_lane].size();
+      window_holds.push_back(hold);
+    end else if (window_stalled && aqp_bench_pkg::cycle - window_from > 100000) begin
+      window_stalled = 1'b0;
+      prop_ready = 1'b1;
+      fail($sformatf("lane %0d never held the stream in %0d cycles with the prop port stalled", window_lane,
+                     aqp_bench_pkg::cycle - window_from));
+    end
+  end
+
   // Stimulus driver, at falling edges of clk
   bit driver_busy = 1'b0;
   bit driver_abort = 1'b0;
@@ -1014,6 +1129,7 @@ module aqp_tb;
         4'd1: push_ring(RING_WRITE, entry[23:0]);
         4'd2: push_ring(RING_RESET, '0);
         4'd3: repeat (int'(entry[15:0])) @(negedge clk);
+        4'd4: stall_prop_port(entry);
         default: fail($sformatf("stimulus entry %0d of %s has kind %0d", index, case_name, entry[179:176]));
       endcase
     end
@@ -1420,6 +1536,292 @@ module aqp_tb;
     end
   endfunction
 
+  // Every macro access against the record or drain that calls for it. A
+  // bank turn reads a word at its first edge and writes the same word three
+  // edges later. A record's turn reads the words of its parts 14 cycles after
+  // its acceptance and nothing else. A slot with no update (no record, or a
+  // jump) may drain, which reads both banks of a row parity at that stream's
+  // next word, counted from 0 in each pass. Only the sweep writes without a
+  // read. Reads and writes that the core reset cuts are not paired.
+  int access_errors [LANES];
+
+  function automatic void access_error(int lane, string message);
+    access_errors[lane]++;
+    if (access_errors[lane] <= 5) begin
+      fail($sformatf("lane %0d: %s", lane, message));
+    end
+  endfunction
+
+  function automatic bit in_pairing_gap(longint clock_edge);
+    return clock_edge >= pairing_gap_from && clock_edge <= pairing_gap_to;
+  endfunction
+
+  // Window test for the records that follow a lane position (x, y), with
+  // the oldest undrained word of each row parity in heads
+  function automatic bit window_allows(int width, int heads [2], int x, int y);
+    int stride;
+    bit wrap;
+    int row;
+    int column;
+    int limit;
+    int bound_row;
+    int bound_column;
+    int word;
+    bit full;
+    stride = (width + 15) / 16;
+    wrap = x + 3 >= width;
+    row = wrap ? y + 1 : y;
+    column = wrap ? 0 : x;
+    for (int parity = 0; parity < 2; parity++) begin
+      limit = heads[parity] + 255;
+      bound_row = 2 * (limit / stride) - 8 + parity;
+      word = limit % stride;
+      full = word >= stride - 1;
+      bound_column = (16 * word > 19) ? 16 * word - 19 : 0;
+      if (!(row < bound_row || (row == bound_row && (full || column < bound_column))
+            || (row == bound_row + 1 && (full || (!wrap && column < bound_column))))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A lane that holds the stream with the prop port stalled must have
+  // stopped right after the first jump whose target the window refuses,
+  // judged with the words it had drained by then.
+  typedef struct {
+    int lane;
+    int parity;
+    longint cycle;
+  } drain_read_t;
+
+  function automatic void check_window_holds(drain_read_t drain_reads [$]);
+    window_hold_t hold;
+    int heads [2];
+    int last;
+    int stalls;
+    bit [87:0] data;
+    stalls = 0;
+    for (int index = 1; index <= stimulus_count; index++) begin
+      if (stimulus[index][179:176] == 4'd4) begin
+        stalls++;
+      end
+    end
+    if (window_holds.size() != stalls) begin
+      fail($sformatf("%0d of the %0d prop port stalls of %s ended in a hold", window_holds.size(), stalls, case_name));
+    end
+    foreach (window_holds[index]) begin
+      hold = window_holds[index];
+      heads[0] = 0;
+      heads[1] = 0;
+      foreach (drain_reads[read]) begin
+        if (drain_reads[read].lane == hold.lane && drain_reads[read].cycle >= hold.from && drain_reads[read].cycle <= hold.held) begin
+          heads[drain_reads[read].parity]++;
+        end
+      end
+      last = hold.records - 1;
+      data = (last >= 0) ? lane_records[hold.lane][last].data : '0;
+      $display("lane %0d held the stream at cycle %0d, W = %0d, after record %0d (step %0d to %0d, %0d), %0d even and %0d odd words drained",
+               hold.lane, hold.held, hold.width, last, data[85:84], data[8:0], data[22:14], heads[0], heads[1]);
+      if (last < 0 || lane_records[hold.lane][last].accepted < hold.from || data[85:84] != 2'd2) begin
+        fail($sformatf("lane %0d held the stream with the prop port stalled after a record that is not a jump of the pass", hold.lane));
+        continue;
+      end
+      if (window_allows(hold.width, heads, int'(data[8:0]), int'(data[22:14]))) begin
+        fail($sformatf("lane %0d held the stream after a jump to (%0d, %0d), which the window allows with %0d even and %0d odd words drained",
+                       hold.lane, data[8:0], data[22:14], heads[0], heads[1]));
+      end
+      for (int earlier = last - 1; earlier >= 0 && lane_records[hold.lane][earlier].accepted >= hold.from; earlier--) begin
+        data = lane_records[hold.lane][earlier].data;
+        if (data[85:84] == 2'd2 && !window_allows(hold.width, heads, int'(data[8:0]), int'(data[22:14]))) begin
+          fail($sformatf("lane %0d went on after a jump to (%0d, %0d), which the window refuses with %0d even and %0d odd words drained",
+                         hold.lane, data[8:0], data[22:14], heads[0], heads[1]));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_bank_accesses(bit [15:0] maps [LANES]);
+    int lane_of [8];
+    int bank_of [8];
+    int write_word [longint];
+    int read_word [longint];
+    int record_at [longint];
+    int drains [LANES][2];
+    int pass_start [LANES][2];
+    bit [7:0] drain_pass [LANES][2];
+    int position;
+    int limit;
+    longint clock_edge;
+    longint key;
+    bit [3:0] mask [LANES];
+    int words [LANES][BANKS];
+    int address [BANKS];
+    lane_record_t record;
+    bit [135:0] entry;
+    int expected;
+    int macro;
+    bit swept;
+    aqp_bench_pkg::bank_write_t written;
+    drain_read_t drain_read;
+    drain_read_t drain_reads [$];
+
+    for (int index = 0; index < 8; index++) begin
+      lane_of[index] = -1;
+      bank_of[index] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      access_errors[lane] = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_of[maps[lane][4 * bank +: 4]] = lane;
+        bank_of[maps[lane][4 * bank +: 4]] = bank;
+      end
+      for (int parity = 0; parity < 2; parity++) begin
+        drains[lane][parity] = 0;
+        pass_start[lane][parity] = 0;
+        drain_pass[lane][parity] = '0;
+      end
+      foreach (lane_records[lane][index]) begin
+        if (lane_records[lane][index].data[85:84] != 2'd2) begin
+          record_at[2 * lane_records[lane][index].accepted + lane] = index;
+        end
+      end
+    end
+    foreach (aqp_bench_pkg::writes[index]) begin
+      write_word[8 * aqp_bench_pkg::writes[index].cycle + aqp_bench_pkg::writes[index].bank] = aqp_bench_pkg::writes[index].address;
+    end
+    foreach (aqp_bench_pkg::reads[index]) begin
+      read_word[8 * aqp_bench_pkg::reads[index].cycle + aqp_bench_pkg::reads[index].bank] = aqp_bench_pkg::reads[index].address;
+    end
+
+    // Reads, one edge at a time
+    position = 0;
+    limit = aqp_bench_pkg::reads.size();
+    while (position < limit) begin
+      clock_edge = aqp_bench_pkg::reads[position].cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        mask[lane] = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          words[lane][bank] = -1;
+        end
+      end
+      while (position < limit && aqp_bench_pkg::reads[position].cycle == clock_edge) begin
+        macro = aqp_bench_pkg::reads[position].bank;
+        if (macro >= 0 && macro < 8 && lane_of[macro] >= 0) begin
+          mask[lane_of[macro]][bank_of[macro]] = 1'b1;
+          words[lane_of[macro]][bank_of[macro]] = aqp_bench_pkg::reads[position].address;
+        end
+        position++;
+      end
+      if (clock_edge < writes_checked_from) begin
+        continue;
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mask[lane] == '0) begin
+          continue;
+        end
+        for (int bank = 0; bank < BANKS; bank++) begin
+          address[bank] = words[lane][bank];
+        end
+
+        // Write back of the turn
+        for (int bank = 0; bank < BANKS; bank++) begin
+          key = 8 * (clock_edge + 3) + maps[lane][4 * bank +: 4];
+          if (mask[lane][bank] && !in_pairing_gap(clock_edge) && (!write_word.exists(key) || write_word[key] != address[bank])) begin
+            access_error(lane, $sformatf("bank %0d read word %0d at cycle %0d, and the turn did not write it back three cycles later",
+                                         bank, address[bank], clock_edge));
+          end
+        end
+
+        // Record turn or drain turn
+        key = 2 * (clock_edge - 14) + lane;
+        if (record_at.exists(key)) begin
+          record = lane_records[lane][record_at[key]];
+          if (!parts_fit(record.parts, mask[lane], address)) begin
+            access_error(lane, $sformatf("reads at cycle %0d of banks %b, words %0d %0d %0d %0d, where record %0d accepted at cycle %0d has parts in banks %b, words %0d %0d %0d %0d",
+                                         clock_edge, mask[lane], address[0], address[1], address[2], address[3],
+                                         record_at[key], record.accepted, part_mask(record.parts), part_word(record.parts, 0),
+                                         part_word(record.parts, 1), part_word(record.parts, 2), part_word(record.parts, 3)));
+          end
+          continue;
+        end
+        if ((mask[lane][1:0] != 2'b00 && (mask[lane][1:0] != 2'b11 || address[0] != address[1]))
+            || (mask[lane][3:2] != 2'b00 && (mask[lane][3:2] != 2'b11 || address[2] != address[3]))) begin
+          access_error(lane, $sformatf("reads at cycle %0d of banks %b, words %0d %0d %0d %0d, with no record accepted 14 cycles before and not the two banks of a row parity at one word",
+                                       clock_edge, mask[lane], address[0], address[1], address[2], address[3]));
+          continue;
+        end
+        if (clock_edge < drains_checked_from) begin
+          continue;
+        end
+        for (int parity = 0; parity < 2; parity++) begin
+          if (!mask[lane][2 * parity]) begin
+            continue;
+          end
+          if (2 * drains[lane][parity] >= prop_count[lane][parity]) begin
+            access_error(lane, $sformatf("%s drain read of word %0d at cycle %0d, after the %0d words of the stream",
+                                         parity_name(parity), address[2 * parity], clock_edge, prop_count[lane][parity] / 2));
+          end else begin
+            entry = prop_entry(lane, parity, 2 * drains[lane][parity] + 1);
+            if (drains[lane][parity] == 0 || entry[135:128] != drain_pass[lane][parity]) begin
+              pass_start[lane][parity] = drains[lane][parity];
+              drain_pass[lane][parity] = entry[135:128];
+            end
+            expected = (drains[lane][parity] - pass_start[lane][parity]) % 256;
+            if (address[2 * parity] != expected) begin
+              access_error(lane, $sformatf("%s drain read at cycle %0d of word %0d, where word %0d of pass %0d is next",
+                                           parity_name(parity), clock_edge, address[2 * parity],
+                                           drains[lane][parity] - pass_start[lane][parity], entry[135:128]));
+            end
+          end
+          drains[lane][parity]++;
+          drain_read.lane = lane;
+          drain_read.parity = parity;
+          drain_read.cycle = clock_edge;
+          drain_reads.push_back(drain_read);
+        end
+      end
+    end
+
+    // Writes without a read are the sweep's
+    foreach (aqp_bench_pkg::writes[index]) begin
+      written = aqp_bench_pkg::writes[index];
+      if (written.cycle < writes_checked_from || written.bank < 0 || written.bank >= 8 || lane_of[written.bank] < 0) begin
+        continue;
+      end
+      key = 8 * (written.cycle - 3) + written.bank;
+      if (read_word.exists(key) && read_word[key] == written.address) begin
+        continue;
+      end
+      swept = in_pairing_gap(written.cycle);
+      for (int window = 0; window + 1 < sweep_windows.size(); window += 2) begin
+        if (written.cycle >= sweep_windows[window] && written.cycle <= sweep_windows[window + 1]) begin
+          swept = 1'b1;
+        end
+      end
+      if (!swept) begin
+        access_error(lane_of[written.bank], $sformatf("bank %0d wrote word %0d at cycle %0d with no read of it three cycles before, outside the sweep",
+                                                       bank_of[written.bank], written.address, written.cycle));
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (2 * drains[lane][parity] != prop_count[lane][parity]) begin
+          access_error(lane, $sformatf("%0d %s drain reads at the macros, where the stream holds %0d words",
+                                       drains[lane][parity], parity_name(parity), prop_count[lane][parity] / 2));
+        end
+      end
+      if (access_errors[lane] > 5) begin
+        fail($sformatf("lane %0d: %0d macro accesses in all that no record, drain or sweep calls for", lane, access_errors[lane]));
+      end
+    end
+    $display("macro accesses checked: %0d reads and %0d writes", aqp_bench_pkg::reads.size(), aqp_bench_pkg::writes.size());
+    check_window_holds(drain_reads);
+  endfunction
+
   // Latency of every record with parts, from acceptance to its bank write
   function automatic void check_bank_writes();
     bit [15:0] maps [LANES];
@@ -1440,6 +1842,7 @@ module aqp_tb;
                lane, maps[lane][3:0], maps[lane][7:4], maps[lane][11:8], maps[lane][15:12]);
       void'(match_lane(lane, maps[lane], 1 << 30, 1'b1));
     end
+    check_bank_accesses(maps);
 
     latency_min = NEVER;
     latency_max = -1;
@@ -1550,6 +1953,7 @@ module aqp_tb;
       case (stimulus[index][179:176])
         4'd0: cycles += 2;
         4'd3: cycles += longint'(stimulus[index][15:0]);
+        4'd4: cycles += 4000;
         default: cycles += 60;
       endcase
     end
@@ -1585,6 +1989,8 @@ module aqp_tb;
         rst_n = 1'b1;
         sweep_check_due = 1'b1;
         writes_checked_from = aqp_bench_pkg::cycle + 3;
+        drains_checked_from = writes_checked_from;
+        watch_sweep();
       end
     join_none
     repeat (6) begin
@@ -1603,6 +2009,7 @@ module aqp_tb;
     int beats_total;
     int cut;
     int beats_seen;
+    int unsigned enable_before_reset;
     load_case("core_reset_a");
     watchdog_cycles = 4 * case_cycles() + 20000;
 
@@ -1645,6 +2052,7 @@ module aqp_tb;
     end
     #(clk_period_ns / 4.0);
     rst_n = 1'b0;
+    pairing_gap_from = aqp_bench_pkg::cycle - 4;
     lanes_in_reset();
     fork
       begin
@@ -1658,10 +2066,14 @@ module aqp_tb;
       fail("the core reset missed the traffic of core_reset_a");
     end
 
-    // The ring keeps running
+    // The ring keeps running. It disables both lanes during the reset, so the
+    // core loads lane_enable = 0 as the reset ends, and enables them again
+    // while the banks are still being swept.
+    enable_before_reset = ring_registers[9];
     push_ring(RING_READ, 24'h00_0000);
     push_ring(RING_READ, 24'h07_0000);
     push_ring(RING_READ, 24'h09_0000);
+    push_ring(RING_WRITE, {4'h8, 4'd9, 16'd0});
     repeat (20) @(negedge clk);
     driver_abort = 1'b1;
     while (driver_busy) begin
@@ -1688,6 +2100,7 @@ module aqp_tb;
     end
     qp_received = 0;
     dropped_by_bench = 0;
+    wait_ring_idle();
     core_lane_enable = ring_registers[9];
     driver_abort = 1'b0;
 
@@ -1696,6 +2109,10 @@ module aqp_tb;
     // edge 4, the first cycle after the reset ends.
     rst_n = 1'b1;
     sweep_check_due = 1'b1;
+    watch_sweep();
+    drains_checked_from = sweep_from;
+    pairing_gap_to = sweep_from;
+    push_ring(RING_WRITE, {4'h8, 4'd9, 16'(enable_before_reset)});
     $display("rst_n high at cycle %0d", aqp_bench_pkg::cycle);
     repeat (3) @(negedge clk);
     run_stimulus(1'b0);

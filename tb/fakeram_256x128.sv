@@ -1,4 +1,4 @@
-// Bench model of the ASAP7 fakeram_256x128 macro, with a log of its writes
+// Bench model of the ASAP7 fakeram_256x128 macro, with a log of its accesses
 
 package aqp_bench_pkg;
 
@@ -12,8 +12,15 @@ package aqp_bench_pkg;
   // Core clock edge count, advanced by the bench at every falling edge
   longint cycle = 0;
 
+  typedef struct {
+    longint cycle;
+    int bank;
+    int address;
+  } bank_read_t;
+
   int banks = 0;
   bank_write_t writes[$];
+  bank_read_t reads[$];
 
   function automatic void note_write(int bank, int address, bit [127:0] data);
     bank_write_t entry;
@@ -22,6 +29,14 @@ package aqp_bench_pkg;
     entry.address = address;
     entry.data = data;
     writes.push_back(entry);
+  endfunction
+
+  function automatic void note_read(int bank, int address);
+    bank_read_t entry;
+    entry.cycle = cycle;
+    entry.bank = bank;
+    entry.address = address;
+    reads.push_back(entry);
   endfunction
 
 endpackage
@@ -70,6 +85,8 @@ module fakeram_256x128 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
         aqp_bench_pkg::note_write(bank, int'(addr_in), wd_in);
+      end else begin
+        aqp_bench_pkg::note_read(bank, int'(addr_in));
       end
     end
   end
