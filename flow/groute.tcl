@@ -64,12 +64,14 @@ check_antennas -report_file $out/global_route_antennas.rpt
 time_global_routes
 report_timing_summary $out/global_route_timing.rpt
 
-# Margins cover the step from global routes to extracted wires, where slew grew by 8% and hold
-# fell by up to 17 ps on the first run.
+# The slew and load margins cover the step from global routes to extracted wires, where slew grew
+# by 8% on the first run. Hold gets a small margin only: every hold buffer reroutes its nets here,
+# and a 20 ps margin put over 10,000 endpoints (mostly scan inputs) into a repair of more than an
+# hour, while the ECO stage repairs hold on extracted wires anyway.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 time_global_routes
@@ -86,7 +88,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
