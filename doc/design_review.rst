@@ -289,7 +289,11 @@ written. The specification carries each fix.
        into the last three columns followed by ``mvy`` of +240 and +255).
        A copy of the RTL whose jump check ignores the wrap failed it with
        ``prop`` mismatches; model tests of the window predicate against a
-       brute-force newest word
+       brute-force newest word. With the ``prop`` port stalled, the bench
+       checks that a lane holds right after the first jump that the window
+       refuses and after no earlier one; copies whose window start is two
+       words short or 16 row pairs long failed ``+test=forwarding``
+       (``make bench-fault``)
    * - P2
      - Sparse passes still miss. With drains only in turns without a
        record, a stream lags about 15 words a sparse row, and the model gave
@@ -314,7 +318,11 @@ written. The specification carries each fix.
      - serious
      - The sweep writes all 256 words.
      - Every bench run checks that all 256 words of every bank are zero after
-       each sweep. On the RTL before the change it failed at word 240.
+       each sweep, and that ``stat_ready`` stays low until every word of every
+       macro has been written since the reset. On the RTL before the change
+       the first failed at word 240, and a copy without the sweep gating of
+       admission failed the second in ``+test=core_reset``
+       (``make bench-fault``).
    * - P5
      - Narrow frames kept a stride of 30 words a pair, so almost no lag was
        allowed. The model gave 80.4% at W = 4 and 89.3% at W = 17.

@@ -192,9 +192,10 @@ Hand-off views
 ``make views`` writes the views that the encoder's top level takes into
 ``build/aqp/views``, each in an OpenROAD session of its own on the finished
 block, and ``make readback`` reads every one of them back in a fresh session
-as the top level would. The figures in this section come from the fourth pass
-(run record "Fourth pass: make signoff from a clean clone", sign-off runs at
-commit ``32b3b1d``) and are to be refreshed from the release run. Figures that
+as the top level would. The timing, power and clock figures in this section
+come from the fourth pass (run record "Fourth pass: make signoff from a clean
+clone", sign-off runs at commit ``32b3b1d``) and are to be refreshed from the
+release run. Figures that
 rest on the abstract SRAM model are estimates.
 
 .. list-table::
@@ -257,7 +258,8 @@ untimed in a stock session (15,697 endpoints). Sign-off times them.
 Pins
 ~~~~
 
-Every signal pin is 0.024 by 0.192 um and lies on the die edge. Input delays
+Every signal pin is 0.024 by 0.192 um and lies on the die edge, and the
+positions below are those of the pin centres. Input delays
 and output delays are the budgets below as a maximum and 0 as a minimum, both
 counted from the mean clock arrival at the block's registers. Sign-off drove
 every input with ``BUFx4_ASAP7_75t_L`` and loaded every output with 4 fF.
@@ -270,8 +272,9 @@ every input with ``BUFx4_ASAP7_75t_L`` and loaded every output with 4 fF.
      - position (um)
      - budget in functional mode
    * - south, M5, pitch 0.432
-     - ``prop_data[127:0]``, ``prop_last``, ``prop_lane``, ``prop_valid``, ``prop_ready``
-     - x 37.6 to 94.2
+     - ``prop_data[127:0]``, ``prop_last``, ``prop_row_odd``, ``prop_lane``,
+       ``prop_valid``, ``prop_ready``
+     - x 37.2 to 94.2
      - 380 ps on ``clk``
    * - south, M5, pitch 0.432
      - ``stat_data[87:0]`` (bit 0 nearest the centre), ``stat_valid``,
@@ -383,32 +386,32 @@ times a change of it.
      - clock
      - flops
      - data at ``scan_out``
-   * - 0, 3, 7, 11
+   * - 0, 2, 5, 7, 10, 12
      - ``clk``
-     - 642
+     - 818
      - as shifted in
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``clk``
-     - 643
+     - 819
      - inverted
    * - 15
      - ``ring_clk``
-     - 154
+     - 138
      - as shifted in
 
 Open items
 ~~~~~~~~~~
 
-* Every figure here comes from the fourth pass and is to be refreshed from the
-  release run, together with the views themselves.
-* The RTL now has a ``prop_row_odd`` output that these views lack. It needs a
-  pin on the south edge and the 380 ps budget of the ``prop`` stream before
-  the release run.
+* The timing, power, IR drop and insertion delay figures here come from the
+  fourth pass, on the RTL before the circular banks, and are to be refreshed
+  from the release run, together with the views themselves. The pin table and
+  the scan chains are those of the fifth pass, which has ``prop_row_odd`` on
+  the south edge with the 380 ps budget of the ``prop`` stream.
 * No top has yet been built with these views. The connection of the top's
   grid to the M9 straps under the abstract's M9 obstruction is untried, and
   flat timing has not been compared with timing through the models. In the one
   arc we compared, ``clk`` to ``stat_ready`` at 4 fF, the SS model reads
   432.2 ps and the block without derates 420.7 ps.
 * There is no timing model for scan shift.
-* The netlist holds 17 ``INVx1`` cells behind the ``bank_weight_e13``
-  registers of both lanes that drive no pin.
+* The netlist holds 17 ``INVx1`` cells, left by synthesis, that drive the
+  names of ``bank_weight_e13`` bits of both lanes and no pin.
