@@ -81,3 +81,12 @@ utilisation of cells and SRAMs.
      - 0
      - 36,448 um2, 59.5% routed
      - ``pass4.rst``
+   * - fifth pass, circular banks, clock nets on M4 to M7, two hold rounds
+     - detailed route and the start of the hold ECO (not signed off)
+     - +19.1
+     - 0
+     - -6.7
+     - 0
+     - 0 router markers
+     - 36,448 um2, 63.3% routed
+     - ``pass5.rst``

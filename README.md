@@ -4,105 +4,123 @@ Dropwort-AQP is the adaptive-QP map generator of an 8K HEVC/VVC encoder. It runs
 the backward propagate-cost recursion of the lookahead in two lanes, returns the
 propagate costs to memory through the DMA, and turns the final costs into a QP
 map for rate control. It is one flat ASAP7 block, `aqp`, at 1.188 GHz (SS,
-0.63 V, 100 C), with about 62,600 standard cells after synthesis and eight 256x128 SRAMs.
+0.63 V, 100 C), with about 71,800 standard cells after synthesis and eight
+256x128 SRAMs. Each lane's window is four SRAM banks used as 256-word circular
+buffers, so the whole 9-bit vertical vector is handled, and finished words are
+drained one at a time in two streams, one for each row parity.
 
-![routed block](runs/pass4.png)
+![routed block](runs/pass5.png)
 
-The picture is the routed block of the fourth pass (`runs/pass4.rst`). The eight
+The picture is the routed block of the fifth pass (`runs/pass5.rst`). The eight
 SRAMs stand along the north edge, lane 0 (blue) in the west and lane 1 (green)
-in the east, with the mapper (purple), the input stage (orange), the `prop`
-output FIFOs (magenta) and the ring and configuration (cyan) between them.
+in the east, with the `prop` output entries (magenta) in the middle and the
+mapper (purple), the input stage (orange) and the ring and configuration
+(cyan) along the south edge.
 
-**Status: not signed off.** `signoff run signoff/aqp.toml` gives SIGNOFF
-PASS on the fourth pass's layout (29 checks, commit `32b3b1d`), but two items
-of the requirements are missed and stand in `signoff/pending`: the lane rate
-on sparse passes (90.83% against 95%, `make sparse-rate` fails) and the full
-9-bit vertical vector, which the design clamps to six rows.
+**Status: not signed off.** The RTL of the circular banks meets the
+function targets that sign-off judges before layout (bench, coverage and
+mutants pass, and `make sparse-rate` gives at least 95% in both lanes), but
+its layout, the fifth pass, has not yet reached a whole `signoff run`. The
+last SIGNOFF PASS is the fourth pass's, on the RTL before the change
+(`runs/pass4.rst`), and it no longer stands for this RTL. Release 1.0 has not
+been declared.
 
 ## Targets and results
 
-Figures come from the fourth pass (`runs/pass4.rst`), a `make signoff` from
-a clean clone whose every stage had the inputs of commit `a09ec46`. The RTL is
-frozen at `cd983b7`.
+Function figures come from `signoff run signoff/aqp.toml --only
+design,bench,coverage,mutants` and the bench on the RTL of commit `7f51788`
+with the bench of commit `e7588b2`. Layout figures come from the fifth pass
+(`runs/pass5.rst`), whose stages have the inputs of commit `858c5eb`, as far
+as it went. The fourth pass's sign-off figures, on the earlier RTL, are given
+for comparison only.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, setup at SS | 841.7 ps | +13.3 ps | sign-off `slack` |
-| hold, every corner and mode | 0 | +1.5 ps at FF | sign-off `slack` |
-| per-stage setup slack, routed SS | 0 | see `runs/pass4.rst` | `make stage-slack` |
-| lane rate, workload | at least 95% | 95.98% | bench, `+test=workload` |
-| lane rate, no bi-prediction | at least 95% | 95.63% | bench, `+test=unipred` |
-| lane rate, sparse passes | at least 95% | **90.83%** (open) | `make sparse-rate` |
-| vertical vector | 9 bits | **clamped to +-192 quarter-pel** (open) | model test, expected failure |
-| latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | every bench run |
-| mutants | 85% all, 70% control | 28 of 30, 20 of 20 | sign-off `mutants` |
-| coverage | 90% lines and branches | 100% and 100% after one exclusion | sign-off `coverage` |
-| SLVT share | at most 35% of cells | 0.2% (157 of 81,616 cells) | `make check-cells` |
-| lane flop fanout | at most 24 sinks after cloning | see `runs/pass4.rst` | `make check-cells` |
-| outline | 2:1 at 53% | core 272.16 x 133.92 um, 59.5% after routing | floorplan |
-| clock slew at TT | 60 ps | 28.1 ps | sign-off `clocks` |
-| `clk` skew at the registers, SS | no limit | 152.1 ps (third pass: 80 ps) | `make clock-report` |
-| port skew, `clk` | 42.1 ps | 37.4 ps | sign-off `clocks` |
-| routing, DRC, LVS | no violation | 0 router markers, 0 DRC beyond a stock block's, LVS clean | sign-off |
-| static IR drop | 2% per rail | 1.16% (VSS) at 73.5 mW | sign-off `ir`, `power` |
+| target | limit | fifth pass | fourth pass (RTL `cd983b7`) | source |
+|---|---|---|---|---|
+| core clock, setup at SS | 841.7 ps | +19.1 ps routed, extracted, before the ECO | +13.3 ps | route stage, `runs/pass5.rst` |
+| hold, every corner and mode | 0 | -6.7 ps at FF routed, before the ECO (164 buffers in the ECO, not yet routed) | +1.5 ps at FF | ECO stage, `runs/pass5.rst` |
+| per-stage setup slack, routed SS | 0 | every stage positive before the ECO, worst E16 +38.8 ps | every stage positive, worst E0 +30.8 ps | `flow/stage_slack.tcl` |
+| lane rate, workload | at least 95% | 96.19% and 95.47% | 95.98% | bench, `+test=workload` |
+| lane rate, no bi-prediction | at least 95% | 96.07% and 96.06% | 95.63% | bench, `+test=unipred` |
+| lane rate, sparse passes | at least 95% | 95.41% and 95.52% | 90.83% | `make sparse-rate` |
+| vertical vector | 9 bits | full 9 bits | clamped to +-192 quarter-pel | model test, `+test=edges` |
+| latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | the same | every bench run |
+| mutants | 85% all, 70% control | 30 of 30 (one more proved equivalent), 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
+| SLVT share | at most 35% of cells | 0.2% after the tree (172 cells) | 0.2% | flow reports |
+| outline | 2:1 at 53% | core 272.16 x 133.92 um, 59.7% after placement | 59.5% after routing | floorplan |
+| global route overflow | none | 0 (M2 36.4%, M3 37.3%) | 0 | `make groute` |
+| `clk` skew at the registers, SS | no limit | 119.6 ps after the tree, 101.5 ps routed | 93 ps after the tree, 150.7 ps routed | `flow/clock_report.tcl` |
+| hold buffers | no limit | 12,939 in the tree stage, 584 on global routes, 164 in the ECO | 4,758 on global routes, 123 in the ECO | stage logs |
+| router markers | 0 | 0 after detailed routing | 0 | route stage |
+| DRC, LVS, IR drop, power, clock slew, port skew | see sign-off | not yet run | all met | sign-off |
 
 ## Closed and open
 
 Closed:
 
 - The specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`) and the design review table
-  (`doc/design_review.rst`, R1 to R19).
-- The Python model (`model/`) and the bench cases that it writes
-  (`tests/cases/`): twelve run by sign-off and `sparse`, run by
-  `make sparse-rate`.
-- RTL of every unit and the self-checking testbench.
-- The flow from synthesis to GDS and the hand-off views (`make views`): scan
-  stitching, clock trees, routing, a hold ECO on the routed block, fill, GDS,
-  abstract, netlist, timing models at SS and FF, SPEF and the SDC of both
-  modes.
-- Whole `signoff run`s of the fourth pass: every check passed but the
-  record, the recording run wrote `runs/signoff.csv`, and the run after it
-  gave SIGNOFF PASS with the record judged.
-- The project's own checks on the fourth pass: scan shift through all 16
-  chains, SLVT share and lane fanout, the per-stage slack table and clone
-  record, the clock report, the floorplan and scan targets and the four-state
-  simulation, each with its fault case (see `runs/pass4.rst`).
+  integration notes (`doc/integration.rst`, with the hand-off section) and the
+  design review table (`doc/design_review.rst`, R1 to R19 and the later
+  changes P1 to P5).
+- R17 and R18: circular banks of 256 words with a stride of `ceil(W/16)`,
+  word finishing, two drain streams tagged by `prop_row_odd`, draining in jump
+  slots, eight word entries a lane in `prop`, word-level admission and a sweep
+  of all 256 words. The full vertical vector is handled, and the sparse lane
+  rate is 95.41% and 95.52%. `signoff/pending` is empty.
+- The Python model (`model/`), the turn-level schedule model and the bench
+  cases that the generator writes (`tests/cases/`).
+- The bench's checks of every SRAM access, of the sweep before `stat_ready`
+  and of the window hold under a stalled `prop` port, each seen to fail on a
+  faulty copy of the RTL (`make bench-fault`). The last three mutant survivors
+  are killed: an extra bank read, and two entries of the window start table
+  (one looser, one tighter). The mapper's `reserved[2]` mutant is proved
+  equivalent where admission reads `mapper_ok` (`make mutant-proof`).
+- `prop_ready` reaches only a two-beat output slice. On global routes of the
+  fifth pass the worst setup path is `qp_ready` to `mapper_ok` (+5.2 ps), and
+  no `prop` path is among the 20 worst.
+- The flow: global routing as a stage of its own, with clock nets between tree
+  buffers on M4 to M7 and a second hold round, and the scripts of the
+  hand-off views and their read-back (`make views`, `make readback`), which
+  have not yet run on a layout of this RTL. Routed `clk` register skew at SS is
+  101.5 ps against the tree's estimate of 119.6 ps (fourth pass: 150.7 ps
+  against 93 ps), and global routing added 584 hold buffers (fourth pass:
+  4,758).
+- The fourth pass's sign-off and own checks, on the RTL before the change
+  (`runs/pass4.rst`).
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- `sparse_rate`: with 30% of the groups in intra regions and one empty row
-  pair per pass, the lanes take 90.83% and 90.93% of one record per turn.
-  Far-jump holds along a row and the drain after an empty pair cost the most
-  (design review R18).
-- `vertical_reach`: the vertical vector is clamped to +-192 quarter-pel, a
-  deviation from the customer's 9-bit vector that the specification states.
-  Circular bank addressing with word-by-word draining would hold the whole
-  reach (design review R17), and would also serve R18.
-- The `clk` register skew grows from 93 ps after the tree to 152 ps after
-  routing, because clock nets may take M2 and M3 while the tree was built
-  against M5 resistance (`runs/pass4.rst`). Routing clock nets on M4 to M7,
-  and a second hold round in the route stage to shrink the ECO, are the next
-  flow changes. Neither has been run.
-- The path from `prop_ready` through 13 gate levels in `aqp_prop_out` closes
-  with 13 ps to spare. A registered ready would leave more.
+- The fifth pass has reached detailed routing (no router marker, setup
+  +19.1 ps, hold -6.7 ps at FF) and the start of the hold ECO, but not a
+  whole `signoff run`, the own checks or a clean `make signoff`, so the block
+  is not signed off on this RTL. The exit tables (`runs/pass4.rst` for the
+  earlier RTL) and the hand-off views have not been built from this RTL's
+  layout, and the integration notes still give the fourth pass's timing,
+  power and clock figures.
+- Hold buffers: the clock tree stage inserts 12,939 hold buffers, mostly on
+  scan inputs, because the chains are stitched by location before the tree and
+  neighbours on a chain often sit on branches clocked up to 90 ps apart
+  (`runs/pass5.rst`). Stitching the chains by clock branch after the tree
+  would avoid most of them. Not yet tried.
+- Release 1.0 is not declared.
 - Sign-off never times a change of `scan_en`, because both modes hold it by
   case analysis. The flow gives it 11 core cycles, which the tester must
   respect (integration notes, Scan).
-- Two mutants survive. Inverting bit 2 of the mapper's `reserved` count is
-  taken as equivalent, because that bit then alternates every cycle and
-  `mapper_ok` is read only on the cycles where it is right. Holding one bank
-  clock gate's test enable at 1 keeps a power-saving gate open. Neither was
-  proved.
+- The netlist holds 17 `INVx1` cells left by synthesis that drive the names of
+  `bank_weight_e13` bits and no pin. They serve no function.
+- The schedule model gives each lane eight words of room in `prop`, one fewer
+  than the RTL, whose output slice holds a ninth.
 
 ## RTL freeze
 
-The RTL is frozen from commit `cd983b7`. From then on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit. The
-outline was fixed at the freeze from the synthesized area: 7,944.1 um2 of
-cells and 11,235.8 um2 of SRAMs at 53% give 36,188 um2 of core in a 2:1
-outline, rounded to a core of 272.16 x 133.92 um (the height on the 2.16 um
-grid of eight rows), inside a die of 276.48 x 138.24 um, that is 38,220.6 um2.
+The RTL was frozen at commit `cd983b7`, and the outline was fixed then from
+the synthesized area: 7,944.1 um2 of cells and 11,235.8 um2 of SRAMs at 53%
+give 36,188 um2 of core in a 2:1 outline, rounded to a core of 272.16 x
+133.92 um (the height on the 2.16 um grid of eight rows), inside a die of
+276.48 x 138.24 um, that is 38,220.6 um2. Two RTL changes came after the
+freeze, each with its reason in its commit: the circular banks for design
+review rows R17 and R18 (`2a2900e`) and the sweep gating of admission
+(`7f51788`). The outline did not change.
 
 ## Building and testing
 
@@ -111,26 +129,38 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow through detailed placement,
-`signoff run --early` on the placed database, the floorplan and scan target
-check and its fault case, and the four-state simulation and its fault case.
+coverage and mutant checks, the bench's own checks on faulty copies of the RTL
+(`make bench-fault`), the equivalence proof of one mutant and its two refuted
+cases (`make mutant-proof mutant-proof-fault`), the flow through detailed
+placement, `signoff run --early` on the placed database, the floorplan and
+scan target check and its fault case, and the four-state simulation and its
+fault case.
 
-Other targets: `make synth`, `make place`, `make cells` (cell counts at
-LANES = 1 and 2), `make congestion`, `make finish` (to GDS), `make views`
-(hand-off views in `build/aqp/views`), `make sparse-rate`, and
-`make signoff`, which builds the level to GDS and the views, runs the
-sign-off command and then the project's own checks (`make own-checks`).
-Stages write their database to `build/aqp/STAGE/aqp.odb` and run again only
-when the content of their inputs changes.
+`make signoff` builds the level from synthesis to GDS and the hand-off views,
+runs `signoff run signoff/aqp.toml` and then the project's own checks
+(`make own-checks`): scan shift, SLVT share and lane fanout, the per-stage
+slack table and clone record, the clock report, the sparse lane rate, idle
+bank clocks, the bench fault cases, and the read-back of every hand-off view,
+each with its fault case. `make signoff SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`.
 
-The design is flat, so flat timing across a hierarchy does not apply.
+Stage targets are `make synth`, `floorplan`, `place`, `stitch`, `cts`,
+`groute`, `route`, `eco`, `finish` and `views`. Each stage writes its database
+to `build/aqp/STAGE/aqp.odb` and runs again only when the content of its
+inputs changes. Other targets: `make cells` (cell counts at LANES = 1 and 2),
+`make congestion`, `make sparse-rate`, `make readback`, `make clock-report`
+and `make stage-slack`.
+
+The hand-off views (`build/aqp/views`) are listed in the integration notes,
+section Hand-off views. `make readback` reads each of them back in a fresh
+session and fails on any view that does not read.
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off of record: only SIGNOFF
-PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus
-Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`.
+PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator,
+Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with pytest, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -138,10 +168,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench, its SRAM model and a clock gate model for runs outside sign-off |
-| `model/` | the bit-exact Python model, its tests and the case generator |
-| `tests/` | generated bench cases, and the project's own check benches and fault cases |
+| `model/` | the bit-exact Python model, the turn-level schedule model, their tests and the case generator |
+| `tests/` | generated bench cases, and the project's own check benches, proofs and fault cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run records and the table of runs |
+| `runs/` | run records, the table of runs, the exit tables and the recorded sign-off figures |
