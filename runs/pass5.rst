@@ -112,8 +112,9 @@ chains are stitched by location before the tree, so neighbours on a chain
 often hang on different branches, and the tree builder balances gated
 branches coarsely. On the worst path, ``lane1.u_lane1.part_rows_e14[6]`` is
 clocked at 163.4 ps and the next flop of its chain, ``lane1.u_lane1.slot_e7[2]``,
-at 250.6 ps. Stitching the chains by clock branch after the tree would avoid
-most of these buffers. That change was not made.
+at 250.6 ps. Stitching the chains by clock branch after the tree should
+avoid most of these buffers. That change was not made, and the share of scan
+inputs among all 7,112 endpoints was not counted.
 
 Global routing first ran with the 20 ps hold margin of the fourth pass. Its
 first round found 10,270 endpoints under the margin, and since every hold

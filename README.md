@@ -11,7 +11,7 @@ drained one at a time in two streams, one for each row parity.
 
 ![routed block](runs/pass5.png)
 
-The picture is the routed block of the fifth pass (`runs/pass5.rst`). The eight
+The picture is the fifth pass's routed block before its hold ECO (`runs/pass5.rst`). The eight
 SRAMs stand along the north edge, lane 0 (blue) in the west and lane 1 (green)
 in the east, with the `prop` output entries (magenta) in the middle and the
 mapper (purple), the input stage (orange) and the ring and configuration
@@ -39,7 +39,7 @@ for comparison only.
 | core clock, setup at SS | 841.7 ps | +19.1 ps routed, extracted, before the ECO | +13.3 ps | route stage, `runs/pass5.rst` |
 | hold, every corner and mode | 0 | -6.7 ps at FF routed, before the ECO (164 buffers in the ECO, not yet routed) | +1.5 ps at FF | ECO stage, `runs/pass5.rst` |
 | per-stage setup slack, routed SS | 0 | every stage positive before the ECO, worst E16 +38.8 ps | every stage positive, worst E0 +30.8 ps | `flow/stage_slack.tcl` |
-| lane rate, workload | at least 95% | 96.19% and 95.47% | 95.98% | bench, `+test=workload` |
+| lane rate, workload | at least 95% | 96.19% (lane 0) and 95.47% (lane 1) | 95.98% | bench, `+test=workload` |
 | lane rate, no bi-prediction | at least 95% | 96.07% and 96.06% | 95.63% | bench, `+test=unipred` |
 | lane rate, sparse passes | at least 95% | 95.41% and 95.52% | 90.83% | `make sparse-rate` |
 | vertical vector | 9 bits | full 9 bits | clamped to +-192 quarter-pel | model test, `+test=edges` |
@@ -75,9 +75,10 @@ Closed:
   are killed: an extra bank read, and two entries of the window start table
   (one looser, one tighter). The mapper's `reserved[2]` mutant is proved
   equivalent where admission reads `mapper_ok` (`make mutant-proof`).
-- `prop_ready` reaches only a two-beat output slice. On global routes of the
-  fifth pass the worst setup path is `qp_ready` to `mapper_ok` (+5.2 ps), and
-  no `prop` path is among the 20 worst.
+- `prop_ready` reaches only a two-beat output slice, and no path from it is
+  among the worst. On the routed fifth pass the worst setup path runs inside
+  `aqp_prop_out`, from an entry select register to the port register
+  (+19.1 ps), followed by `qp_ready` to `mapper_ok` (+27.8 ps).
 - The flow: global routing as a stage of its own, with clock nets between tree
   buffers on M4 to M7 and a second hold round, and the scripts of the
   hand-off views and their read-back (`make views`, `make readback`), which
@@ -97,11 +98,12 @@ Open:
   earlier RTL) and the hand-off views have not been built from this RTL's
   layout, and the integration notes still give the fourth pass's timing,
   power and clock figures.
-- Hold buffers: the clock tree stage inserts 12,939 hold buffers, mostly on
-  scan inputs, because the chains are stitched by location before the tree and
-  neighbours on a chain often sit on branches clocked up to 90 ps apart
-  (`runs/pass5.rst`). Stitching the chains by clock branch after the tree
-  would avoid most of them. Not yet tried.
+- Hold buffers: the clock tree stage inserts 12,939 hold buffers. Of the 40
+  worst endpoints left after that repair, 39 are scan inputs, because the
+  chains are stitched by location before the tree and neighbours on a chain
+  can sit on branches clocked 87 ps apart (`runs/pass5.rst`). Stitching the
+  chains by clock branch after the tree should avoid most of them. Not yet
+  tried.
 - Release 1.0 is not declared.
 - Sign-off never times a change of `scan_en`, because both modes hold it by
   case analysis. The flow gives it 11 core cycles, which the tester must
