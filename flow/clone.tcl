@@ -1,9 +1,13 @@
 # Register cloning from placed timing
-# Lane registers that reach more than 24 sinks through buffers and inverters are copied, so that
-# each copy drives one group of at most 24 nearby sinks. The buffers and inverters between them
+# Lane registers that reach more than 23 sinks through buffers and inverters are copied, so that
+# each copy drives one group of at most 23 nearby sinks. The buffers and inverters between them
 # are removed, and repair_design buffers the new nets again.
 set block [ord::get_db_block]
-set sink_limit 24
+
+# Scan stitching, after placement, adds the next chain flop's SI to every flop but a chain's last,
+# so one load of the 24 allowed is kept for it. With 24 here, three flops drove 25 pins after
+# stitching on the fifth pass.
+set sink_limit 23
 
 # Sinks beyond the buffers and inverters of a net, each with its inversion, and those repeaters
 proc fanout_tree {net inverted} {

@@ -203,6 +203,31 @@ other    87.0             ``u_lane0.limit_pair[13]``
 Stages E2 to E13 kept 68 ps or more. The bank turn's E16 has 38.8 ps,
 against 80.8 ps on the fourth pass.
 
+Own checks on the routed database
+---------------------------------
+
+Two of the project's own checks ran on the routed database before the ECO
+(``make scan-shift check-cells`` with ``SCAN_ODB`` and ``FINAL_ODB`` set to
+it)::
+
+    SCAN SHIFT PASS: 16 chains, 1670 cycles
+    pass  SLVT share 0.2% is at most 35%
+    FAIL  6592 lane flops drive at most 24 load pins (largest 25, u_lane0.forward_e14[2]$_DFF_P__clone2; 3 over)
+
+The three flops over the limit (``u_lane0.forward_e14[2]`` and its copy 2, and
+``lane1.u_lane1.scaled_amount_e13[10]``) drove 24 pins after cloning, and
+scan stitching then added the next chain flop's ``SI``. The same check passed
+on the placed database (largest 24) and failed from the stitched one on. The
+cloning step now keeps one of the 24 loads for the scan link
+(``flow/clone.tcl``). Placed again with that change (on 6 threads, from this
+pass's scan database), 132 registers were cloned and the check passed after
+stitching::
+
+    pass  6614 lane flops drive at most 24 load pins (largest 24, u_lane0.scaled_amount_e13[7]$_DFF_P__clone0; 0 over)
+
+The change moves the placement stage's inputs, so this layout is no longer the
+one that the committed flow builds, and the next pass starts from placement.
+
 What was not run
 ----------------
 

@@ -46,7 +46,9 @@ for comparison only.
 | latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | the same | every bench run |
 | mutants | 85% all, 70% control | 30 of 30 (one more proved equivalent), 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| SLVT share | at most 35% of cells | 0.2% after the tree (172 cells) | 0.2% | flow reports |
+| SLVT share | at most 35% of cells | 0.2% routed (181 of 87,267 cells) | 0.2% | `make check-cells` |
+| lane flop fanout | at most 24 sinks after cloning | **25** on three flops after scan stitching (fixed in the flow, not yet rerun) | 24 | `make check-cells` |
+| scan shift | every chain | 16 chains, 1,670 cycles, routed | 16 chains | `make scan-shift` |
 | outline | 2:1 at 53% | core 272.16 x 133.92 um, 59.7% after placement | 59.5% after routing | floorplan |
 | global route overflow | none | 0 (M2 36.4%, M3 37.3%) | 0 | `make groute` |
 | `clk` skew at the registers, SS | no limit | 119.6 ps after the tree, 101.5 ps routed | 93 ps after the tree, 150.7 ps routed | `flow/clock_report.tcl` |
@@ -104,6 +106,12 @@ Open:
   can sit on branches clocked 87 ps apart (`runs/pass5.rst`). Stitching the
   chains by clock branch after the tree should avoid most of them. Not yet
   tried.
+- Lane flop fanout: on the fifth pass three lane flops drive 25 load pins,
+  because they drove 24 after cloning and scan stitching added the next chain
+  flop's `SI` (`make check-cells` fails). Cloning now keeps one load for the
+  scan link, which moves the placement stage's inputs, so the fifth pass's
+  layout is no longer what the committed flow builds; the next pass starts
+  from placement.
 - Release 1.0 is not declared.
 - Sign-off never times a change of `scan_en`, because both modes hold it by
   case analysis. The flow gives it 11 core cycles, which the tester must
