@@ -82,10 +82,10 @@ utilisation of cells and SRAMs.
      - 36,448 um2, 59.5% routed
      - ``pass4.rst``
    * - fifth pass, circular banks, clock nets on M4 to M7, two hold rounds
-     - detailed route and the start of the hold ECO (not signed off)
-     - +19.1
+     - hold ECO on the routed block (no sign-off run)
+     - +12.0
      - 0
-     - -6.7
+     - +1.7
      - 0
      - 0 router markers
      - 36,448 um2, 63.3% routed

@@ -13,8 +13,8 @@ clock tree ran from commit ``b2698ca``, and global routing onward from commit
 stage inputs up to the tree, so every stage's inputs equal those of
 ``858c5eb``.
 
-The pass reached the hold ECO on the routed block. The ECO, fill, GDS, views,
-the sign-off run and the own checks had not ended when this record was
+The pass reached the end of the hold ECO on the routed block. Fill, GDS,
+views, the sign-off run and the own checks had not ended when this record was
 written, so the block is not signed off on this RTL.
 
 .. image:: pass5.png
@@ -58,6 +58,10 @@ Stages
      - +19.1
      - -6.7 (167 endpoints under the ECO's 5 ps margin)
      - 4,582 s
+   * - hold ECO, extracted again
+     - +12.0
+     - +1.7 (+13.1 at SS)
+     - 4,734 s
 
 Synthesis gave 71,770 cells, 12,221 of them flops, with 34 clock gates.
 After placement and cloning there were 79,365 cells at 59.7% of the core, and
@@ -130,8 +134,21 @@ The first round's legalisation and reroute took hold from its margin back to
 -17.6 ps, as on the fourth pass (-34.0 ps there), and the second round left
 +3.0 ps on global routes. After detailed routing the extracted hold was -6.7 ps
 at FF and -3.9 ps at SS, and 36 of the 40 worst endpoints were scan inputs.
-The ECO stage found 167 endpoints under its 5 ps margin and inserted 164
-buffers, then began to route the block again from its guides.
+The ECO stage found 167 endpoints under its 5 ps margin, inserted 164
+buffers and routed the block again from its guides, which ended with no
+router marker after 16,045, 1,907, 1,081, 48 and 0 violations. Extracted
+again, hold was +1.7 ps at FF and setup +12.0 ps at SS::
+
+    setup WNS slow      12.0 ps
+    hold WNS fast        1.7 ps
+    hold WNS slow       13.1 ps
+    cells added or resized      164
+    router markers                0
+    run time                   4734 s on 8 threads
+
+The worst hold path after the ECO runs between two ``prop`` entry
+registers (``u_prop_out.lane[1].entry[5].stored_words[49]`` to
+``entry[3].stored_words[177]``).
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +248,9 @@ one that the committed flow builds, and the next pass starts from placement.
 What was not run
 ----------------
 
-The ECO's reroute, fill, GDS, views, the sign-off run and the own checks on
-this layout had not ended when this record was written. The exit tables and
+Fill, GDS, views, the sign-off run and the own checks on this layout had not
+ended when this record was written, and the clock report and the lane stage
+table were not run again after the ECO. The exit tables and
 the hand-off views of this RTL therefore do not exist yet, and the figures of
 sign-off (power, IR drop, clock slew, port skew, DRC, LVS) are not measured
 for it.

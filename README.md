@@ -36,8 +36,8 @@ for comparison only.
 
 | target | limit | fifth pass | fourth pass (RTL `cd983b7`) | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 841.7 ps | +19.1 ps routed, extracted, before the ECO | +13.3 ps | route stage, `runs/pass5.rst` |
-| hold, every corner and mode | 0 | -6.7 ps at FF routed, before the ECO (164 buffers in the ECO, not yet routed) | +1.5 ps at FF | ECO stage, `runs/pass5.rst` |
+| core clock, setup at SS | 841.7 ps | +12.0 ps after the hold ECO, extracted by the flow (+19.1 ps before it) | +13.3 ps | ECO stage, `runs/pass5.rst` |
+| hold, every corner and mode | 0 | +1.7 ps at FF after the hold ECO, extracted by the flow, under the flow's constraints (-6.7 ps before it) | +1.5 ps at FF | ECO stage, `runs/pass5.rst` |
 | per-stage setup slack, routed SS | 0 | every stage positive before the ECO, worst E16 +38.8 ps | every stage positive, worst E0 +30.8 ps | `flow/stage_slack.tcl` |
 | lane rate, workload | at least 95% | 96.19% (lane 0) and 95.47% (lane 1) | 95.98% | bench, `+test=workload` |
 | lane rate, no bi-prediction | at least 95% | 96.07% and 96.06% | 95.63% | bench, `+test=unipred` |
@@ -53,7 +53,7 @@ for comparison only.
 | global route overflow | none | 0 (M2 36.4%, M3 37.3%) | 0 | `make groute` |
 | `clk` skew at the registers, SS | no limit | 119.6 ps after the tree, 101.5 ps routed | 93 ps after the tree, 150.7 ps routed | `flow/clock_report.tcl` |
 | hold buffers | no limit | 12,939 in the tree stage, 584 on global routes, 164 in the ECO | 4,758 on global routes, 123 in the ECO | stage logs |
-| router markers | 0 | 0 after detailed routing | 0 | route stage |
+| router markers | 0 | 0 after detailed routing and after the ECO's reroute | 0 | route and ECO stages |
 | DRC, LVS, IR drop, power, clock slew, port skew | see sign-off | not yet run | all met | sign-off |
 
 ## Closed and open
@@ -93,10 +93,10 @@ Closed:
 
 Open:
 
-- The fifth pass has reached detailed routing (no router marker, setup
-  +19.1 ps, hold -6.7 ps at FF) and the start of the hold ECO, but not a
-  whole `signoff run`, the own checks or a clean `make signoff`, so the block
-  is not signed off on this RTL. The exit tables (`runs/pass4.rst` for the
+- The fifth pass has reached the end of the hold ECO (no router marker,
+  setup +12.0 ps at SS, hold +1.7 ps at FF, both from the flow's own
+  extraction), but not fill, GDS, a whole `signoff run`, the own checks or a
+  clean `make signoff`, so the block is not signed off on this RTL. The exit tables (`runs/pass4.rst` for the
   earlier RTL) and the hand-off views have not been built from this RTL's
   layout, and the integration notes still give the fourth pass's timing,
   power and clock figures.
