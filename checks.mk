@@ -8,8 +8,8 @@ SCAN_ODB ?= $(FINAL_ODB)
 CLOCK_ODB ?= $(FINAL_ODB)
 CHAINS_REPORT ?= $(BUILD)/stitch/chains.rpt
 SIGNOFF_PARASITICS ?= build/signoff/aqp/parasitics
-CHECK_SPEF ?= $(wildcard $(SIGNOFF_PARASITICS)/slow.spef)
-CHECK_SPEF_FAST ?= $(wildcard $(SIGNOFF_PARASITICS)/fast.spef)
+CHECK_SPEF ?= $(wildcard $(SIGNOFF_PARASITICS)/SS.spef)
+CHECK_SPEF_FAST ?= $(wildcard $(SIGNOFF_PARASITICS)/FF.spef)
 CHECK_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 CHECK_OPENROAD = TMPDIR=/tmp THREADS=$(CHECK_THREADS) timeout 1h openroad -no_splash -exit
 
