@@ -210,7 +210,8 @@ changes, below).
        ``+test=edges`` (``mvy`` of -256, -255, -193, 192 and 255 with ``mvx``
        of -1024 and +1023 on the first, a middle and the last rows and
        columns) and ``+test=small`` (full vectors at ``W`` = 4, 17 and 32)
-       pass on the RTL of commit 7f51788
+       pass on the RTL of commit 7f51788, and in sign-off's ``bench`` check of
+       the sixth pass (run record "Sixth pass")
    * - R18
      - Sparse passes fall below 95%
      - When 30% of the blocks are intra and send no record, a pair has about
@@ -229,7 +230,8 @@ changes, below).
        lane go on as soon as the words that it reaches are free, and a jump
        along a row is held only when its target's words are not.
      - ``make sparse-rate``: 95.41% and 95.52% on the RTL of commit 7f51788
-       (the schedule model gives 95.44% and 95.54%)
+       (the schedule model gives 95.44% and 95.54%), and the same in the own
+       checks of the sixth pass's ``make signoff`` (run record "Sixth pass")
    * - R19
      - Registers written while three frames are in progress
      - The mapper is halfway through frame N when ``frame_mean`` and

@@ -193,10 +193,10 @@ Hand-off views
 ``build/aqp/views``, each in an OpenROAD session of its own on the finished
 block, and ``make readback`` reads every one of them back in a fresh session
 as the top level would. The timing, power and clock figures in this section
-come from the fourth pass (run record "Fourth pass: make signoff from a clean
-clone", sign-off runs at commit ``32b3b1d``) and are to be refreshed from the
-release run. Figures that
-rest on the abstract SRAM model are estimates.
+come from the sixth pass (run record "Sixth pass: make signoff from a clean
+clone on the circular banks", stage inputs of commit ``4f8b4fe``), and the
+read-back results are in the run record "Hand-off views read back". Figures
+that rest on the abstract SRAM model are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +252,8 @@ applies to them as to any cell. They model the functional mode, where
 ``scan_en`` is held at 0, so the scan ports have no arcs and scan shift is
 timed at the top with ``aqp.v``, the SPEF files and ``aqp_shift.sdc``. In
 that mode OpenSTA passes no clock through the kit's clock gate model while its
-SE input is held at 1, which leaves the registers behind the 21 clock gates
-untimed in a stock session (15,697 endpoints). Sign-off times them.
+SE input is held at 1, which leaves the registers behind the 34 clock gates
+untimed in a stock session (16,257 endpoints). Sign-off times them.
 
 Pins
 ~~~~
@@ -324,16 +324,19 @@ limit, taken with the block's current.
      - block's drop
      - left for the top's grid
    * - ``VDD``
-     - 0.91% (6.4 mV of 0.70 V)
-     - 1.09% (7.6 mV)
+     - 0.95% (6.6 mV of 0.70 V)
+     - 1.05% (7.4 mV)
    * - ``VSS``
-     - 1.16% (8.1 mV)
-     - 0.84% (5.9 mV)
+     - 1.29% (9.0 mV)
+     - 0.71% (5.0 mV)
 
-Power on the workload run at TT is 73.5 mW. The SRAMs take 58.9 mW of it,
+Both worst points lie beside the clock buffer ``delaybuf_8_clk`` near the
+middle of the block (x = 101.4 um, y = 85.5 um).
+
+Power on the workload run at TT is 74.8 mW. The SRAMs take 58.9 mW of it,
 because sign-off adds an estimate of 4 mW for each SRAM to what their abstract
 model's Liberty gives, so the power and both drops are estimates. The clock
-network takes 3.5 mW, the registers 5.8 mW and the other logic 5.3 mW.
+network takes 4.0 mW, the registers 6.7 mW and the other logic 5.2 mW.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -352,21 +355,21 @@ includes the delay of the ``BUFx4_ASAP7_75t_L`` that drives the clock port.
      - maximum (ps)
      - mean at the registers in sign-off (ps)
    * - ``clk``, SS
-     - 209.1
-     - 378.2
-     - 315.6
+     - 196.4
+     - 342.2
+     - 318.1
    * - ``clk``, FF
-     - 133.1
-     - 260.7
-     - 198.6
+     - 125.0
+     - 218.1
+     - 194.2
    * - ``ring_clk``, SS
-     - 97.1
-     - 165.6
-     - 126.3
+     - 95.3
+     - 151.5
+     - 121.8
    * - ``ring_clk``, FF
-     - 71.0
-     - 118.8
-     - 84.5
+     - 65.6
+     - 103.8
+     - 77.8
 
 The minimum and maximum are for a rising edge at the pin and contain no
 on-chip variation.
@@ -386,13 +389,13 @@ times a change of it.
      - clock
      - flops
      - data at ``scan_out``
-   * - 0, 2, 5, 7, 10, 12
+   * - 0 to 13
      - ``clk``
-     - 818
+     - 820
      - as shifted in
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 14
      - ``clk``
-     - 819
+     - 821
      - inverted
    * - 15
      - ``ring_clk``
@@ -402,11 +405,8 @@ times a change of it.
 Open items
 ~~~~~~~~~~
 
-* The timing, power, IR drop and insertion delay figures here come from the
-  fourth pass, on the RTL before the circular banks, and are to be refreshed
-  from the release run, together with the views themselves. The pin table and
-  the scan chains are those of the fifth pass, which has ``prop_row_odd`` on
-  the south edge with the 380 ps budget of the ``prop`` stream.
+* The figures here come from the sixth pass. They are to be compared with the
+  release run once it has been made.
 * No top has yet been built with these views. The connection of the top's
   grid to the M9 straps under the abstract's M9 obstruction is untried, and
   flat timing has not been compared with timing through the models. In the one

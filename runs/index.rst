@@ -90,3 +90,21 @@ utilisation of cells and SRAMs.
      - 0 router markers
      - 36,448 um2, 63.3% routed
      - ``pass5.rst``
+   * - sixth pass, make signoff from a clean clone, cloning keeps a load for the scan link
+     - GDS, views, a whole sign-off run (SIGNOFF PASS, record written) and the own checks
+     - +9.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 36,448 um2, 63.3% routed
+     - ``pass6.rst``
+   * - scan chains grouped by clock leaf net, on the sixth pass's stitched database
+     - clock tree and its repair (trial)
+     - +6.2
+     - 0
+     - +5.3
+     - not run
+     - not run
+     - 36,448 um2
+     - ``scan_reorder.rst``

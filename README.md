@@ -9,110 +9,106 @@ map for rate control. It is one flat ASAP7 block, `aqp`, at 1.188 GHz (SS,
 buffers, so the whole 9-bit vertical vector is handled, and finished words are
 drained one at a time in two streams, one for each row parity.
 
-![routed block](runs/pass5.png)
+![routed block](runs/pass6.png)
 
-The picture is the fifth pass's routed block before its hold ECO (`runs/pass5.rst`). The eight
-SRAMs stand along the north edge, lane 0 (blue) in the west and lane 1 (green)
-in the east, with the `prop` output entries (magenta) in the middle and the
-mapper (purple), the input stage (orange) and the ring and configuration
-(cyan) along the south edge.
+The picture is the finished block of the sixth pass (`runs/pass6.rst`). The
+eight SRAMs stand along the north edge, lane 0 (blue) in the west and lane 1
+(green) in the east, with the `prop` output entries (magenta) in the middle
+and the mapper (purple), the input stage (orange) and the ring and
+configuration (cyan) along the south edge.
 
-**Status: not signed off.** The RTL of the circular banks meets the
-function targets that sign-off judges before layout (bench, coverage and
-mutants pass, and `make sparse-rate` gives at least 95% in both lanes), but
-its layout, the fifth pass, has not yet reached a whole `signoff run`. The
-last SIGNOFF PASS is the fourth pass's, on the RTL before the change
-(`runs/pass4.rst`), and it no longer stands for this RTL. Release 1.0 has not
-been declared.
+**Status: signed off, release 1.0 not yet declared.** `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of commit `4f8b4fe` with an
+empty build folder (the sixth pass) built the block from synthesis to GDS and
+the hand-off views, and `signoff run signoff/aqp.toml` ended with SIGNOFF PASS
+(28 checks passed, `record` writing `runs/signoff.csv`). Every own check that followed passed (scan shift, four-state, SLVT share
+and lane fanout, per-stage slack and clone record, clock report, idle bank
+clocks, bench fault cases, floorplan and scan targets, sparse rate and the
+read-back of every view), each fault case failing as it should. A second
+`signoff run` on the same build judged the record, and `signoff run
+signoff/aqp.toml --release` passed there too, both with SIGNOFF PASS and 29
+checks.
+`signoff/pending` and `tb/pending` are empty. The release run, `make signoff`
+from a clean clone of the release commit with an empty build folder, has not
+yet been run, so release 1.0 is not declared.
 
 ## Targets and results
 
-Function figures come from `signoff run signoff/aqp.toml --only
-design,bench,coverage,mutants` and the bench on the RTL of commit `7f51788`
-with the bench of commit `e7588b2`. Layout figures come from the fifth pass
-(`runs/pass5.rst`), whose stages have the inputs of commit `858c5eb`, as far
-as it went. The fourth pass's sign-off figures, on the earlier RTL, are given
-for comparison only.
+Figures come from the sixth pass, whose stage inputs are those of commit
+`4f8b4fe`: the sign-off run of `make signoff` (`runs/pass6.rst`,
+`runs/signoff.csv`) and the project's own checks that followed it. The RTL
+is that of commit `7f51788` and the bench that of commit `e7588b2`. The fourth
+pass's sign-off figures, on the RTL before the circular banks, are given for
+comparison.
 
-| target | limit | fifth pass | fourth pass (RTL `cd983b7`) | source |
+| target | limit | sixth pass | fourth pass (RTL `cd983b7`) | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 841.7 ps | +12.0 ps after the hold ECO, extracted by the flow (+19.1 ps before it) | +13.3 ps | ECO stage, `runs/pass5.rst` |
-| hold, every corner and mode | 0 | +1.7 ps at FF after the hold ECO, extracted by the flow, under the flow's constraints (-6.7 ps before it) | +1.5 ps at FF | ECO stage, `runs/pass5.rst` |
-| per-stage setup slack, routed SS | 0 | every stage positive before the ECO, worst E16 +38.8 ps | every stage positive, worst E0 +30.8 ps | `flow/stage_slack.tcl` |
-| lane rate, workload | at least 95% | 96.19% (lane 0) and 95.47% (lane 1) | 95.98% | bench, `+test=workload` |
-| lane rate, no bi-prediction | at least 95% | 96.07% and 96.06% | 95.63% | bench, `+test=unipred` |
-| lane rate, sparse passes | at least 95% | 95.41% and 95.52% | 90.83% | `make sparse-rate` |
+| core clock, setup at SS | 841.7 ps | +9.6 ps (`qp_ready` to `mapper_ok`) | +13.3 ps | sign-off `slack` |
+| hold, every corner and mode | 0 | +4.0 ps at FF, +4.5 ps at SS, `func` and `shift` | +1.5 ps at FF | sign-off `slack` |
+| per-stage setup slack, routed SS | 0 | every stage positive, worst E16 +15.4 ps, E2 to E13 at least +63.4 ps | every stage positive, worst E0 +30.8 ps | `make stage-slack`, `runs/exit_stage_slack.rst` |
+| lane rate, sign-off's runs | at least 95% | 95.47% (lowest lane of every run) | 95.98% | sign-off `goals` |
+| lane rate, sparse passes | at least 95% | 95.41% (lane 0) and 95.52% (lane 1) | 90.83% | `make sparse-rate` |
 | vertical vector | 9 bits | full 9 bits | clamped to +-192 quarter-pel | model test, `+test=edges` |
-| latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | the same | every bench run |
-| mutants | 85% all, 70% control | 30 of 30 (one more proved equivalent), 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | the same | sign-off `goals` |
+| mutants | 85% all, 70% control | 100% and 100% (30 of 30, 20 of 20) | 28 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| SLVT share | at most 35% of cells | 0.2% routed (181 of 87,267 cells) | 0.2% | `make check-cells` |
-| lane flop fanout | at most 24 sinks after cloning | **25** on three flops after scan stitching (fixed in the flow, not yet rerun) | 24 | `make check-cells` |
-| scan shift | every chain | 16 chains, 1,670 cycles, routed | 16 chains | `make scan-shift` |
-| outline | 2:1 at 53% | core 272.16 x 133.92 um, 59.7% after placement | 59.5% after routing | floorplan |
-| global route overflow | none | 0 (M2 36.4%, M3 37.3%) | 0 | `make groute` |
-| `clk` skew at the registers, SS | no limit | 119.6 ps after the tree, 101.5 ps routed | 93 ps after the tree, 150.7 ps routed | `flow/clock_report.tcl` |
-| hold buffers | no limit | 12,939 in the tree stage, 584 on global routes, 164 in the ECO | 4,758 on global routes, 123 in the ECO | stage logs |
-| router markers | 0 | 0 after detailed routing and after the ECO's reroute | 0 | route and ECO stages |
-| DRC, LVS, IR drop, power, clock slew, port skew | see sign-off | not yet run | all met | sign-off |
+| die area | at most 38,220.6 um2 | 38,220.6 um2 (core 272.16 x 133.92 um, 63.3% used) | the same, 59.5% used | sign-off `goals`, `size` |
+| power, workload at TT | reported | 74.8 mW (58.9 mW of it the SRAMs' estimate) | 73.5 mW | sign-off `power` |
+| static IR drop | at most 2% | 1.29% on VSS, 0.95% on VDD | 1.16% and 0.91% | sign-off `ir` |
+| clock slew | at most 60 ps | 41.0 ps at TT | 28.1 ps | sign-off `clocks` |
+| `clk` port skew | at most 42.1 ps | 38.3 ps at SS | 37.4 ps | sign-off `clocks` |
+| DRC, LVS, router markers | clean, 0 | clean, 0 | clean, 0 | sign-off `drc`, `lvs`, `routing` |
+| SLVT share | at most 35% of cells | 0.2% | 0.2% | `make check-cells` |
+| lane flop fanout | at most 24 sinks after cloning | 24, none over (132 registers cloned) | 24 | `make check-cells`, `runs/exit_clone_record.rst` |
+| scan shift | every chain | 16 chains, 1,674 cycles | 16 chains | `make scan-shift` |
+| global route overflow | none | 0 (M2 36.6%, M3 37.3%) | 0 | `make groute` |
+| `clk` register skew at SS | no limit | 115.7 ps after the tree, 104.9 ps routed | 93 ps, 150.7 ps | `flow/clock_report.tcl` |
+| hold buffers | no limit | 13,301 in the tree stage, 132 on global routes, 70 in the ECO | 4,758 on global routes, 123 in the ECO | stage logs |
 
 ## Closed and open
 
 Closed:
 
 - The specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`, with the hand-off section) and the
-  design review table (`doc/design_review.rst`, R1 to R19 and the later
-  changes P1 to P5).
+  integration notes (`doc/integration.rst`, with the hand-off section and the
+  sixth pass's figures) and the design review table (`doc/design_review.rst`,
+  R1 to R19 and the later changes P1 to P5).
 - R17 and R18: circular banks of 256 words with a stride of `ceil(W/16)`,
   word finishing, two drain streams tagged by `prop_row_odd`, draining in jump
   slots, eight word entries a lane in `prop`, word-level admission and a sweep
   of all 256 words. The full vertical vector is handled, and the sparse lane
-  rate is 95.41% and 95.52%. `signoff/pending` is empty.
+  rate meets 95%.
 - The Python model (`model/`), the turn-level schedule model and the bench
   cases that the generator writes (`tests/cases/`).
 - The bench's checks of every SRAM access, of the sweep before `stat_ready`
   and of the window hold under a stalled `prop` port, each seen to fail on a
-  faulty copy of the RTL (`make bench-fault`). The last three mutant survivors
-  are killed: an extra bank read, and two entries of the window start table
-  (one looser, one tighter). The mapper's `reserved[2]` mutant is proved
-  equivalent where admission reads `mapper_ok` (`make mutant-proof`).
-- `prop_ready` reaches only a two-beat output slice, and no path from it is
-  among the worst. On the routed fifth pass the worst setup path runs inside
-  `aqp_prop_out`, from an entry select register to the port register
-  (+19.1 ps), followed by `qp_ready` to `mapper_ok` (+27.8 ps).
-- The flow: global routing as a stage of its own, with clock nets between tree
-  buffers on M4 to M7 and a second hold round, and the scripts of the
-  hand-off views and their read-back (`make views`, `make readback`), which
-  have not yet run on a layout of this RTL. Routed `clk` register skew at SS is
-  101.5 ps against the tree's estimate of 119.6 ps (fourth pass: 150.7 ps
-  against 93 ps), and global routing added 584 hold buffers (fourth pass:
-  4,758).
-- The fourth pass's sign-off and own checks, on the RTL before the change
-  (`runs/pass4.rst`).
+  faulty copy of the RTL (`make bench-fault`). The mapper's `reserved[2]`
+  mutant is proved equivalent where admission reads `mapper_ok`
+  (`make mutant-proof`).
+- `prop_ready` reaches only a two-beat output slice. On the sixth pass no
+  `aqp_prop_out` path is among the 20 worst `clk` paths.
+- The clock nets between tree buffers route on M4 to M7, the layers the tree
+  is built against, and routing no longer adds skew: 104.9 ps routed against
+  115.7 ps after the tree (fourth pass: 150.7 ps against 93 ps). Global
+  routing repairs hold in two rounds (132 buffers, fourth pass 4,758).
+- The sixth pass: `make signoff` from a clean clone, SIGNOFF PASS, the own
+  checks, the hand-off views and their read-back (`runs/handoff.rst`), and the
+  exit tables from its database (`runs/exit_stage_slack.rst`,
+  `runs/exit_clone_record.rst`).
 
 Open:
 
-- The fifth pass has reached the end of the hold ECO (no router marker,
-  setup +12.0 ps at SS, hold +1.7 ps at FF, both from the flow's own
-  extraction), but not fill, GDS, a whole `signoff run`, the own checks or a
-  clean `make signoff`, so the block is not signed off on this RTL. The exit tables (`runs/pass4.rst` for the
-  earlier RTL) and the hand-off views have not been built from this RTL's
-  layout, and the integration notes still give the fourth pass's timing,
-  power and clock figures.
-- Hold buffers: the clock tree stage inserts 12,939 hold buffers. Of the 40
-  worst endpoints left after that repair, 39 are scan inputs, because the
-  chains are stitched by location before the tree and neighbours on a chain
-  can sit on branches clocked 87 ps apart (`runs/pass5.rst`). Stitching the
-  chains by clock branch after the tree should avoid most of them. Not yet
-  tried.
-- Lane flop fanout: on the fifth pass three lane flops drive 25 load pins,
-  because they drove 24 after cloning and scan stitching added the next chain
-  flop's `SI` (`make check-cells` fails). Cloning now keeps one load for the
-  scan link, which moves the placement stage's inputs, so the fifth pass's
-  layout is no longer what the committed flow builds; the next pass starts
-  from placement.
-- Release 1.0 is not declared.
+- Release 1.0 is not declared. The release run, `make signoff` from a clean
+  clone of the release commit with an empty build folder, compared with this
+  README and recorded in `runs/release.rst`, and `signoff run
+  signoff/aqp.toml --release` have not been run.
+- Hold buffers: the clock-tree stage inserts 13,301 hold buffers (4.4% of
+  the cell area). Most drive scan inputs, because chains are stitched by
+  location before the tree and a hop between two leaf clock nets keeps a
+  median 0.8 ps of hold slack at FF. A trial that regroups the chains by leaf
+  net after the tree (`flow/scan_reorder.tcl`, `runs/scan_reorder.rst`) cut
+  them to 6,940 at the clock-tree stage. It has not been routed and is not in
+  the flow.
 - Sign-off never times a change of `scan_en`, because both modes hold it by
   case analysis. The flow gives it 11 core cycles, which the tester must
   respect (integration notes, Scan).
@@ -120,6 +116,8 @@ Open:
   `bank_weight_e13` bits and no pin. They serve no function.
 - The schedule model gives each lane eight words of room in `prop`, one fewer
   than the RTL, whose output slice holds a ninth.
+- No top has yet been built with the hand-off views (integration notes, Open
+  items).
 
 ## RTL freeze
 
