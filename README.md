@@ -28,7 +28,10 @@ read-back of every view), each fault case failing as it should. A second
 `signoff run` on the same build judged the record, and `signoff run
 signoff/aqp.toml --release` passed there too, both with SIGNOFF PASS and 29
 checks.
-`signoff/pending` and `tb/pending` are empty. The release run, `make signoff`
+`signoff/pending` is empty, and there is no `tb/pending`. The commits after
+`4f8b4fe` change records, documents, the own checks' SPEF names and a trial
+script that no stage runs, so every stage's inputs are still those of the
+sixth pass. The release run, `make signoff`
 from a clean clone of the release commit with an empty build folder, has not
 yet been run, so release 1.0 is not declared.
 
