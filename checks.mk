@@ -86,3 +86,21 @@ sparse-rate-control:
 own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
   clock-report clock-report-fault sparse-rate sparse-rate-control clock-gate-idle clock-gate-idle-fault \
   bench-fault readback readback-fault
+
+# Trial top level on the hand-off views, and its fault case: the fast session reading the slow
+# model. Neither is part of own-checks.
+VIEWS ?= $(BUILD)/views
+TOP_TRIAL_DIR ?= $(BUILD)/top_trial
+.PHONY: top-trial top-trial-fault
+
+top-trial:
+	mkdir -p $(TOP_TRIAL_DIR)
+	THREADS=$(CHECK_THREADS) PYTHON=$(PYTHON) flow/top_trial.sh $(VIEWS) $(TOP_TRIAL_DIR) 2>&1 | tee $(TOP_TRIAL_DIR).log
+
+top-trial-fault:
+	mkdir -p $(TOP_TRIAL_DIR)
+	! THREADS=$(CHECK_THREADS) PYTHON=$(PYTHON) flow/top_trial.sh $(VIEWS) $(TOP_TRIAL_DIR) fault \
+	  > $(TOP_TRIAL_DIR)/fault.log 2>&1
+	cat $(TOP_TRIAL_DIR)/fault.log
+	grep -q "^FAIL  model fast: aqp_slow.lib is characterised at 0.63 V 100 C" $(TOP_TRIAL_DIR)/fault.log
+	grep -q "^TOP TRIAL FAIL" $(TOP_TRIAL_DIR)/fault.log

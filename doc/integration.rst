@@ -255,6 +255,17 @@ that mode OpenSTA passes no clock through the kit's clock gate model while its
 SE input is held at 1, which leaves the registers behind the 34 clock gates
 untimed in a stock session (16,257 endpoints). Sign-off times them.
 
+Each output of a timing model has a single clock-to-output arc, taken from its
+longest path, and OpenSTA reads hold from that arc too. Hold at the block's
+outputs is therefore optimistic through the models and must be timed flat at
+the top, with ``aqp.v`` and the SPEF files. In the trial top (run record
+"Trial top level with the hand-off views") the models read hold 12 to 35 ps
+better than flat timing at most outputs and 100 to 260 ps better at
+``qp_data`` and ``qp_last``, whose shortest paths run from one of the
+mapper's four output entries through two gates. The models' setup and hold
+checks at the inputs carry no derate, so under the top's 5% derate they read
+input setup up to 40 ps and input hold up to 25 ps better than flat timing.
+
 Pins
 ~~~~
 
@@ -407,11 +418,18 @@ Open items
 
 * The figures here come from the sixth pass. They are to be compared with the
   release run once it has been made.
-* No top has yet been built with these views. The connection of the top's
-  grid to the M9 straps under the abstract's M9 obstruction is untried, and
-  flat timing has not been compared with timing through the models. In the one
-  arc we compared, ``clk`` to ``stat_ready`` at 4 fF, the SS model reads
-  432.2 ps and the block without derates 420.7 ps.
+* A trial top was built with these views (run record "Trial top level with
+  the hand-off views", ``make top-trial``). The abstract, the models, the
+  netlist and the SPEF files read and link, and the top routes with no
+  marker. pdngen ends the top's M9 straps about 1 um outside the abstract's
+  obstruction, short of the strap pins, which begin 2.151 um inside the
+  outline, so the top must carry each strap on in M9 over the obstruction
+  onto its pin. The block's GDS has no other M9 there, and
+  ``check_power_grid`` then finds both nets connected. The trial's own check
+  fails, because the models are optimistic on hold at the outputs (see
+  above), and flat timing of that top showed ``qp_data`` missing hold by
+  10.2 ps at FF with the 5% derate where the model reads +109.2 ps. A timing
+  model with a separate earliest arc for each output has not been written.
 * There is no timing model for scan shift.
 * The netlist holds 17 ``INVx1`` cells, left by synthesis, that drive the
   names of ``bank_weight_e13`` bits of both lanes and no pin.

@@ -108,3 +108,12 @@ utilisation of cells and SRAMs.
      - not run
      - 36,448 um2
      - ``scan_reorder.rst``
+   * - trial top level on the release run's hand-off views
+     - top routed, timed through the models and flat (``make top-trial``, fails on output hold)
+     - see record
+     - 0
+     - see record
+     - not run
+     - 0 router markers
+     - 319.68 x 181.44 um die
+     - ``top_trial.rst``

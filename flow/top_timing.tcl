@@ -1,0 +1,170 @@
+# Timing of the trial top at one corner, through aqp's model or flat with aqp's netlist
+set views $::env(VIEWS)
+set out $::env(OUT)
+set corner $::env(CORNER)
+set way $::env(WAY)
+set build $::env(BUILD_DIR)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag [dict get {slow SS fast FF} $corner]
+set start [clock seconds]
+
+# Kit cells of the corner
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+
+# aqp as its timing model, or as its netlist and parasitics. MODEL names the model file, so
+# that a wrong one can be handed to a session on purpose.
+read_verilog $build/aqp_top_trial_routed.v
+if {$way eq "model"} {
+  read_liberty $::env(MODEL)
+} else {
+  read_liberty $lib_dir/fakeram_256x128.lib
+  read_verilog $views/aqp.v
+}
+link_design aqp_top_trial
+
+# Operating conditions of the model against the kit's cells of this corner
+proc conditions {file} {
+  set handle [open "|gzip -dcf $file"]
+  set head [read $handle 20000]
+  catch {close $handle}
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $head -> volts]
+    || ![regexp {nom_temperature\s*:\s*([-0-9.]+)} $head -> degrees]} {
+    error "no nominal conditions in $file"
+  }
+  return [format "%.2f V %.0f C" $volts $degrees]
+}
+if {$way eq "model"} {
+  puts "conditions [file tail $::env(MODEL)] [conditions $::env(MODEL)] kit\
+    [conditions $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib]"
+}
+read_spef $build/aqp_top_trial.spef
+if {$way eq "flat"} {
+  read_spef -path u_aqp $views/aqp_$corner.spef
+}
+puts "info  $way $corner: linked in [expr {[clock seconds] - $start}] s"
+
+# Parasitics. A driver may stay unannotated only where its net reaches no load, as on the
+# tree builder's dummy loads.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+  || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+  error "annotation report not read"
+}
+set loaded {}
+foreach line [split $report "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} continue
+  set net [get_nets -quiet -of_objects $pins]
+  if {$net in {"" NULL}} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend loaded $name
+  }
+}
+puts "annotation $unannotated [llength $loaded] $partial [lrange $loaded 0 4]"
+
+read_sdc constraints/aqp_top_trial.sdc
+set_propagated_clock [all_clocks]
+
+# Boundary pins of aqp. For an input, the slack is read at the top driver of its net, and for
+# an output at the top loads of its net, so that in both ways only paths across the pin count.
+# Resets and scan ports have no top register, and there the slack is read at the top port.
+proc top_pins {pin side} {
+  set net [get_nets -of_objects $pin]
+  set found {}
+  foreach other [get_pins -quiet -of_objects $net] {
+    set name [get_full_name $other]
+    if {[string match u_aqp/* $name]} continue
+    if {[get_property $other direction] eq $side} {
+      lappend found $other
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    lappend found $port
+  }
+  return $found
+}
+
+proc pin_slack {objects side} {
+  set worst INF
+  foreach object $objects {
+    set slack [get_property $object slack_$side]
+    if {$slack eq "INF" || abs($slack) > 1e20} continue
+    if {$worst eq "INF" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set boundary {}
+foreach pin [get_pins u_aqp/*] {
+  set bit [string range [get_full_name $pin] 6 end]
+  if {$bit in {clk ring_clk scan_en}} continue
+  set direction [get_property $pin direction]
+  set objects [top_pins $pin [expr {$direction eq "input" ? "output" : "input"}]]
+  if {![llength $objects]} {
+    error "no top pin on the net of u_aqp/$bit"
+  }
+  lappend boundary [list $bit $direction $objects]
+}
+puts "info  $way $corner: [llength $boundary] boundary pins"
+
+# Derates. The first pass has none, so that it compares the model with the netlist alone. The
+# second adds the block's on-chip variation, which the model's setup and hold arcs do not carry.
+set handle [open $out/slack_${way}_$corner.csv w]
+puts $handle "pass,bit,direction,setup,hold"
+foreach pass {nominal ocv} {
+  if {$pass eq "ocv"} {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+    if {$way eq "flat"} {
+      set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+      set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+    }
+  }
+  foreach entry $boundary {
+    lassign $entry bit direction objects
+    puts $handle [join [list $pass $bit $direction [pin_slack $objects max] [pin_slack $objects min]] ,]
+  }
+  puts "info  $way $corner $pass: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+close $handle
+
+# Worst boundary paths of the derated pass, one for each side and check
+set paths $out/paths_${way}_$corner.rpt
+set handle [open $paths w]
+close $handle
+foreach side {max min} {
+  set worst {}
+  foreach entry $boundary {
+    lassign $entry bit direction objects
+    set slack [pin_slack $objects $side]
+    if {$slack ne "INF"} {
+      lappend worst [list $slack $bit]
+    }
+  }
+  foreach item [lrange [lsort -real -index 0 $worst] 0 1] {
+    report_checks -path_delay $side -through [get_pins u_aqp/[lindex $item 1]] -format full_clock_expanded \
+      -fields {slew cap input_pin} -digits 1 >> $paths
+  }
+}
+
+# Unconstrained endpoints, for the record
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints
+set said [string trim [sta::redirect_string_end]]
+set untimed [expr {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $said -> count] ? $count : 0}]
+puts "info  $way $corner: check_setup finds $untimed unconstrained endpoints"
+puts "timing $way $corner: done in [expr {[clock seconds] - $start}] s"
