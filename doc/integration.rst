@@ -194,9 +194,12 @@ Hand-off views
 block, and ``make readback`` reads every one of them back in a fresh session
 as the top level would. The timing, power and clock figures in this section
 come from the sixth pass (run record "Sixth pass: make signoff from a clean
-clone on the circular banks", stage inputs of commit ``4f8b4fe``), and the
-read-back results are in the run record "Hand-off views read back". Figures
-that rest on the abstract SRAM model are estimates.
+clone on the circular banks", stage inputs of commit ``4f8b4fe``). The
+release run (run record "Release run: make signoff from a clean clone of
+commit 77ea35a") gave the same sign-off figures and the same views apart
+from date stamps, and the read-back results are in the run record
+"Hand-off views read back". Figures that rest on the abstract SRAM model are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +419,6 @@ times a change of it.
 Open items
 ~~~~~~~~~~
 
-* The figures here come from the sixth pass. They are to be compared with the
-  release run once it has been made.
 * A trial top was built with these views (run record "Trial top level with
   the hand-off views", ``make top-trial``). The abstract, the models, the
   netlist and the SPEF files read and link, and the top routes with no

@@ -71,8 +71,8 @@ register chosen for both corners, while sign-off chooses it for each corner
 Not checked
 -----------
 
-No top level has been built with these views, so the top's grid joining the
-M9 straps, flat timing against the timing models and a chip-level LVS with
-``aqp_pg.v`` were not run. Both SPEF files come from the one extraction, since
-the kit's rules hold a single model. The views were read back from the sixth
-pass, not yet from the release run.
+A chip-level LVS with ``aqp_pg.v`` was not run. Both SPEF files come from
+the one extraction, since the kit's rules hold a single model. The release run's views equal these
+apart from date stamps in the GDS and SPEF headers, and ``make readback``
+passed on them again in that run (``runs/release.rst``). A trial top level
+was later built with them (``runs/top_trial.rst``).

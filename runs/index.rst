@@ -108,12 +108,21 @@ utilisation of cells and SRAMs.
      - not run
      - 36,448 um2
      - ``scan_reorder.rst``
+   * - release run, make signoff from a clean clone of ``77ea35a``
+     - GDS, views, a whole sign-off run (SIGNOFF PASS, record judged), the own checks, ``--release``
+     - +9.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 36,448 um2, 63.3% routed
+     - ``release.rst``
    * - trial top level on the release run's hand-off views
      - top routed, timed through the models and flat (``make top-trial``, fails on output hold)
      - see record
-     - 0
+     - not recorded
      - see record
-     - not run
+     - not recorded
      - 0 router markers
      - 319.68 x 181.44 um die
      - ``top_trial.rst``

@@ -11,40 +11,40 @@ drained one at a time in two streams, one for each row parity.
 
 ![routed block](runs/pass6.png)
 
-The picture is the finished block of the sixth pass (`runs/pass6.rst`). The
+The picture is the finished block of the release run (`runs/release.rst`),
+which is the sixth pass's (`runs/pass6.rst`) byte for byte. The
 eight SRAMs stand along the north edge, lane 0 (blue) in the west and lane 1
 (green) in the east, with the `prop` output entries (magenta) in the middle
 and the mapper (purple), the input stage (orange) and the ring and
 configuration (cyan) along the south edge.
 
-**Status: signed off, release 1.0 not yet declared.** `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of commit `4f8b4fe` with an
-empty build folder (the sixth pass) built the block from synthesis to GDS and
-the hand-off views, and `signoff run signoff/aqp.toml` ended with SIGNOFF PASS
-(28 checks passed, `record` writing `runs/signoff.csv`). Every own check that followed passed (scan shift, four-state, SLVT share
-and lane fanout, per-stage slack and clone record, clock report, idle bank
-clocks, bench fault cases, floorplan and scan targets, sparse rate and the
-read-back of every view), each fault case failing as it should. A second
-`signoff run` on the same build judged the record, and `signoff run
-signoff/aqp.toml --release` passed there too, both with SIGNOFF PASS and 29
-checks.
-`signoff/pending` is empty, and there is no `tb/pending`. The commits after
-`4f8b4fe` change records, documents, the own checks' SPEF names and a trial
-script that no stage runs, so every stage's inputs are still those of the
-sixth pass. The release run, `make signoff`
-from a clean clone of the release commit with an empty build folder, has not
-yet been run, so release 1.0 is not declared.
+**Status: release 1.0, built from commit `77ea35a`, signed off.** `make
+signoff THREADS=8` in a fresh clone of commit `77ea35a` with an empty build
+folder (the release run, `runs/release.rst`) built the block from synthesis
+to GDS and the hand-off views, and `signoff run signoff/aqp.toml` ended with
+SIGNOFF PASS (29 checks, `record` included). Every own check that followed
+passed, each fault case failing as it should. `signoff run signoff/aqp.toml
+--release` on that build ended with SIGNOFF PASS and 29 checks.
+`signoff/pending` is empty, and there is no `tb/pending`. The release run
+rebuilt the sixth pass exactly: all 98 sign-off figures but one run time are
+the same, and so are the finished block's DEF and the hand-off views apart
+from date stamps. The commits after `77ea35a` add records, documents and the
+trial top level (`make top-trial`, `runs/top_trial.rst`), which no stage and
+no part of `make signoff` runs, so every stage's inputs are still those of
+the release commit.
 
 ## Targets and results
 
-Figures come from the sixth pass, whose stage inputs are those of commit
-`4f8b4fe`: the sign-off run of `make signoff` (`runs/pass6.rst`,
-`runs/signoff.csv`) and the project's own checks that followed it. The RTL
-is that of commit `7f51788` and the bench that of commit `e7588b2`. The fourth
+Figures come from the release run of commit `77ea35a` (`runs/release.rst`):
+the sign-off run of `make signoff`, judged against `runs/signoff.csv`, and
+the project's own checks that followed it. They equal those of the sixth
+pass (`runs/pass6.rst`, stage inputs of commit `4f8b4fe`), which wrote the
+record. The RTL is that of commit `7f51788` and the bench that of commit
+`e7588b2`. The fourth
 pass's sign-off figures, on the RTL before the circular banks, are given for
 comparison.
 
-| target | limit | sixth pass | fourth pass (RTL `cd983b7`) | source |
+| target | limit | release run (`77ea35a`) | fourth pass (RTL `cd983b7`) | source |
 |---|---|---|---|---|
 | core clock, setup at SS | 841.7 ps | +9.6 ps (`qp_ready` to `mapper_ok`) | +13.3 ps | sign-off `slack` |
 | hold, every corner and mode | 0 | +4.0 ps at FF, +4.5 ps at SS, `func` and `shift` | +1.5 ps at FF | sign-off `slack` |
@@ -98,13 +98,22 @@ Closed:
   checks, the hand-off views and their read-back (`runs/handoff.rst`), and the
   exit tables from its database (`runs/exit_stage_slack.rst`,
   `runs/exit_clone_record.rst`).
+- Release 1.0: the release run of commit `77ea35a` from a clean clone with
+  an empty build folder, SIGNOFF PASS with the record judged, every own
+  check, and SIGNOFF PASS with `--release` (`runs/release.rst`). Its
+  exit tables come from its database.
 
 Open:
 
-- Release 1.0 is not declared. The release run, `make signoff` from a clean
-  clone of the release commit with an empty build folder, compared with this
-  README and recorded in `runs/release.rst`, and `signoff run
-  signoff/aqp.toml --release` have not been run.
+- `make top-trial` fails (`runs/top_trial.rst`). A trial top level built
+  with the hand-off views links, routes with no marker and joins the block's
+  M9 straps, but the timing models read hold at the block's outputs up to
+  256 ps better than flat timing (`qp_data`, `qp_last`), because each output
+  has a single clock-to-output arc from its longest path. Hold at the
+  outputs must be timed flat at the top (integration notes, Hand-off views),
+  and flat timing of the trial top found `qp_data` 10.2 ps short of hold at
+  FF under the 5% derate. No model with an earliest arc for each output has
+  been written.
 - Hold buffers: the clock-tree stage inserts 13,301 hold buffers (4.4% of
   the cell area). Most drive scan inputs, because chains are stitched by
   location before the tree and a hop between two leaf clock nets keeps a
@@ -119,8 +128,6 @@ Open:
   `bank_weight_e13` bits and no pin. They serve no function.
 - The schedule model gives each lane eight words of room in `prop`, one fewer
   than the RTL, whose output slice holds a ninth.
-- No top has yet been built with the hand-off views (integration notes, Open
-  items).
 
 ## RTL freeze
 
@@ -160,7 +167,9 @@ Stage targets are `make synth`, `floorplan`, `place`, `stitch`, `cts`,
 to `build/aqp/STAGE/aqp.odb` and runs again only when the content of its
 inputs changes. Other targets: `make cells` (cell counts at LANES = 1 and 2),
 `make congestion`, `make sparse-rate`, `make readback`, `make clock-report`
-and `make stage-slack`.
+and `make stage-slack`. `make top-trial VIEWS=DIR` builds and times the
+trial top level on the views in `DIR` and `make top-trial-fault` is its fault
+case. Neither is part of `make signoff` or CI.
 
 The hand-off views (`build/aqp/views`) are listed in the integration notes,
 section Hand-off views. `make readback` reads each of them back in a fresh
