@@ -60,19 +60,26 @@ $(BUILD)/final/aqp.gds: $(BUILD)/final/aqp.odb
 	  -rd def_file=aqp.def -rd gds_file=aqp.gds 2>&1 | tee stream.log
 	openroad -python -exit flow/picture.py $(BUILD)/eco/aqp.odb $(@D)/aqp.png > $(@D)/picture.log 2>&1
 
-# Hand-off views: GDS, parasitics at both corners, timing models at both corners, constraints of
-# both modes, then the netlists and the abstract, each written in a session of its own. ASAP7's
+# Hand-off views: GDS, parasitics at both corners, constraints of both modes, the netlists and the
+# abstract, then early and late timing models of each corner, each in a session of its own. ASAP7's
 # extraction rules hold one model, so the slow (max RC) and fast (min RC) parasitics are the same
-# extraction, the one that sign-off times.
+# extraction, the one that sign-off times. The models come from the netlist and parasitics views,
+# and the abstract is removed again if they fail, so that the next make builds the views anew.
 $(BUILD)/views/inputs.stamp: FORCE
-	$(STAMP) flow/views.tcl $(SDC)
+	$(STAMP) flow/views.tcl flow/model.tcl flow/model_lib.py $(SDC)
 
 $(BUILD)/views/aqp.lef: $(BUILD)/final/aqp.gds $(BUILD)/views/inputs.stamp
 	mkdir -p $(@D)
 	cp $(BUILD)/final/aqp.gds $(@D)/
 	cp $(BUILD)/final/aqp.spef $(@D)/aqp_slow.spef
 	cp $(BUILD)/final/aqp.spef $(@D)/aqp_fast.spef
-	for view in slow fast func shift netlist; do \
+	for view in func shift netlist; do \
 	  INPUT_ODB=$(BUILD)/final/aqp.odb SPEF=$(BUILD)/final/aqp.spef VIEW=$$view STAGE_DIR=$(@D) \
 	    timeout $(TIMEOUT) openroad -no_splash -exit flow/views.tcl > $(@D)/$$view.log 2>&1 || exit 1; \
+	done
+	for corner in slow fast; do \
+	  VIEWS=$(@D) CORNER=$$corner OUT=$(@D)/model_$$corner.csv timeout $(TIMEOUT) \
+	    sta -no_splash -threads $(THREADS) -exit flow/model.tcl > $(@D)/model_$$corner.log 2>&1 || { rm $@; exit 1; }; \
+	  $(PYTHON) flow/model_lib.py $(@D)/model_$$corner.csv $(@D) $$corner \
+	    >> $(@D)/model_$$corner.log 2>&1 || { rm $@; exit 1; }; \
 	done

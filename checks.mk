@@ -88,7 +88,7 @@ own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slac
   bench-fault readback readback-fault
 
 # Trial top level on the hand-off views, and its fault case: the fast session reading the slow
-# model. Neither is part of own-checks.
+# models. Neither is part of own-checks.
 VIEWS ?= $(BUILD)/views
 TOP_TRIAL_DIR ?= $(BUILD)/top_trial
 .PHONY: top-trial top-trial-fault
@@ -102,5 +102,5 @@ top-trial-fault:
 	! THREADS=$(CHECK_THREADS) PYTHON=$(PYTHON) flow/top_trial.sh $(VIEWS) $(TOP_TRIAL_DIR) fault \
 	  > $(TOP_TRIAL_DIR)/fault.log 2>&1
 	cat $(TOP_TRIAL_DIR)/fault.log
-	grep -q "^FAIL  model fast: aqp_slow.lib is characterised at 0.63 V 100 C" $(TOP_TRIAL_DIR)/fault.log
+	grep -q "^FAIL  model fast: aqp_slow_early.lib is characterised at 0.63 V 100 C" $(TOP_TRIAL_DIR)/fault.log
 	grep -q "^TOP TRIAL FAIL" $(TOP_TRIAL_DIR)/fault.log

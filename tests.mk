@@ -118,15 +118,17 @@ signoff: $(BUILD)/final/aqp.gds $(BUILD)/views/aqp.lef
 readback: $(BUILD)/views/aqp.lef
 	flow/readback.sh $(BUILD)/views $(CHECK_DIR)/readback
 
-# The same on a copy with three views cut short: the abstract at half its bytes, the slow
-# parasitics before their middle net (which reads without an error) and the functional
-# constraints at 1,200 lines
+# The same on a copy with three views cut short (the abstract at half its bytes, the slow
+# parasitics before their middle net, which reads without an error, and the functional
+# constraints at 1,200 lines) and with the fast late model given as the early one
 READBACK_FAULT = $(CHECK_DIR)/readback_fault
 
 readback-fault: $(BUILD)/views/aqp.lef
 	rm -rf $(READBACK_FAULT) && mkdir -p $(READBACK_FAULT)/views
-	ln -s $(abspath $(BUILD)/views)/aqp* $(READBACK_FAULT)/views/
-	rm $(READBACK_FAULT)/views/{aqp.lef,aqp_slow.spef,aqp_func.sdc}
+	ln -s $(abspath $(BUILD)/views)/{aqp*,model_*.csv} $(READBACK_FAULT)/views/
+	rm $(READBACK_FAULT)/views/{aqp.lef,aqp_slow.spef,aqp_func.sdc,aqp_fast_early.lib}
+	sed 's/^library (aqp_fast_late)/library (aqp_fast_early)/' $(BUILD)/views/aqp_fast_late.lib \
+	  > $(READBACK_FAULT)/views/aqp_fast_early.lib
 	head -c $$(( $$(stat -c %s $(BUILD)/views/aqp.lef) / 2 )) $(BUILD)/views/aqp.lef > $(READBACK_FAULT)/views/aqp.lef
 	middle=$$(grep -n '^\*D_NET' $(BUILD)/views/aqp_slow.spef | awk -F: '{line[NR] = $$1} END {print line[int(NR / 2)]}'); \
 	  head -n $$((middle - 1)) $(BUILD)/views/aqp_slow.spef > $(READBACK_FAULT)/views/aqp_slow.spef
@@ -136,3 +138,4 @@ readback-fault: $(BUILD)/views/aqp.lef
 	grep -q "^FAIL  aqp.lef: " $(READBACK_FAULT)/readback.log
 	grep -q "^FAIL  aqp_slow.spef: [0-9]* drivers unannotated" $(READBACK_FAULT)/readback.log
 	grep -q "^FAIL  aqp_func.sdc: .*ending with the design rule section" $(READBACK_FAULT)/readback.log
+	grep -q "^FAIL  aqp_fast_early.lib and aqp_fast_late.lib: .* within 0.01 ps" $(READBACK_FAULT)/readback.log

@@ -38,6 +38,8 @@ session spef_slow sta -no_splash -exit flow/readback.tcl
 session spef_fast sta -no_splash -exit flow/readback.tcl
 session sdc_func sta -no_splash -exit flow/readback.tcl
 session sdc_shift sta -no_splash -exit flow/readback.tcl
+session model_slow sta -no_splash -exit flow/model_check.tcl
+session model_fast sta -no_splash -exit flow/model_check.tcl
 session gds klayout -b -r flow/readback_gds.py -rd views="$views"
 
 if [[ $status -eq 0 ]]; then

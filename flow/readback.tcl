@@ -191,8 +191,10 @@ switch $check {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $views/aqp.lef
     define_corners slow fast
-    read_liberty -corner slow $views/aqp_slow.lib
-    read_liberty -corner fast $views/aqp_fast.lib
+    foreach corner {slow fast} {
+      read_liberty -corner $corner -min $views/aqp_${corner}_early.lib
+      read_liberty -corner $corner -max $views/aqp_${corner}_late.lib
+    }
     set ports [netlist_ports $views/aqp.v]
     set handle [open $out/aqp_top.v w]
     puts $handle "module aqp_top ([join [dict keys $ports] {, }]);"
@@ -239,21 +241,21 @@ switch $check {
     check {$linked == [dict size $bits] && ![llength $open]} \
       "aqp_top: u_aqp links with $linked signal pins, all connected ([llength $open] open: [lrange $open 0 4])"
 
-    foreach corner {slow fast} {
+    foreach model {slow_early slow_late fast_early fast_late} {
       set found {}
-      foreach pin [get_lib_pins aqp_$corner/aqp/*] {
+      foreach pin [get_lib_pins aqp_$model/aqp/*] {
         dict set found [get_name $pin] [get_property $pin direction]
       }
       set expected [dict merge $bits [dict map {name shape} $ports {lindex $shape 0}]]
       set difference [differences $expected $found]
       check {![llength [concat {*}$difference]]} \
-        "aqp_$corner.lib: [dict size $found] ports and buses against the netlist ([summary $difference])"
+        "aqp_$model.lib: [dict size $found] ports and buses against the netlist ([summary $difference])"
 
-      set handle [open $views/aqp_$corner.lib]
+      set handle [open $views/aqp_$model.lib]
       set liberty [read $handle]
       close $handle
       check {[regexp {pg_pin\("VDD"\)\s*\{[^{}]*primary_power} $liberty]
-        && [regexp {pg_pin\("VSS"\)\s*\{[^{}]*primary_ground} $liberty]} "aqp_$corner.lib: VDD and VSS are supply pins"
+        && [regexp {pg_pin\("VSS"\)\s*\{[^{}]*primary_ground} $liberty]} "aqp_$model.lib: VDD and VSS are supply pins"
       foreach clock {clk ring_clk} {
         set start [string first "pin(\"$clock\")" $liberty]
         set end [string first "pin(" $liberty [expr {$start + 1}]]
@@ -265,7 +267,7 @@ switch $check {
             lappend delays $side [format %.1f $value]
           }
         }
-        check {[llength $delays] == 4} "aqp_$corner.lib: $clock insertion delay, rise, $delays ps"
+        check {[llength $delays] == 4} "aqp_$model.lib: $clock insertion delay, rise, $delays ps"
       }
     }
   }

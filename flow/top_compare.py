@@ -7,15 +7,16 @@ import re
 import statistics
 import sys
 
-# The model may read at most this much more slack than flat timing, on any boundary pin, for
-# setup or for hold, in the pass without derates. Both ways read the same top netlist, SPEF and
-# SDC, and the model was written from the same netlist and parasitics as the flat side, so what
-# is left is the model's own simplification. Its setup and hold arcs are single values written
-# with an ideal edge at the pins, while the top drives them with real slews (up to about 40 ps at
-# SS), which moves the first stage inside aqp by a few ps, and the clock pin's slew shifts
-# every register behind it alike. 10 ps covers that with room, and it is well below the
-# 100 ps or more by which a model of the wrong corner moves a clock-to-output arc.
+# The models may read at most this much more slack than flat timing, on any boundary pin, for
+# setup or for hold, with and without derates. Both ways read the same top netlist, SPEF and SDC,
+# and the models were generated from the same netlist and parasitics as the flat side, so what is
+# left is interpolation in their tables and the top's wire seen as a lumped load. 10 ps covers
+# that with room, and it is well below the 100 ps or more by which a model of the wrong corner
+# moves a clock-to-output arc. The models carry aqp's derates, so without derates at the top
+# they read less slack than flat timing, by about 5% of each path.
 TOLERANCE = 10.0
+# Pessimism beyond this is named pin by pin.
+PESSIMISM = 30.0
 
 timing, views = sys.argv[1:3]
 corners = sys.argv[3:]
@@ -102,11 +103,22 @@ for corner in corners:
             summary = (f"model - flat over {len(values)} pins: min {numbers[0]:.1f} ({values[0][1]}),"
                        f" median {statistics.median(numbers):.1f}, max {numbers[-1]:.1f} ({values[-1][1]}) ps,"
                        f" {sum(1 for n in numbers if n > 0)} optimistic")
-            if timing_pass == "nominal":
-                report(numbers[-1] <= TOLERANCE,
-                       f"{corner} {check}: model optimistic by at most {TOLERANCE:.0f} ps, {summary}")
-            else:
-                print(f"info  {corner} {timing_pass} {check}: {summary}")
+            report(numbers[-1] <= TOLERANCE,
+                   f"{corner} {timing_pass} {check}: model optimistic by at most {TOLERANCE:.0f} ps, {summary}")
+            beyond = [f"{bit} {-value:.1f}" for value, bit in values if -value > PESSIMISM]
+            print(f"info  {corner} {timing_pass} {check}: largest pessimism {-numbers[0]:.1f} ps ({values[0][1]}),"
+                  f" {len(beyond)} pins beyond {PESSIMISM:.0f} ps{': ' if beyond else ''}{', '.join(beyond[:8])}")
+
+    # Flat timing of the whole top with derates, every endpoint inside aqp included
+    with open(f"{timing}/worst_flat_{corner}.csv") as handle:
+        worst = {row["pass"]: row for row in csv.DictReader(handle)}
+    if "ocv" not in worst:
+        report(False, f"{corner}: no derated pass in worst_flat_{corner}.csv")
+    else:
+        setup, hold = float(worst["ocv"]["setup"]), float(worst["ocv"]["hold"])
+        report(setup >= 0 and hold >= 0,
+               f"{corner}: flat timing with derates, worst setup {setup:.1f} ps and worst hold {hold:.1f} ps"
+               " over every endpoint of the top")
 
 # Table by port bus
 print()

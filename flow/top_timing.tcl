@@ -17,11 +17,11 @@ foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 
-# aqp as its timing model, or as its netlist and parasitics. MODEL names the model file, so
-# that a wrong one can be handed to a session on purpose.
+# aqp as its early and late timing models, or as its netlist and parasitics
 read_verilog $build/aqp_top_trial_routed.v
 if {$way eq "model"} {
-  read_liberty $::env(MODEL)
+  read_liberty -min $::env(MODEL_EARLY)
+  read_liberty -max $::env(MODEL_LATE)
 } else {
   read_liberty $lib_dir/fakeram_256x128.lib
   read_verilog $views/aqp.v
@@ -40,8 +40,11 @@ proc conditions {file} {
   return [format "%.2f V %.0f C" $volts $degrees]
 }
 if {$way eq "model"} {
-  puts "conditions [file tail $::env(MODEL)] [conditions $::env(MODEL)] kit\
-    [conditions $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib]"
+  foreach side {early late} {
+    set model $::env(MODEL_[string toupper $side])
+    puts "conditions $side [file tail $model] [conditions $model] kit\
+      [conditions $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib]"
+  }
 }
 read_spef $build/aqp_top_trial.spef
 if {$way eq "flat"} {
@@ -74,9 +77,9 @@ puts "annotation $unannotated [llength $loaded] $partial [lrange $loaded 0 4]"
 read_sdc constraints/aqp_top_trial.sdc
 set_propagated_clock [all_clocks]
 
-# Boundary pins of aqp. For an input, the slack is read at the top driver of its net, and for
-# an output at the top loads of its net, so that in both ways only paths across the pin count.
-# Resets and scan ports have no top register, and there the slack is read at the top port.
+# Boundary pins of aqp. Each is judged by the worst path through it, found by path search. In
+# flat timing the slack property of a top pin on a net into aqp read up to 42 ps more than the
+# worst path through that pin under the derates, so pin properties are not used here.
 proc top_pins {pin side} {
   set net [get_nets -of_objects $pin]
   set found {}
@@ -93,11 +96,10 @@ proc top_pins {pin side} {
   return $found
 }
 
-proc pin_slack {objects side} {
+proc pin_slack {pin side} {
   set worst INF
-  foreach object $objects {
-    set slack [get_property $object slack_$side]
-    if {$slack eq "INF" || abs($slack) > 1e20} continue
+  foreach path [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
     if {$worst eq "INF" || $slack < $worst} {
       set worst $slack
     }
@@ -114,14 +116,17 @@ foreach pin [get_pins u_aqp/*] {
   if {![llength $objects]} {
     error "no top pin on the net of u_aqp/$bit"
   }
-  lappend boundary [list $bit $direction $objects]
+  lappend boundary [list $bit $direction $pin]
 }
 puts "info  $way $corner: [llength $boundary] boundary pins"
 
-# Derates. The first pass has none, so that it compares the model with the netlist alone. The
-# second adds the block's on-chip variation, which the model's setup and hold arcs do not carry.
+# Derates. The first pass has none at the top. The second derates the top's cells and wires by
+# 5%, and in flat timing aqp's cells and wires as its own constraints do. The models already
+# carry aqp's derates, so u_aqp keeps a factor of 1 there.
 set handle [open $out/slack_${way}_$corner.csv w]
 puts $handle "pass,bit,direction,setup,hold"
+set worst [open $out/worst_${way}_$corner.csv w]
+puts $worst "pass,setup,hold"
 foreach pass {nominal ocv} {
   if {$pass eq "ocv"} {
     set_timing_derate -early 0.95 -cell_delay
@@ -131,16 +136,24 @@ foreach pass {nominal ocv} {
     if {$way eq "flat"} {
       set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
       set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+    } else {
+      set_timing_derate -early 1.0 -cell_delay [get_cells u_aqp]
+      set_timing_derate -late 1.0 -cell_delay [get_cells u_aqp]
     }
   }
   foreach entry $boundary {
-    lassign $entry bit direction objects
-    puts $handle [join [list $pass $bit $direction [pin_slack $objects max] [pin_slack $objects min]] ,]
+    lassign $entry bit direction pin
+    set slack [dict create max [pin_slack $pin max] min [pin_slack $pin min]]
+    puts $handle [join [list $pass $bit $direction [dict get $slack max] [dict get $slack min]] ,]
+    dict set slacks $pass $bit $slack
   }
-  puts "info  $way $corner $pass: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
-    worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts $worst [join [list $pass $setup $hold] ,]
+  puts "info  $way $corner $pass: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
 }
 close $handle
+close $worst
 
 # Worst boundary paths of the derated pass, one for each side and check
 set paths $out/paths_${way}_$corner.rpt
@@ -149,8 +162,8 @@ close $handle
 foreach side {max min} {
   set worst {}
   foreach entry $boundary {
-    lassign $entry bit direction objects
-    set slack [pin_slack $objects $side]
+    lassign $entry bit direction pin
+    set slack [dict get $slacks ocv $bit $side]
     if {$slack ne "INF"} {
       lappend worst [list $slack $bit]
     }

@@ -45,12 +45,14 @@ run() {
   echo "pass  $name: done in $took s"
 }
 
-# Timing session of one way and corner, with its parasitic annotation judged
+# Timing session of one way and corner, with its parasitic annotation judged. MODEL names the
+# early and late models' corner, so that a wrong one can be handed to a session on purpose.
 timing() {
   local way=$1 corner=$2 model=$3 dir=$4
   mkdir -p "$dir"
   run "timing_${way}_$corner" 30m "timing $way $corner: done" \
-    env VIEWS="$views" OUT="$dir" BUILD_DIR="$out" CORNER="$corner" WAY="$way" MODEL="$model" \
+    env VIEWS="$views" OUT="$dir" BUILD_DIR="$out" CORNER="$corner" WAY="$way" \
+    MODEL_EARLY="$views/aqp_${model}_early.lib" MODEL_LATE="$views/aqp_${model}_late.lib" \
     FLOW_HOME="$FLOW_HOME" sta -no_splash -threads "$threads" -exit flow/top_timing.tcl || return 1
   local log=$out/timing_${way}_$corner.log
   grep -E "^info  " "$log"
@@ -59,16 +61,18 @@ timing() {
   fi
   if [[ $way == model ]]; then
     local conditions
-    conditions=$(grep -m1 "^conditions " "$log")
-    if [[ $conditions =~ ^conditions\ ([^ ]+)\ (.+)\ kit\ (.+)$ ]]; then
-      if [[ ${BASH_REMATCH[2]} == "${BASH_REMATCH[3]}" ]]; then
-        echo "pass  model $corner: ${BASH_REMATCH[1]} is characterised at ${BASH_REMATCH[2]}, as the kit's $corner cells"
+    for side in early late; do
+      conditions=$(grep -m1 "^conditions $side " "$log")
+      if [[ $conditions =~ ^conditions\ $side\ ([^ ]+)\ (.+)\ kit\ (.+)$ ]]; then
+        if [[ ${BASH_REMATCH[2]} == "${BASH_REMATCH[3]}" ]]; then
+          echo "pass  model $corner: ${BASH_REMATCH[1]} is characterised at ${BASH_REMATCH[2]}, as the kit's $corner cells"
+        else
+          fail "model $corner: ${BASH_REMATCH[1]} is characterised at ${BASH_REMATCH[2]}, the kit's $corner cells at ${BASH_REMATCH[3]}"
+        fi
       else
-        fail "model $corner: ${BASH_REMATCH[1]} is characterised at ${BASH_REMATCH[2]}, the kit's $corner cells at ${BASH_REMATCH[3]}"
+        fail "model $corner: $side conditions line not found"
       fi
-    else
-      fail "model $corner: conditions line not found"
-    fi
+    done
   fi
   local annotation
   annotation=$(grep -m1 "^annotation " "$log")
@@ -84,20 +88,21 @@ timing() {
 }
 
 # Views
-for file in aqp.lef aqp.v aqp_slow.lib aqp_fast.lib aqp_slow.spef aqp_fast.spef; do
+for file in aqp.lef aqp.v aqp_slow_early.lib aqp_slow_late.lib aqp_fast_early.lib aqp_fast_late.lib \
+  aqp_slow.spef aqp_fast.spef; do
   [[ -s $views/$file ]] || fail "view $file missing in $views"
 done
 [[ $status -eq 0 ]] || finish
 
-# The fault case: the fast session reads the slow model, against the trial's own flat timing
+# The fault case: the fast session reads the slow models, against the trial's own flat timing
 if [[ $mode == fault ]]; then
-  for file in aqp_top_trial_routed.v aqp_top_trial.spef timing/slack_flat_fast.csv; do
+  for file in aqp_top_trial_routed.v aqp_top_trial.spef timing/slack_flat_fast.csv timing/worst_flat_fast.csv; do
     [[ -s $out/$file ]] || fail "$file from the trial missing in $out"
   done
   [[ $status -eq 0 ]] || finish
   mkdir -p "$out/fault"
-  cp "$out/timing/slack_flat_fast.csv" "$out/fault/"
-  timing model fast "$views/aqp_slow.lib" "$out/fault"
+  cp "$out/timing/slack_flat_fast.csv" "$out/timing/worst_flat_fast.csv" "$out/fault/"
+  timing model fast slow "$out/fault"
   [[ -s $out/fault/slack_model_fast.csv ]] || finish
   $python flow/top_compare.py "$out/fault" "$views" fast > "$out/compare_fault.log" 2>&1
   code=$?
@@ -145,7 +150,7 @@ klayout -zz -r flow/top_picture.py -rd def_file="$out/aqp_top_trial.def" -rd vie
 
 # Timing, each way and corner in a session of its own
 for corner in slow fast; do
-  timing model "$corner" "$views/aqp_$corner.lib" "$out/timing"
+  timing model "$corner" "$corner" "$out/timing"
   timing flat "$corner" "" "$out/timing"
 done
 [[ $status -eq 0 ]] || finish

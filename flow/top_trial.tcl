@@ -7,7 +7,7 @@ set out $::env(OUT)
 source $platform/liberty_suppressions.tcl
 set start [clock seconds]
 
-# Corners, each with aqp's model of its own
+# Corners, each with aqp's early and late models of its own
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
   foreach vt {LVT SLVT} {
@@ -17,7 +17,8 @@ foreach {corner tag} {slow SS fast FF} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  read_liberty -corner $corner $views/aqp_$corner.lib
+  read_liberty -corner $corner -min $views/aqp_${corner}_early.lib
+  read_liberty -corner $corner -max $views/aqp_${corner}_late.lib
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -35,6 +36,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# aqp's models carry its own derates.
+set_timing_derate -early 1.0 -cell_delay [get_cells u_aqp]
+set_timing_derate -late 1.0 -cell_delay [get_cells u_aqp]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -177,7 +181,7 @@ detailed_placement
 check_placement -verbose
 set place_time [expr {[clock seconds] - $start}]
 
-# Clock trees. The tree builder reads the insertion delay of aqp's clock pins from the model of
+# Clock trees. The tree builder reads the insertion delay of aqp's clock pins from a model of
 # the first corner (slow), puts those pins on a macro tree and delays the register tree to meet
 # them.
 set_wire_rc -clock -layer M5
@@ -191,8 +195,11 @@ report_clock_skew -scenes fast -hold >> $out/clock_after_tree.rpt
 write_db $out/tree.odb
 
 # Setup, then hold at both corners, with a margin for the step to extracted wires
+# The tree builder delays the top's registers to the mean of the rise and fall
+# max_clock_tree_path of aqp's late model, well after the block's mean register arrival from which
+# its port budgets count, so the outputs need more hold buffers than the default share allows.
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 100
 detailed_placement
 check_placement -verbose
 set tree_time [expr {[clock seconds] - $start}]
@@ -206,7 +213,12 @@ pin_access
 global_route -congestion_report_file $out/congestion.rpt -verbose
 repair_antennas
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_buffer_percent 100
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
 set global_time [expr {[clock seconds] - $start}]
 
 # Detailed route

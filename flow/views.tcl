@@ -6,10 +6,9 @@ source $platform/liberty_suppressions.tcl
 set out $::env(STAGE_DIR)
 set view $::env(VIEW)
 
-# Corners of the view. A timing model gets its own corner alone, because with both loaded the
-# fast model took the slow clock-to-output delays. The mode constraints take both, so that the
-# register chosen for the port budgets lies near the mean arrival at either corner.
-set corners [dict get {slow slow fast fast func {slow fast} shift {slow fast} netlist {}} $view]
+# The mode constraints take both corners, so that the register chosen for the port budgets lies
+# near the mean arrival at either corner.
+set corners [dict get {func {slow fast} shift {slow fast} netlist {}} $view]
 if {[llength $corners]} {
   define_corners {*}$corners
 }
@@ -28,40 +27,6 @@ read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
-}
-
-# Timing models of the functional mode. The port drivers of the block's SDC stand for the
-# encoder's logic, and a model would count the clock port's driver into every arc, so they are
-# dropped here and the top level times its own drivers.
-if {$view in {slow fast}} {
-  proc set_driving_cell {args} {}
-  read_sdc constraints/aqp_func.sdc
-  write_timing_model -library_name aqp_$view $out/aqp_$view.lib
-
-  # write_timing_model lists the supply ports as signal inputs, which the top level would then
-  # try to drive. They are rewritten as supply pins at the library's voltage.
-  set handle [open $out/aqp_$view.lib]
-  set liberty [read $handle]
-  close $handle
-  regexp {nom_voltage\s*:\s*([0-9.]+);} $liberty -> volts
-  set voltages {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    switch [$bterm getSigType] {
-      POWER {set kind primary_power; set level $volts}
-      GROUND {set kind primary_ground; set level 0}
-      default continue
-    }
-    append voltages "  voltage_map ($name, $level);\n"
-    set supply "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $kind;\n    }"
-    if {![regsub [format {pin\("%s"\) \{[^{}]*\}} $name] $liberty $supply liberty]} {
-      error "no pin $name in aqp_$view.lib"
-    }
-  }
-  regsub {(nom_voltage\s*:[^\n]*\n)} $liberty "\\1$voltages" liberty
-  set handle [open $out/aqp_$view.lib w]
-  puts -nonewline $handle $liberty
-  close $handle
 }
 
 # Constraints of each mode as plain SDC, with every port budget resolved to its reference
