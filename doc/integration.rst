@@ -190,16 +190,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the views that the encoder's top level takes into
-``build/aqp/views``, each in an OpenROAD session of its own on the finished
-block, and ``make readback`` reads every one of them back in a fresh session
-as the top level would. The timing, power and clock figures in this section
-come from the sixth pass (run record "Sixth pass: make signoff from a clean
-clone on the circular banks", stage inputs of commit ``4f8b4fe``). The
-release run (run record "Release run: make signoff from a clean clone of
-commit 77ea35a") gave the same sign-off figures and the same views apart
-from date stamps, and the read-back results are in the run record
-"Hand-off views read back". Figures that rest on the abstract SRAM model are
-estimates.
+``build/aqp/views``, each in a session of its own on the finished block, and
+``make readback`` reads every one of them back in a fresh session as the top
+level would. The layout flow is that of release 1.0, but a rebuild can
+differ from global routing on (run record "Rebuilds that differ from global
+routing on"). The model figures in this section come from the views of a
+clean rebuild of commit ``d8f15bd`` (run record "Early and late timing
+models"). Figures that rest on the abstract SRAM model are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -217,10 +214,15 @@ estimates.
      - none
      - ``write_abstract_lef -bloat_occupied_layers``
      - floorplan, placement and routing of the top
-   * - ``aqp_slow.lib``, ``aqp_fast.lib``
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode
-     - ``write_timing_model``, one corner loaded in each session
-     - timing and clock tree synthesis of the top
+   * - ``aqp_slow_late.lib``, ``aqp_slow_early.lib``
+     - SS (0.63 V, 100 C), functional mode, late and early arcs
+     - ``flow/model.tcl`` and ``flow/model_lib.py`` from ``aqp.v`` and
+       ``aqp_slow.spef``
+     - timing, clock tree synthesis and hold repair of the top at SS
+   * - ``aqp_fast_late.lib``, ``aqp_fast_early.lib``
+     - FF (0.77 V, 0 C), functional mode, late and early arcs
+     - the same, from ``aqp_fast.spef``
+     - the same at FF
    * - ``aqp.v``
      - none
      - ``write_verilog``, scan chains stitched, without fill and tap cells
@@ -244,30 +246,110 @@ in ps and fF, with no command of this project, so they read in any OpenSTA
 session on ``aqp.v``. Each port budget is written against the register whose
 clock arrival lies nearest the mean at both corners, while sign-off picks
 that register for each corner alone. Read with the SPEF files, the SDC files
-gave sign-off's hold slack at both corners and a setup slack within 1.5 ps of
+give sign-off's hold slack at both corners and a setup slack within 3 ps of
 sign-off's.
 
-The timing models leave out the port drivers of the block's SDC, which stand
-for the encoder's logic and would otherwise be counted into every arc (21 to
-24 ps on the clock insertion at SS). They carry no on-chip variation either,
-because ``write_timing_model`` ignores the SDC's derates, so the top's derate
-applies to them as to any cell. They model the functional mode, where
-``scan_en`` is held at 0, so the scan ports have no arcs and scan shift is
-timed at the top with ``aqp.v``, the SPEF files and ``aqp_shift.sdc``. In
-that mode OpenSTA passes no clock through the kit's clock gate model while its
-SE input is held at 1, which leaves the registers behind the 34 clock gates
-untimed in a stock session (16,257 endpoints). Sign-off times them.
+Timing models
+~~~~~~~~~~~~~
 
-Each output of a timing model has a single clock-to-output arc, taken from its
-longest path, and OpenSTA reads hold from that arc too. Hold at the block's
-outputs is therefore optimistic through the models and must be timed flat at
-the top, with ``aqp.v`` and the SPEF files. In the trial top (run record
-"Trial top level with the hand-off views") the models read hold 12 to 35 ps
-better than flat timing at most outputs and 100 to 260 ps better at
-``qp_data`` and ``qp_last``, whose shortest paths run from one of the
-mapper's four output entries through two gates. The models' setup and hold
-checks at the inputs carry no derate, so under the top's 5% derate they read
-input setup up to 40 ps and input hold up to 25 ps better than flat timing.
+Each corner has two Liberty models of the functional mode, where
+``scan_en`` is held at 0. They have the same pins, check arcs, pin loads and
+insertion delays, and differ only in their clock-to-output arcs. The late
+model's come from the longest path to each output and the early model's from
+the shortest. The top reads the late model for setup and the early one for
+hold, in OpenSTA and OpenROAD as::
+
+    define_corners slow fast
+    read_liberty -corner slow -max aqp_slow_late.lib
+    read_liberty -corner slow -min aqp_slow_early.lib
+    read_liberty -corner fast -max aqp_fast_late.lib
+    read_liberty -corner fast -min aqp_fast_early.lib
+
+A session that reads only one model of a corner uses its clock-to-output
+arcs for both setup and hold. The late model alone is therefore optimistic on
+hold at the outputs by up to 300 ps at SS (``qp_data``, whose shortest paths
+run from the mapper's output entries through two gates), and the early model
+alone is optimistic on setup.
+
+``flow/model.tcl`` times ``aqp.v`` with the corner's SPEF and the block's
+derates, with both clocks propagated from an ideal edge at the clock pins,
+every port delay at zero and no clock uncertainty. Each port is timed
+against its own clock (``ring_clk`` for the ring ports and chain 15, ``clk``
+for the rest), and paths between the clocks are left out, because the
+crossing constraints bound them. At each table point the slack of every port
+gives its arcs directly, and ``flow/model_lib.py`` writes them as tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - arcs
+     - table index
+   * - each data input
+     - ``setup_rising`` and ``hold_rising`` to its clock, rise and fall, the
+       worst over every register, clock gate and SRAM that the pin reaches
+     - clock pin transition 10, 25, 50 ps by data pin transition 5, 15, 30,
+       60, 120 ps
+   * - each output
+     - ``rising_edge`` from its clock, delay and transition, rise and fall
+     - clock pin transition 10, 25, 50 ps by load 0.5, 1.5, 4, 10, 25 fF
+   * - ``clk``, ``ring_clk``
+     - ``min_clock_tree_path`` and ``max_clock_tree_path``
+     - scalar, at a clock pin transition of 25 ps
+   * - every input
+     - ``capacitance``: the wire of its net inside the block and the pins on
+       it, from the SPEF
+     - none
+
+The setup and hold arcs include the clock's insertion delay inside the block,
+and the output arcs start at the clock pin, so the top times the block as a
+register whose clock pin is ``clk`` or ``ring_clk``. ``make readback`` times
+both models of each corner under a wrapper at every table point and holds
+every arc to the slack that it was written from (within 0.01 ps). Its fault
+case gives the fast late model as the early one and must fail.
+
+The arcs carry the block's on-chip variation (5% on cells and wires, 10% on
+the SRAMs, as in the block's constraints): late arcs have late data and early
+capture clocks, early arcs the reverse. The top must not derate them again,
+so after its own derates it sets the factor of the block's instance back to
+1::
+
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_aqp]
+    set_timing_derate -late 1.0 -cell_delay [get_cells u_aqp]
+
+The top's wires into and out of the block keep the top's derate, and the
+check arcs are not touched by ``-cell_delay``. The models carry no
+uncertainty, so the top's own applies. They leave out the port drivers of the
+block's SDC, which stand for the encoder's logic.
+
+The models hold the functional mode only. The scan ports have the arcs of
+that mode (``scan_in`` to the scan flops' ``SI`` pins, ``scan_out`` from the
+last flop of each chain), and scan shift must be timed at the top flat, with
+``aqp.v``, the SPEF files and ``aqp_shift.sdc``. In shift OpenSTA passes no
+clock through the kit's clock gate model while its SE input is held at 1,
+which leaves the registers behind the 34 clock gates untimed in a stock
+session (16,257 endpoints). Sign-off times them.
+
+What the top may rely on
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial top (run record "Trial top level with the hand-off views") times
+every boundary pin through the models and flat, with ``aqp.v`` and the SPEF
+files, at both corners, without derates and with them, and judges the worst
+path through each pin. On the rebuild's views the models read at most 3.5 ps
+more slack than flat timing at every pin but two, for setup and for hold.
+Without derates at the top they are pessimistic by about 5% of each path,
+because they carry the block's derates, up to 34.4 ps (``qp_data`` setup at
+SS). At ``ring_out_data[0]`` and ``ring_out_strobe`` they read hold up to
+27.3 ps better than the trial's flat timing, whose reading of the two SPEF
+files drops most of the block's wire on these nets; there the models agree
+with the block's own timing. The top may time, build clock trees and repair
+hold on the models. Flat timing with ``aqp.v`` and the SPEF files remains the cross-check
+that integration can run, and the one way to time scan shift.
 
 Pins
 ~~~~
@@ -356,37 +438,51 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The timing models state the insertion delay at each clock pin as
-``min_clock_tree_path`` and ``max_clock_tree_path``. At SS the earliest ``clk``
-sink is an SRAM's clock pin and the latest a lane register. The mean arrival
-at the registers, from which the port budgets count, is sign-off's and
-includes the delay of the ``BUFx4_ASAP7_75t_L`` that drives the clock port.
+``min_clock_tree_path``, the earliest arrival at a register, clock gate or
+SRAM with the early derate, and ``max_clock_tree_path``, the latest with the
+late derate, both at a clock pin transition of 25 ps. At SS the earliest
+``clk`` sink is an SRAM's clock pin and the latest a lane register. The mean
+arrival at the registers, from which the port budgets count, is sign-off's,
+without derates (release 1.0: 318.1 ps at SS and 194.2 ps at FF for ``clk``),
+and includes the delay of the ``BUFx4_ASAP7_75t_L`` that
+drives the clock port in the block's constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - clock and corner
-     - minimum (ps)
-     - maximum (ps)
+     - minimum, rise (ps)
+     - maximum, rise (ps)
+     - maximum, fall (ps)
      - mean at the registers in sign-off (ps)
    * - ``clk``, SS
-     - 196.4
-     - 342.2
-     - 318.1
+     - 192.9
+     - 364.9
+     - 401.2
+     - not read
    * - ``clk``, FF
-     - 125.0
-     - 218.1
-     - 194.2
+     - 122.2
+     - 234.7
+     - 248.2
+     - not read
    * - ``ring_clk``, SS
-     - 95.3
-     - 151.5
-     - 121.8
+     - 97.2
+     - 166.7
+     - 184.1
+     - not read
    * - ``ring_clk``, FF
-     - 65.6
-     - 103.8
-     - 77.8
+     - 66.2
+     - 113.6
+     - 121.0
+     - not read
 
-The minimum and maximum are for a rising edge at the pin and contain no
-on-chip variation.
+OpenROAD's tree builder balances the top's registers against the mean of
+the rise and fall ``max_clock_tree_path``, which puts them well after the
+block's mean register arrival. Outputs then need hold buffers at the top,
+because the block's output budgets give hold against a register clocked at
+the mean arrival. In the trial top this cost 920 hold buffers. A top that
+clocks the registers facing the block at the mean arrival in the table needs
+far fewer.
 
 Scan chains
 ~~~~~~~~~~~
@@ -419,18 +515,13 @@ times a change of it.
 Open items
 ~~~~~~~~~~
 
-* A trial top was built with these views (run record "Trial top level with
-  the hand-off views", ``make top-trial``). The abstract, the models, the
-  netlist and the SPEF files read and link, and the top routes with no
-  marker. pdngen ends the top's M9 straps about 1 um outside the abstract's
+* The trial top (run record "Trial top level with the hand-off views",
+  ``make top-trial``) routes with no marker and joins the block's M9 straps.
+  pdngen ends the top's M9 straps about 1 um outside the abstract's
   obstruction, short of the strap pins, which begin 2.151 um inside the
   outline, so the top must carry each strap on in M9 over the obstruction
   onto its pin. The block's GDS has no other M9 there, and
-  ``check_power_grid`` then finds both nets connected. The trial's own check
-  fails, because the models are optimistic on hold at the outputs (see
-  above), and flat timing of that top showed ``qp_data`` missing hold by
-  10.2 ps at FF with the 5% derate where the model reads +109.2 ps. A timing
-  model with a separate earliest arc for each output has not been written.
+  ``check_power_grid`` then finds both nets connected.
 * There is no timing model for scan shift.
 * The netlist holds 17 ``INVx1`` cells, left by synthesis, that drive the
   names of ``bank_weight_e13`` bits of both lanes and no pin.

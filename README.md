@@ -11,27 +11,33 @@ drained one at a time in two streams, one for each row parity.
 
 ![routed block](runs/pass6.png)
 
-The picture is the finished block of the release run (`runs/release.rst`),
-which is the sixth pass's (`runs/pass6.rst`) byte for byte. The
-eight SRAMs stand along the north edge, lane 0 (blue) in the west and lane 1
-(green) in the east, with the `prop` output entries (magenta) in the middle
-and the mapper (purple), the input stage (orange) and the ring and
-configuration (cyan) along the south edge.
+The picture is the finished block of release 1.0 (`runs/release.rst`), which
+is the sixth pass's (`runs/pass6.rst`) byte for byte; the release 1.0.1
+layout differs from it only by the hold buffers of global routing and the
+ECO (`runs/host_rebuild.rst`). The eight SRAMs stand along the north edge,
+lane 0 (blue) in the west and lane 1 (green) in the east, with the `prop`
+output entries (magenta) in the middle and the mapper (purple), the input
+stage (orange) and the ring and configuration (cyan) along the south edge.
 
-**Status: release 1.0, built from commit `77ea35a`, signed off.** `make
-signoff THREADS=8` in a fresh clone of commit `77ea35a` with an empty build
-folder (the release run, `runs/release.rst`) built the block from synthesis
-to GDS and the hand-off views, and `signoff run signoff/aqp.toml` ended with
-SIGNOFF PASS (29 checks, `record` included). Every own check that followed
-passed, each fault case failing as it should. `signoff run signoff/aqp.toml
---release` on that build ended with SIGNOFF PASS and 29 checks.
-`signoff/pending` is empty, and there is no `tb/pending`. The release run
-rebuilt the sixth pass exactly: all 98 sign-off figures but one run time are
-the same, and so are the finished block's DEF and the hand-off views apart
-from date stamps. The commits after `77ea35a` add records, documents and the
-trial top level (`make top-trial`, `runs/top_trial.rst`), which no stage and
-no part of `make signoff` runs, so every stage's inputs are still those of
-the release commit.
+**Status: release 1.0 (commit `77ea35a`) is signed off; release 1.0.1 is not
+yet declared.** `make signoff THREADS=8` in a fresh clone of commit `b7a4f82`
+with an empty build folder ended with SIGNOFF PASS (29 checks, record
+judged) and every own check passing, the new read-back of the timing models
+included, and make exited with status 0. That run's sign-off figures have
+not yet been read into the table below, `signoff run --release` has not been
+run on it, and the trial top has not been run on its views, so the table
+still gives release 1.0's figures.
+
+Release 1.0.1 changes only the hand-off timing models. Release 1.0's
+models, written by OpenSTA's `write_timing_model`, had one clock-to-output
+arc per output, from its longest path, and check arcs without the block's
+derates, so a trial top level read hold at the block's outputs up to 256 ps
+better than flat timing. Each corner now has an early and a late model,
+generated from the finished block's own timing with its derates
+(`flow/model.tcl`, `flow/model_lib.py`, `runs/timing_models.rst`), and
+`make readback` holds every arc to the timing it came from. No stage before
+`views` changed, so the RTL, the constraints and the layout flow are those
+of release 1.0.
 
 ## Targets and results
 
@@ -102,18 +108,32 @@ Closed:
   an empty build folder, SIGNOFF PASS with the record judged, every own
   check, and SIGNOFF PASS with `--release` (`runs/release.rst`). Its
   exit tables come from its database.
+- Early and late timing models for each corner, with the block's derates in
+  their arcs, read back arc by arc by `make readback`, whose fault case gives
+  a late model as an early one (`runs/timing_models.rst`). The integration
+  notes say how to read them and how the top keeps its own derate off them.
 
 Open:
 
-- `make top-trial` fails (`runs/top_trial.rst`). A trial top level built
-  with the hand-off views links, routes with no marker and joins the block's
-  M9 straps, but the timing models read hold at the block's outputs up to
-  256 ps better than flat timing (`qp_data`, `qp_last`), because each output
-  has a single clock-to-output arc from its longest path. Hold at the
-  outputs must be timed flat at the top (integration notes, Hand-off views),
-  and flat timing of the trial top found `qp_data` 10.2 ps short of hold at
-  FF under the 5% derate. No model with an earliest arc for each output has
-  been written.
+- `make top-trial` fails at two outputs (`runs/timing_models.rst`). On the
+  release 1.0.1 views the models bound flat timing of the trial top within
+  5.3 ps at every other boundary pin, both corners, with and without
+  derates, and flat timing of the repaired top has no violation. At
+  `ring_out_data[0]` and `ring_out_strobe` they read hold up to 27.3 ps better
+  than flat timing, because the flat session of the top keeps only 5.7 fF of
+  the 16.1 fF of wire that the block's own SPEF gives `ring_out_data[0]`
+  inside the block, most of it coupling on the port's own node. The models
+  agree with the block's own timing there. A flat reference that joins each
+  boundary net's two SPEF networks has not been written, so `make top-trial`
+  is not part of `make signoff`. These figures come from the views of a clean
+  rebuild of `d8f15bd`; the trial has not been run on the views of the
+  `b7a4f82` run.
+- A rebuild is not exact from global routing on, on any host
+  (`runs/host_rebuild.rst`). Two clean runs on one machine gave clock-tree
+  databases that differ only in the orientation of one hold buffer
+  (`hold14511`, MX against R180), most likely a tie in `optimize_mirroring`,
+  and global routing then diverges. Slack moved by a few ps and hold buffers
+  by about a hundred, every limit met. The flow does not remove this yet.
 - Hold buffers: the clock-tree stage inserts 13,301 hold buffers (4.4% of
   the cell area). Most drive scan inputs, because chains are stitched by
   location before the tree and a hop between two leaf clock nets keeps a
@@ -124,6 +144,8 @@ Open:
 - Sign-off never times a change of `scan_en`, because both modes hold it by
   case analysis. The flow gives it 11 core cycles, which the tester must
   respect (integration notes, Scan).
+- The timing models hold the functional mode only. Scan shift is timed at
+  the top flat, with `aqp.v`, the SPEF files and `aqp_shift.sdc`.
 - The netlist holds 17 `INVx1` cells left by synthesis that drive the names of
   `bank_weight_e13` bits and no pin. They serve no function.
 - The schedule model gives each lane eight words of room in `prop`, one fewer
@@ -159,7 +181,7 @@ runs `signoff run signoff/aqp.toml` and then the project's own checks
 (`make own-checks`): scan shift, SLVT share and lane fanout, the per-stage
 slack table and clone record, the clock report, the sparse lane rate, idle
 bank clocks, the bench fault cases, and the read-back of every hand-off view,
-each with its fault case. `make signoff SIGNOFF_ARGS=--record` renews
+the timing models arc by arc included, each with its fault case. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`.
 
 Stage targets are `make synth`, `floorplan`, `place`, `stitch`, `cts`,
@@ -167,9 +189,11 @@ Stage targets are `make synth`, `floorplan`, `place`, `stitch`, `cts`,
 to `build/aqp/STAGE/aqp.odb` and runs again only when the content of its
 inputs changes. Other targets: `make cells` (cell counts at LANES = 1 and 2),
 `make congestion`, `make sparse-rate`, `make readback`, `make clock-report`
-and `make stage-slack`. `make top-trial VIEWS=DIR` builds and times the
-trial top level on the views in `DIR` and `make top-trial-fault` is its fault
-case. Neither is part of `make signoff` or CI.
+and `make stage-slack`. `make top-trial VIEWS=DIR` builds the trial top level
+on the views in `DIR`, times it through the early and late models and flat,
+and fails where the models read more than 10 ps more slack than flat timing
+at a boundary pin; `make top-trial-fault` is its fault case. Neither is part
+of `make signoff` or CI.
 
 The hand-off views (`build/aqp/views`) are listed in the integration notes,
 section Hand-off views. `make readback` reads each of them back in a fresh
