@@ -129,11 +129,12 @@ example by a fixed tie-break after ``optimize_mirroring``, or by leaving the
 mirroring step out) is left to a later release, which would then rebuild
 every stage from the clock tree on.
 
-The release 1.0.1 run's flow reports give setup +11.9 ps at SS and hold
-+3.8 ps at FF on the flow's own extraction, and its sign-off run ended with
-SIGNOFF PASS (29 checks, the record judged within its tolerance). Its
-sign-off figures were not yet read into this record or the README's table,
-and the tie in the clock-tree stage was not yet confirmed by repeating that
+The release 1.0.1 run's sign-off run ended with SIGNOFF PASS (29 checks,
+the record judged). Its report (``report.json``) gives setup +11.2 ps in
+``func`` at SS (release 1.0: +9.6), hold +3.8 ps at FF and +12.6 ps at SS
+(+4.0 and +4.5), static IR drop 1.30% (1.29%), clock slew 41.0 ps (41.0),
+``clk`` port skew 38.4 ps (38.3), 74.8 mW (74.8), 486,401 um of wire
+(486,393) and 87,296 placed cells (87,293). The tie in the clock-tree stage was not yet confirmed by repeating that
 stage alone. Against the other host's rebuild of release 1.0 (setup
 +12.4 ps, hold +3.2 / +5.3 ps, worst lane stage +44.9 ps) release 1.0 moved
 by a few ps of slack, about a hundred hold buffers and 0.2% of the cells,

@@ -23,10 +23,12 @@ stage (orange) and the ring and configuration (cyan) along the south edge.
 yet declared.** `make signoff THREADS=8` in a fresh clone of commit `b7a4f82`
 with an empty build folder ended with SIGNOFF PASS (29 checks, record
 judged) and every own check passing, the new read-back of the timing models
-included, and make exited with status 0. That run's sign-off figures have
-not yet been read into the table below, `signoff run --release` has not been
-run on it, and the trial top has not been run on its views, so the table
-still gives release 1.0's figures.
+included, and make exited with status 0. Its sign-off report gives setup
++11.2 ps at SS, hold +3.8 ps at FF, IR drop 1.30%, clock slew 41.0 ps, port
+skew 38.4 ps and 87,296 cells (`runs/host_rebuild.rst`). Those figures have
+not yet been put into the table below, which still gives release 1.0's,
+`signoff run --release` has not been run on that build, and the trial top
+has not been run on its views.
 
 Release 1.0.1 changes only the hand-off timing models. Release 1.0's
 models, written by OpenSTA's `write_timing_model`, had one clock-to-output
