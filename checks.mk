@@ -83,19 +83,21 @@ sparse-rate:
 sparse-rate-control:
 	flow/bench_run.sh $(CHECK_DIR)/sparse_rate_control +test=unipred
 
+# The trial top comes last: its fault case reads the trial's own flat timing. Run without -j.
 own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
   clock-report clock-report-fault sparse-rate sparse-rate-control clock-gate-idle clock-gate-idle-fault \
-  bench-fault readback readback-fault
+  bench-fault readback readback-fault top-spef top-spef-fault top-trial top-trial-fault
 
 # Trial top level on the hand-off views, and its fault case: the fast session reading the slow
-# models. Neither is part of own-checks.
+# models
 VIEWS ?= $(BUILD)/views
 TOP_TRIAL_DIR ?= $(BUILD)/top_trial
-.PHONY: top-trial top-trial-fault
+.PHONY: top-trial top-trial-fault top-spef top-spef-fault
 
-top-trial:
+top-trial: $(VIEWS)/aqp.lef
 	mkdir -p $(TOP_TRIAL_DIR)
-	THREADS=$(CHECK_THREADS) PYTHON=$(PYTHON) flow/top_trial.sh $(VIEWS) $(TOP_TRIAL_DIR) 2>&1 | tee $(TOP_TRIAL_DIR).log
+	status=0; THREADS=$(CHECK_THREADS) PYTHON=$(PYTHON) flow/top_trial.sh $(VIEWS) $(TOP_TRIAL_DIR) \
+	  > $(TOP_TRIAL_DIR).log 2>&1 || status=1; cat $(TOP_TRIAL_DIR).log; exit $$status
 
 top-trial-fault:
 	mkdir -p $(TOP_TRIAL_DIR)
@@ -104,3 +106,32 @@ top-trial-fault:
 	cat $(TOP_TRIAL_DIR)/fault.log
 	grep -q "^FAIL  model fast: aqp_slow_early.lib is characterised at 0.63 V 100 C" $(TOP_TRIAL_DIR)/fault.log
 	grep -q "^TOP TRIAL FAIL" $(TOP_TRIAL_DIR)/fault.log
+
+# The flat reference's parasitics: flow/top_spef.py on a small top and block, whose boundary nets
+# must come out as one D_NET each with both sides' wire; and on a block that lacks its port q's
+# D_NET, which must stop the stitch
+TOP_SPEF_CASE = tests/cases/top_spef
+TOP_SPEF_DIR = $(CHECK_DIR)/top_spef
+
+top-spef:
+	mkdir -p $(TOP_SPEF_DIR)
+	$(PYTHON) flow/top_spef.py $(TOP_SPEF_CASE)/top.spef $(TOP_SPEF_CASE)/block.spef u_aqp $(TOP_SPEF_DIR)/flat.spef
+	awk '/^\*D_NET \*3 /,/^\*END/' $(TOP_SPEF_DIR)/flat.spef > $(TOP_SPEF_DIR)/q_top.txt
+	grep -q '^\*D_NET \*3 0.008$$' $(TOP_SPEF_DIR)/q_top.txt
+	grep -q '^\*I \*2:D I ' $(TOP_SPEF_DIR)/q_top.txt
+	grep -q '^\*I \*12:Y O ' $(TOP_SPEF_DIR)/q_top.txt
+	! grep -q '\*1:q' $(TOP_SPEF_DIR)/q_top.txt
+	grep -q '^4 \*3:1000005 \*3:900000 1400$$' $(TOP_SPEF_DIR)/q_top.txt
+	grep -q '^1 \*3:900000 \*3:1 10$$' $(TOP_SPEF_DIR)/q_top.txt
+	grep -q '^\*11 u_aqp/q$$' $(TOP_SPEF_DIR)/flat.spef
+	@echo "top-spef: pass"
+
+top-spef-fault:
+	mkdir -p $(TOP_SPEF_DIR)
+	rm -f $(TOP_SPEF_DIR)/fault.spef
+	! $(PYTHON) flow/top_spef.py $(TOP_SPEF_CASE)/top.spef $(TOP_SPEF_CASE)/block_no_q.spef u_aqp \
+	  $(TOP_SPEF_DIR)/fault.spef > $(TOP_SPEF_DIR)/fault.log 2>&1
+	cat $(TOP_SPEF_DIR)/fault.log
+	grep -q "^top_spef: 1 ports of u_aqp on no D_NET of aqp's SPEF, first q$$" $(TOP_SPEF_DIR)/fault.log
+	test ! -e $(TOP_SPEF_DIR)/fault.spef
+	@echo "top-spef-fault: pass"

@@ -46,9 +46,12 @@ if {$way eq "model"} {
       [conditions $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib]"
   }
 }
-read_spef $build/aqp_top_trial.spef
-if {$way eq "flat"} {
-  read_spef -path u_aqp $views/aqp_$corner.spef
+# Flat, the top's SPEF and aqp's stitched into one file by flow/top_spef.py: read as two files
+# with -path, a boundary net kept only part of aqp's wire (5.7 of 16.1 fF at ring_out_strobe).
+if {$way eq "model"} {
+  read_spef $build/aqp_top_trial.spef
+} else {
+  read_spef $build/aqp_top_trial_flat_$corner.spef
 }
 puts "info  $way $corner: linked in [expr {[clock seconds] - $start}] s"
 

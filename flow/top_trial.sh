@@ -151,7 +151,9 @@ klayout -zz -r flow/top_picture.py -rd def_file="$out/aqp_top_trial.def" -rd vie
 # Timing, each way and corner in a session of its own
 for corner in slow fast; do
   timing model "$corner" "$corner" "$out/timing"
-  timing flat "$corner" "" "$out/timing"
+  run "spef_$corner" 10m "top_spef: " $python flow/top_spef.py "$out/aqp_top_trial.spef" \
+    "$views/aqp_$corner.spef" u_aqp "$out/aqp_top_trial_flat_$corner.spef" \
+    && timing flat "$corner" "" "$out/timing"
 done
 [[ $status -eq 0 ]] || finish
 
