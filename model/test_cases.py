@@ -10,6 +10,8 @@ import aqp_model as model
 import make_cases
 
 CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+# Cases in tests/cases that the generator does not write: the inputs of make top-spef, written by hand
+HAND_WRITTEN = {'top_spef'}
 WIDTHS = {'stimulus.hex': 180, 'prop0_even.hex': 136, 'prop0_odd.hex': 136, 'prop1_even.hex': 136,
           'prop1_odd.hex': 136, 'qp.hex': 65, 'parts0.hex': 36, 'parts1.hex': 36, 'status.hex': 16}
 
@@ -30,7 +32,8 @@ def test_committed_cases_match_the_generator(tmp_path):
     make_cases.write(tmp_path)
     names = sorted(path.name for path in tmp_path.iterdir())
     assert names == sorted(make_cases.CASES)
-    assert sorted(path.name for path in CASES.iterdir()) == names
+    assert sorted(path.name for path in CASES.iterdir() if path.name not in HAND_WRITTEN) == names
+    assert all((CASES / name).is_dir() for name in HAND_WRITTEN)
     for name in names:
         comparison = filecmp.dircmp(tmp_path / name, CASES / name)
         assert not comparison.left_only and not comparison.right_only, name
