@@ -138,7 +138,7 @@ rate control changes it) for each mapper frame.
 
 Every write loads the whole register file into the core, and each unit takes
 the values at its next frame or pass start. A write must therefore land well
-before the start it is meant for. We ask that the command's last byte reach the
+before the start it is meant for. The command's last byte must reach the
 block at least 600 core cycles (about 0.5 us) before the first record of that
 frame or pass. The crossing itself takes only a few ring cycles. A set of
 writes meant for one frame must all land before that frame starts, since a
@@ -194,8 +194,10 @@ Hand-off views
 ``make readback`` reads every one of them back in a fresh session as the top
 level would. The layout flow is that of release 1.0, but a rebuild can
 differ from global routing on (run record "Rebuilds that differ from global
-routing on"). The model figures in this section come from the views of a
-clean rebuild of commit ``d8f15bd`` (run record "Early and late timing
+routing on"). The insertion delays and the trial top's figures in this
+section come from the views of the release 1.0.1 run (commit ``7c09fe6``, run
+record "Release 1.0.1 run"); the other model figures come from the views of
+a clean rebuild of commit ``d8f15bd`` (run record "Early and late timing
 models"). Figures that rest on the abstract SRAM model are estimates.
 
 .. list-table::
@@ -340,16 +342,25 @@ What the top may rely on
 The trial top (run record "Trial top level with the hand-off views") times
 every boundary pin through the models and flat, with ``aqp.v`` and the SPEF
 files, at both corners, without derates and with them, and judges the worst
-path through each pin. On the rebuild's views the models read at most 3.5 ps
-more slack than flat timing at every pin but two, for setup and for hold.
-Without derates at the top they are pessimistic by about 5% of each path,
-because they carry the block's derates, up to 34.4 ps (``qp_data`` setup at
-SS). At ``ring_out_data[0]`` and ``ring_out_strobe`` they read hold up to
-27.3 ps better than the trial's flat timing, whose reading of the two SPEF
-files drops most of the block's wire on these nets; there the models agree
-with the block's own timing. The top may time, build clock trees and repair
-hold on the models. Flat timing with ``aqp.v`` and the SPEF files remains the cross-check
+path through each pin. On the release 1.0.1 views, with the top's derates,
+the models read at most 4.2 ps more slack than flat timing at any pin, for
+setup and for hold at both corners, and without them never more.
+Without derates at the top the models are pessimistic by about 5% of each
+path, because they carry the block's derates, up to 34.4 ps (``qp_data``
+setup at SS). The top may time, build clock trees and repair hold on the
+models. Flat timing with ``aqp.v`` and the SPEF files remains the cross-check
 that integration can run, and the one way to time scan shift.
+
+A flat session must give each boundary net one parasitic network. OpenSTA,
+given the top's SPEF and then the block's with ``read_spef -path u_aqp``,
+kept only 5.7 fF of the 16.1 fF of wire that the block's SPEF gives
+``ring_out_data[0]`` inside the block (most of it on the port's own node),
+and none when the files were read in the other order, so flat timing read
+hold at that output 27.3 ps short. The trial therefore joins the two SPEF
+files into one (``flow/top_spef.py``): each boundary net becomes one
+``D_NET`` under the top's net name, the top's wire and the block's meeting
+at a node that stands for the block's pin, and the block's other nets keep
+their own ``D_NET`` under the instance path.
 
 Pins
 ~~~~
@@ -443,7 +454,7 @@ SRAM with the early derate, and ``max_clock_tree_path``, the latest with the
 late derate, both at a clock pin transition of 25 ps. At SS the earliest
 ``clk`` sink is an SRAM's clock pin and the latest a lane register. The mean
 arrival at the registers, from which the port budgets count, is sign-off's,
-without derates (release 1.0: 318.1 ps at SS and 194.2 ps at FF for ``clk``),
+without derates,
 and includes the delay of the ``BUFx4_ASAP7_75t_L`` that
 drives the clock port in the block's constraints.
 
@@ -456,31 +467,31 @@ drives the clock port in the block's constraints.
      - maximum, fall (ps)
      - mean at the registers in sign-off (ps)
    * - ``clk``, SS
-     - 192.9
-     - 364.9
-     - 401.2
-     - not read
+     - 193.5
+     - 366.8
+     - 399.1
+     - 318.1
    * - ``clk``, FF
-     - 122.2
-     - 234.7
-     - 248.2
-     - not read
+     - 122.9
+     - 233.4
+     - 248.9
+     - 194.2
    * - ``ring_clk``, SS
-     - 97.2
-     - 166.7
-     - 184.1
-     - not read
+     - 97.1
+     - 166.2
+     - 183.6
+     - 121.8
    * - ``ring_clk``, FF
-     - 66.2
-     - 113.6
-     - 121.0
-     - not read
+     - 66.1
+     - 113.2
+     - 120.6
+     - 77.8
 
 OpenROAD's tree builder balances the top's registers against the mean of
 the rise and fall ``max_clock_tree_path``, which puts them well after the
 block's mean register arrival. Outputs then need hold buffers at the top,
 because the block's output budgets give hold against a register clocked at
-the mean arrival. In the trial top this cost 920 hold buffers. A top that
+the mean arrival. In the trial top on the release 1.0.1 views this cost 938 hold buffers. A top that
 clocks the registers facing the block at the mean arrival in the table needs
 far fewer.
 

@@ -126,3 +126,48 @@ utilisation of cells and SRAMs.
      - 0 router markers
      - 319.68 x 181.44 um die
      - ``top_trial.rst``
+   * - rebuild of ``d8f15bd`` from a clean clone (release 1.0's stage inputs)
+     - GDS and views; no sign-off run (its flow figures equal another host's rebuild, whose sign-off figures are given)
+     - +12.4 (other host)
+     - not recorded
+     - +3.2 (other host)
+     - 0
+     - not run
+     - 36,448 um2
+     - ``host_rebuild.rst``
+   * - early and late timing models and the trial top on the views of the ``d8f15bd`` rebuild
+     - views, models, trial top routed and timed through the models and flat
+     - see record
+     - not recorded
+     - see record
+     - not recorded
+     - 0 router markers at the top
+     - 319.68 x 181.44 um die
+     - ``timing_models.rst``
+   * - run of ``b7a4f82``, make signoff from a clean clone
+     - GDS, views, a whole sign-off run (SIGNOFF PASS, record judged), the own checks; the trial top on its views afterwards (TOP TRIAL PASS)
+     - +11.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 36,448 um2, 63.3% routed
+     - ``host_rebuild.rst``, ``timing_models.rst``
+   * - clock-tree stage repeated alone, 8 threads and 1 thread
+     - clock tree and its repair
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 36,448 um2
+     - ``host_rebuild.rst``
+   * - release 1.0.1 run, make signoff from a clean clone of ``7c09fe6``
+     - GDS, views, a whole sign-off run (SIGNOFF PASS, record judged), the own checks with the trial top, ``--release``
+     - +9.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 36,448 um2, 63.3% routed
+     - ``release_1_0_1.rst``

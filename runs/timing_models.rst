@@ -11,15 +11,16 @@ and a late model per corner, generated from the block's own timing by
 views). The layout does not change.
 
 This record covers the runs that shaped the generator and the trial top's
-check, all made with the generator of commit ``b7a4f82`` or the versions just
-before it. Two sets of views were used:
+check, all made with the generator of commit ``b7a4f82`` (unchanged since) or
+the versions just before it, and with the trial's flat reference of commit
+``001ce3f``. Two sets of views were used:
 
 * a dry run on the global-route database of a clean rebuild of commit
   ``d8f15bd`` on this host, with parasitics estimated from global routes and
   an abstract written from that database,
 * the finished block of the same rebuild, whose views were written by the
   committed ``make views`` scripts by hand, one session per view. Its layout
-  differs from the release 1.0.1 run's from global routing on (run record
+  differs from that of the run of ``b7a4f82`` from global routing on (run record
   "Rebuilds that differ from global routing on").
 
 Generator
@@ -92,17 +93,32 @@ session of the top, which reads the top's SPEF and then the block's with
 ``-path u_aqp``, puts 5.7 fF of wire on the whole net, the top's 0.95 fF
 included, and reading the two files in the other order leaves it with none.
 So at these two pins the flat reference, not
-the model, leaves out part of the block's wire, and the models agree with the
-block's own timing. The trial's check still fails there, and this is listed
-as open: a flat reference that joins the two SPEF networks of each boundary
-net has not been written.
+the model, left out part of the block's wire, and the models agreed with the
+block's own timing.
+
+The trial's flat sessions now read one SPEF file per corner, written by
+``flow/top_spef.py`` (commit ``001ce3f``): each boundary net is one ``D_NET``
+under the top's net name, whose nodes are the top's, the block's, and one
+node for the block's pin where the two wires meet. On the same views and the
+same routed top, ``ring_out_strobe``'s stitched net carries 13.9 fF
+(0.84 fF of it the top's) and the 1.41 kohm of the block's wire, and the
+model's hold at this output reads 0.1 ps less than flat timing at SS with
+derates (it read 27.3 ps more before). ``make top-spef`` runs the stitch on a
+small case written by hand (``tests/cases/top_spef``) and checks the joined
+net line by line; ``make top-spef-fault`` gives it a block SPEF without the
+``D_NET`` of its port ``q``, and the stitch then stops with
+``top_spef: 1 ports of u_aqp on no D_NET of aqp's SPEF, first q`` and writes
+no file.
 
 Results on the finished block
 -----------------------------
 
-``make top-trial``'s scripts on the rebuild's finished views (4 threads). Model less flat, in ps, over the
-timed boundary pins (414 for setup, 412 for hold; the 16 tied outputs and
-the resets' hold have no check). A positive value is optimism of the models.
+The trial's timing sessions of ``001ce3f`` on the rebuild's finished views
+and the same routed top (4 threads; the flat sessions each took about 130 s,
+the stitch about 20 s). Model less flat, in ps, over the timed boundary pins
+(414 for setup, 412 for hold; the 16 tied outputs and the resets' hold have no
+check). A positive value is optimism of the models, a negative one
+pessimism.
 
 .. list-table::
    :header-rows: 1
@@ -114,37 +130,46 @@ the resets' hold have no check). A positive value is optimism of the models.
      - hold, largest pessimism
    * - SS, no derates
      - -5.7 (none optimistic)
-     - 58.4 (``ring_out_data[0]``)
-     - 15.6 (``ring_out_data[0]``)
+     - 34.4 (``qp_data[41]``)
+     - -6.4 (none optimistic)
      - 25.5 (``scan_in[14]``)
    * - SS, derates
-     - 3.5
-     - 46.1 (``ring_out_data[0]``)
-     - 27.3 (``ring_out_data[0]``)
-     - 2.3
+     - 4.2 (``ring_out_data[4]``)
+     - 2.7 (``ring_in_data[1]``)
+     - 4.1 (``ring_in_data[1]``)
+     - 2.3 (``scan_in[15]``)
    * - FF, no derates
      - -3.9 (none optimistic)
-     - 33.8 (``ring_out_data[0]``)
-     - 14.5 (``ring_out_data[0]``)
-     - 15.3
+     - 21.0 (``qp_data[41]``)
+     - -2.6 (none optimistic)
+     - 15.3 (``scan_in[14]``)
    * - FF, derates
-     - 2.4
-     - 26.6 (``ring_out_data[0]``)
-     - 21.4 (``ring_out_data[0]``)
-     - 1.4
+     - 3.0 (``ring_out_data[4]``)
+     - 4.4 (``ring_in_data[1]``)
+     - 4.0 (``ring_in_data[1]``)
+     - 1.7 (``ring_out_data[4]``)
 
-Without derates at the top the models are pessimistic by about 5% of each
-path, since they carry the block's derates: up to 34.4 ps at ``qp_data``
-setup at SS, whose paths are about 700 ps long. Every pin beyond 30 ps of
-pessimism is a ``qp_data`` output or ``qp_ready`` (31.5 ps) in setup at SS
-without derates, or one of the two boundary nets above. Apart from those two nets the largest optimism is
-3.5 ps. Flat timing of the repaired top, every endpoint inside the block
-included, has no violation with derates: worst setup +38.7 ps and hold
-+8.0 ps at SS, +318.3 ps and +3.2 ps at FF. The fault case (the fast
-session given the slow models) fails as it should.
+With the top's derates the models read within 4.4 ps of flat timing at every
+pin, both corners, both checks. Without derates at the top they are
+pessimistic by about 5% of each path, since they carry the block's derates:
+every pin beyond the aim of 30 ps is a ``qp_data`` output in setup at SS
+(46 pins, up to 34.4 ps, on paths about 700 ps long) or ``qp_ready``
+(31.5 ps). With the top's own 5% the pessimism is gone, because the top then
+derates its own part and the model carries the block's. Flat timing of the
+repaired top, every endpoint inside the block included, has no violation
+with derates: worst setup +38.7 ps and hold +8.0 ps at SS, +318.3 ps and
++3.2 ps at FF.
+
+The same scripts as ``make top-trial`` (building the top anew) on the views of
+the run of ``b7a4f82``, whose layout differs from the rebuild's from global
+routing on, ended with ``TOP TRIAL PASS``: with derates the models read
+within 4.1 ps (SS) and 4.0 ps (FF) of flat timing, without derates the
+largest pessimism was 34.2 ps (``qp_data[41]``, SS setup, 45 pins beyond
+30 ps), and flat timing of the repaired top gave setup +21.6 ps and hold
++12.6 ps at SS, +322.6 ps and +3.8 ps at FF. Its fault case failed as it
+should. The trial took 12 minutes, 369 s of it the top's build.
 
 Not done
 --------
 
-The trial's check was not run with a flat reference that joins each boundary
-net's two SPEF networks, and the klayout DRC deck was not run on the top.
+The klayout DRC deck was not run on the top.

@@ -11,6 +11,12 @@ straight to top ports, and ``scan_en`` is held at 0 by the top's constraints.
 The top's own registers have no reset, which a real top would need on its
 valid and strobe stages.
 
+This record is of release 1.0's views and of the trial as it then stood.
+Release 1.0.1's early and late models, the trial's judging of both passes and
+its stitched flat reference are recorded in "Early and late timing models"
+and in the release 1.0.1 run record, where ``make top-trial`` passes; the
+findings under "What the top needs" below hold for release 1.0's views only.
+
 The run of record is ``make top-trial VIEWS=<release build>/aqp/views`` on 4
 threads, which ended with ``TOP TRIAL FAIL``. The check was first written and
 run twice on the sixth pass's views, which equal the release run's apart from

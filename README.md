@@ -11,48 +11,52 @@ drained one at a time in two streams, one for each row parity.
 
 ![routed block](runs/pass6.png)
 
-The picture is the finished block of release 1.0 (`runs/release.rst`), which
-is the sixth pass's (`runs/pass6.rst`) byte for byte; the release 1.0.1
-layout differs from it only by the hold buffers of global routing and the
-ECO (`runs/host_rebuild.rst`). The eight SRAMs stand along the north edge,
-lane 0 (blue) in the west and lane 1 (green) in the east, with the `prop`
-output entries (magenta) in the middle and the mapper (purple), the input
-stage (orange) and the ring and configuration (cyan) along the south edge.
+The picture is the finished block of release 1.0.1 (`runs/release_1_0_1.rst`),
+which is release 1.0's (`runs/release.rst`) and the sixth pass's
+(`runs/pass6.rst`) file byte for byte. The eight SRAMs stand along the north
+edge, lane 0 (blue) in the west and lane 1 (green) in the east, with the
+`prop` output entries (magenta) in the middle and the mapper (purple), the
+input stage (orange) and the ring and configuration (cyan) along the south
+edge.
 
-**Status: release 1.0 (commit `77ea35a`) is signed off; release 1.0.1 is not
-yet declared.** `make signoff THREADS=8` in a fresh clone of commit `b7a4f82`
-with an empty build folder ended with SIGNOFF PASS (29 checks, record
-judged) and every own check passing, the new read-back of the timing models
-included, and make exited with status 0. Its sign-off report gives setup
-+11.2 ps at SS, hold +3.8 ps at FF, IR drop 1.30%, clock slew 41.0 ps, port
-skew 38.4 ps and 87,296 cells (`runs/host_rebuild.rst`). Those figures have
-not yet been put into the table below, which still gives release 1.0's,
-`signoff run --release` has not been run on that build, and the trial top
-has not been run on its views.
+**Status: release 1.0.1 (commit `7c09fe6`) is signed off.** `make signoff
+THREADS=8` in a fresh clone of `7c09fe6` with an empty build folder ended
+with SIGNOFF PASS (29 checks, record judged), every own check passing with
+its fault case, the trial top level on that build's views included (TOP
+TRIAL PASS), and make exited with status 0. `signoff run signoff/aqp.toml
+--release` on the same build ended with SIGNOFF PASS. The layout came out as
+release 1.0's: every sign-off figure that release 1.0's record gives is
+equal, and so are the picture and the exit tables. Release 1.0 (commit
+`77ea35a`, `runs/release.rst`) stays recorded as it was.
 
-Release 1.0.1 changes only the hand-off timing models. Release 1.0's
-models, written by OpenSTA's `write_timing_model`, had one clock-to-output
-arc per output, from its longest path, and check arcs without the block's
-derates, so a trial top level read hold at the block's outputs up to 256 ps
-better than flat timing. Each corner now has an early and a late model,
-generated from the finished block's own timing with its derates
-(`flow/model.tcl`, `flow/model_lib.py`, `runs/timing_models.rst`), and
-`make readback` holds every arc to the timing it came from. No stage before
-`views` changed, so the RTL, the constraints and the layout flow are those
-of release 1.0.
+What changed since release 1.0, and why: release 1.0's timing models,
+written by OpenSTA's `write_timing_model`, had one clock-to-output arc per
+output, from its longest path, and check arcs without the block's derates,
+so a trial top level read hold at the block's outputs up to 256 ps better
+than flat timing (`runs/top_trial.rst`). Release 1.0.1 hands off an early
+and a late model per corner, generated from the finished block's own timing
+with its derates (`flow/model.tcl`, `flow/model_lib.py`,
+`runs/timing_models.rst`); `make readback` holds every arc to the timing it
+came from. The trial top level now reads the models with `-min`/`-max`,
+judges both passes (without the top's derates and with them), takes its
+flat reference from one stitched SPEF a corner (`flow/top_spef.py`), and is
+part of `make signoff`. On the release build's views the models read at
+most 4.2 ps more slack than flat timing at any boundary pin with the
+top's derates, at both corners. No stage before `views` changed, so the
+RTL, the constraints and the layout flow are release 1.0's.
 
 ## Targets and results
 
-Figures come from the release run of commit `77ea35a` (`runs/release.rst`):
-the sign-off run of `make signoff`, judged against `runs/signoff.csv`, and
-the project's own checks that followed it. They equal those of the sixth
-pass (`runs/pass6.rst`, stage inputs of commit `4f8b4fe`), which wrote the
-record. The RTL is that of commit `7f51788` and the bench that of commit
-`e7588b2`. The fourth
-pass's sign-off figures, on the RTL before the circular banks, are given for
-comparison.
+Figures come from the release 1.0.1 run of commit `7c09fe6`
+(`runs/release_1_0_1.rst`): the sign-off run of `make signoff`, judged
+against `runs/signoff.csv`, and the project's own checks that followed it.
+They equal those of the release 1.0 run of commit `77ea35a`
+(`runs/release.rst`) and of the sixth pass (`runs/pass6.rst`, stage inputs
+of commit `4f8b4fe`), which wrote the record. The RTL is that of commit
+`7f51788` and the bench that of commit `e7588b2`. The fourth pass's sign-off
+figures, on the RTL before the circular banks, are given for comparison.
 
-| target | limit | release run (`77ea35a`) | fourth pass (RTL `cd983b7`) | source |
+| target | limit | release 1.0.1 run (`7c09fe6`) | fourth pass (RTL `cd983b7`) | source |
 |---|---|---|---|---|
 | core clock, setup at SS | 841.7 ps | +9.6 ps (`qp_ready` to `mapper_ok`) | +13.3 ps | sign-off `slack` |
 | hold, every corner and mode | 0 | +4.0 ps at FF, +4.5 ps at SS, `func` and `shift` | +1.5 ps at FF | sign-off `slack` |
@@ -75,6 +79,36 @@ comparison.
 | global route overflow | none | 0 (M2 36.6%, M3 37.3%) | 0 | `make groute` |
 | `clk` register skew at SS | no limit | 115.7 ps after the tree, 104.9 ps routed | 93 ps, 150.7 ps | `flow/clock_report.tcl` |
 | hold buffers | no limit | 13,301 in the tree stage, 132 on global routes, 70 in the ECO | 4,758 on global routes, 123 in the ECO | stage logs |
+
+### What a rebuild may move
+
+A rebuild from a clean clone is not exact from global routing on: at 8
+threads the clock-tree stage does not decide the mirror orientation of every
+hold buffer the same way in every run, on any host (`runs/host_rebuild.rst`).
+At one thread the stage repeated in four runs of four. Four clean runs of
+release 1.0's stage inputs are known, three on this project's current
+machine; synthesis, placement, scan stitching and the clock tree's figures
+were the same in all four. From global routing on they gave three layouts:
+
+| figure | release 1.0 and 1.0.1 runs | run of `b7a4f82` | rebuild of `d8f15bd` (two hosts) | moved by |
+|---|---|---|---|---|
+| global-route repair | 91 + 41 hold buffers | 91 + 36 | 32 buffers by `repair_design`, 210 + 76 | up to about 200 buffers |
+| hold ECO | 70 cells | 78 | 83 | 13 cells |
+| placed cells | 87,293 | 87,296 | 87,457 | 0.2% |
+| setup, func SS | +9.6 ps | +11.2 ps | +12.4 ps | 2.8 ps |
+| hold, FF / SS | +4.0 / +4.5 ps | +3.8 / +12.6 ps | +3.2 / +5.3 ps | 0.8 ps at FF, 8.1 ps at SS |
+| static IR drop, VSS | 1.29% | 1.30% | 1.26% | 0.04 points |
+| clock slew / `clk` port skew | 41.0 / 38.3 ps | 41.0 / 38.4 ps | 41.7 / 37.5 ps | 0.7 / 0.9 ps |
+| wire | 486,393 um | 486,401 um | 486,981 um | 0.1% |
+| worst lane stage, routed SS | E16 +15.4 ps | E16 +21.6 ps | E16 +44.9 ps | 29.5 ps |
+| `clk` register skew routed, SS | 104.9 ps | 105.5 ps | 101.9 ps | 3.6 ps |
+
+Every limit was met in every layout. The targets table above holds
+only for the layout of the release runs; a rebuild may move its figures by
+about the amounts above. The rebuild of `d8f15bd` gave the same flow
+figures on another 15-core AMD EPYC host and on this machine; its sign-off
+figures are the other host's. Running the clock-tree stage at one thread is
+the likely cure, and changes the layout; it is left to a later release.
 
 ## Closed and open
 
@@ -114,28 +148,31 @@ Closed:
   their arcs, read back arc by arc by `make readback`, whose fault case gives
   a late model as an early one (`runs/timing_models.rst`). The integration
   notes say how to read them and how the top keeps its own derate off them.
+- The trial top level on the release build's views (`make top-trial`, part
+  of `make signoff`): with the top's derates the models read at most
+  4.2 ps more slack than flat timing at any boundary pin, for setup
+  and hold at both corners; without them they never read more, and flat
+  timing of the top, after its own hold repair on the models, has no
+  violation at either corner (`runs/release_1_0_1.rst`). Its flat reference
+  reads one SPEF file per corner in which each boundary net is one network
+  (`flow/top_spef.py`, with `make top-spef` and its fault case).
+- Release 1.0.1: the release run of commit `7c09fe6` from a clean clone with
+  an empty build folder, SIGNOFF PASS with the record judged, every own
+  check, the trial top included, and SIGNOFF PASS with `--release`
+  (`runs/release_1_0_1.rst`). The layout equals release 1.0's by every
+  recorded figure, the picture and the exit tables.
 
 Open:
 
-- `make top-trial` fails at two outputs (`runs/timing_models.rst`). On the
-  release 1.0.1 views the models bound flat timing of the trial top within
-  5.3 ps at every other boundary pin, both corners, with and without
-  derates, and flat timing of the repaired top has no violation. At
-  `ring_out_data[0]` and `ring_out_strobe` they read hold up to 27.3 ps better
-  than flat timing, because the flat session of the top keeps only 5.7 fF of
-  the 16.1 fF of wire that the block's own SPEF gives `ring_out_data[0]`
-  inside the block, most of it coupling on the port's own node. The models
-  agree with the block's own timing there. A flat reference that joins each
-  boundary net's two SPEF networks has not been written, so `make top-trial`
-  is not part of `make signoff`. These figures come from the views of a clean
-  rebuild of `d8f15bd`; the trial has not been run on the views of the
-  `b7a4f82` run.
+- The models are pessimistic without the top's derates by about 5% of each
+  path, since they carry the block's derates: up to 34.3 ps at
+  `qp_data` setup at SS, beyond the aim of 30 ps at 46 pins
+  (`qp_data` outputs and `qp_ready`). With the top's 5% the pessimism is gone.
 - A rebuild is not exact from global routing on, on any host
-  (`runs/host_rebuild.rst`). Two clean runs on one machine gave clock-tree
-  databases that differ only in the orientation of one hold buffer
-  (`hold14511`, MX against R180), most likely a tie in `optimize_mirroring`,
-  and global routing then diverges. Slack moved by a few ps and hold buffers
-  by about a hundred, every limit met. The flow does not remove this yet.
+  (`runs/host_rebuild.rst`, and "What a rebuild may move" above). At 8
+  threads the clock-tree stage does not decide the mirror orientation of two
+  hold buffers the same way in every run; at one thread it repeated. The
+  flow does not remove this yet, because doing so changes the layout.
 - Hold buffers: the clock-tree stage inserts 13,301 hold buffers (4.4% of
   the cell area). Most drive scan inputs, because chains are stitched by
   location before the tree and a hop between two leaf clock nets keeps a
@@ -182,9 +219,12 @@ fault case.
 runs `signoff run signoff/aqp.toml` and then the project's own checks
 (`make own-checks`): scan shift, SLVT share and lane fanout, the per-stage
 slack table and clone record, the clock report, the sparse lane rate, idle
-bank clocks, the bench fault cases, and the read-back of every hand-off view,
-the timing models arc by arc included, each with its fault case. `make signoff SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`.
+bank clocks, the bench fault cases, the read-back of every hand-off view, the
+timing models arc by arc included, the SPEF stitch of the trial top's flat
+reference (`make top-spef`), and the trial top level on the views
+(`make top-trial`), each with its fault case. Run it without `-j`: the trial's
+fault case reads the trial's own results. `make signoff SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`.
 
 Stage targets are `make synth`, `floorplan`, `place`, `stitch`, `cts`,
 `groute`, `route`, `eco`, `finish` and `views`. Each stage writes its database
@@ -192,10 +232,12 @@ to `build/aqp/STAGE/aqp.odb` and runs again only when the content of its
 inputs changes. Other targets: `make cells` (cell counts at LANES = 1 and 2),
 `make congestion`, `make sparse-rate`, `make readback`, `make clock-report`
 and `make stage-slack`. `make top-trial VIEWS=DIR` builds the trial top level
-on the views in `DIR`, times it through the early and late models and flat,
-and fails where the models read more than 10 ps more slack than flat timing
-at a boundary pin; `make top-trial-fault` is its fault case. Neither is part
-of `make signoff` or CI.
+on the views in `DIR`, times it through the early and late models and flat
+(with one stitched SPEF a corner), and fails where the models read more than
+10 ps more slack than flat timing at a boundary pin, without the top's
+derates or with them, or where flat timing of the repaired top has a
+violation with derates; `make top-trial-fault` is its fault case. It takes
+about 12 minutes on 4 threads.
 
 The hand-off views (`build/aqp/views`) are listed in the integration notes,
 section Hand-off views. `make readback` reads each of them back in a fresh
@@ -215,7 +257,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench, its SRAM model and a clock gate model for runs outside sign-off |
 | `model/` | the bit-exact Python model, the turn-level schedule model, their tests and the case generator |
-| `tests/` | generated bench cases, and the project's own check benches, proofs and fault cases |
+| `tests/` | generated bench cases, the hand-written SPEF case of `make top-spef` (`tests/cases/top_spef`), and the project's own check benches, proofs and fault cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
