@@ -36,7 +36,7 @@ scan-shift-fault: $(SCAN_ODB)
 	  > $(CHECK_DIR)/scan_shift_fault/report.log 2>&1
 	grep -q "^FAIL  chain 3: " $(CHECK_DIR)/scan_shift_fault/report.log
 
-# SLVT share and lane flop fanout, and both seen to fail on a broken copy
+# SLVT share, lane flop fanout and cells without a load, each seen to fail on a broken copy
 check-cells: $(FINAL_ODB)
 	$(CHECK_PYTHON) flow/check_cells.py $(FINAL_ODB)
 
@@ -47,6 +47,8 @@ check-cells-fault: $(FINAL_ODB)
 	grep -q "^FAIL  SLVT share" $(CHECK_DIR)/broken_cells.log
 	grep -q "^ *[0-9]*  u_lane0.valid_e1" $(CHECK_DIR)/broken_cells.log
 	grep -q "^FAIL  .* lane flops drive at most 24 load pins" $(CHECK_DIR)/broken_cells.log
+	grep -q "^ *idle_inverter  INVx1_ASAP7_75t_L  u_lane0.idle_e13$$" $(CHECK_DIR)/broken_cells.log
+	grep -q "^FAIL  [0-9]* standard cells drive no load pin or port" $(CHECK_DIR)/broken_cells.log
 
 # Setup slack per lane stage and the clone record, from routed timing. With no SPEF from
 # sign-off, or CHECK_SPEF= on the command line, the parasitics are extracted here.

@@ -1,4 +1,4 @@
-# SLVT share and lane flop fanout of a database (run with openroad -python)
+# SLVT share, lane flop fanout and cells without a load in a database (run with openroad -python)
 import argparse
 import re
 import sys
@@ -64,6 +64,29 @@ for count, name in over:
 passed = not over
 print(f"{'pass' if passed else 'FAIL'}  {len(flops)} lane flops drive at most {args.fanout} load pins "
       f"(largest {loads[0][0]}, {loads[0][1]}; {len(over)} over)")
+failures += not passed
+
+# Cells that drive nothing. A load is an input pin or an output port on any of the cell's output
+# nets. Tie cells and the clock tree's dummy loads are held to the same rule.
+def loaded(net):
+    if net is None:
+        return False
+    if any(sink.isInputSignal() for sink in net.getITerms()):
+        return True
+    return any(port.getIoType() in ("OUTPUT", "INOUT") for port in net.getBTerms())
+
+
+idle = []
+for inst in cells:
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if any(loaded(iterm.getNet()) for iterm in outputs):
+        continue
+    nets = [iterm.getNet().getName() if iterm.getNet() else "-" for iterm in outputs]
+    idle.append((inst.getName(), inst.getMaster().getName(), " ".join(nets) or "-"))
+for name, master, nets in sorted(idle):
+    print(f"      {name}  {master}  {nets}".replace("\\", ""))
+passed = not idle
+print(f"{'pass' if passed else 'FAIL'}  {len(idle)} standard cells drive no load pin or port")
 failures += not passed
 
 print(f"{failures} failed")

@@ -66,6 +66,10 @@ close $handle
 abc -script flow/abc.script -constr $constraints {*}$lib_args {*}$dont_use_args
 
 # Netlist clean-up
+# The RTL's keep on the part multiplier registers has done its job once the flops are named, so we
+# drop it after abc. Left on, it holds the inverter that abc builds to drive such a name in true
+# polarity behind a QN-only flop, even where no cell reads that net.
+setattr -unset keep w:*
 splitnets
 opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L

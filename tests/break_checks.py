@@ -1,5 +1,6 @@
 # Broken copies of a database for the cell and stage checks (run with openroad -python)
-# cells: 40% of the logic cells in SLVT, and one lane flop driving 30 more inverters
+# cells: 40% of the logic cells in SLVT, one lane flop driving 30 more inverters, and an inverter
+#   whose named output net has no load
 # stages: the pending-write registers renamed, so that E16 has no endpoint
 import re
 import sys
@@ -30,7 +31,10 @@ if mode == "cells":
     for index in range(30):
         load = odb.dbInst_create(block, inverter, f"extra_load_{index}")
         load.findITerm("A").connect(net)
-    print(f"{swapped} cells now SLVT, {flop.getName()} drives 30 more inverters")
+    idle = odb.dbInst_create(block, inverter, "idle_inverter")
+    idle.findITerm("A").connect(net)
+    idle.findITerm("Y").connect(odb.dbNet_create(block, "u_lane0.idle_e13"))
+    print(f"{swapped} cells now SLVT, {flop.getName()} drives 31 more inverters, one of them idle_inverter")
 elif mode == "stages":
     renamed = 0
     for inst in block.getInsts():
