@@ -21,7 +21,7 @@ $(BUILD)/stitch/aqp.odb: $(BUILD)/place/aqp.odb $(BUILD)/stitch/inputs.stamp
 
 # Clock trees and timing repair
 $(BUILD)/cts/inputs.stamp: FORCE
-	$(STAMP) flow/cts.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
+	$(STAMP) flow/cts.tcl flow/scan_reorder.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
 
 $(BUILD)/cts/aqp.odb: $(BUILD)/stitch/aqp.odb $(BUILD)/cts/inputs.stamp
 	INPUT_ODB=$< $(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log

@@ -1,5 +1,8 @@
 # Clock trees and timing repair
 source flow/setup.tcl
+# At 8 threads the stage gave three different databases in five runs from one input (two hold
+# buffers' mirror orientation), and at one thread it repeated, so it runs on one.
+set_thread_count 1
 set ::flow_scan_en_free 1
 read_sdc $::env(SDC_FILE)
 set out $::env(STAGE_DIR)
@@ -18,12 +21,13 @@ foreach inst [$block getInsts] {
 }
 
 # Trees for clk and ring_clk
-# Small leaf clusters keep the spread inside each gated group to about 20 ps.
+# Small leaf clusters keep the spread inside each gated group to about 20 ps. The tree builder's
+# dummy loads are left out, because on this block they added clock power and spread.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
-  -balance_levels -repair_clock_nets
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
 set tree_time [expr {[clock seconds] - $start}]
 
 # Port budgets follow the tree
@@ -54,6 +58,104 @@ proc rising_arrival {pin side} {
   }
   return [sta::time_sta_ui [$path arrival]]
 }
+
+# The tree builder leaves some registers on branch nets between buffers. There they see the
+# branch's slow edge (98 ps was seen at the typical corner after routing) and arrive 30 to 60 ps
+# ahead of the rest of their group, so every such register gets a leaf buffer.
+set branch_groups 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      incr branches
+    }
+  }
+  if {!$branches || ![llength $registers]} continue
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set location [list [expr {$x / [llength $registers] / $dbu}] [expr {$y / [llength $registers] / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location $location \
+    -load_pins [lmap iterm $registers {get_pins [[$iterm getInst] getName]/CLK}] \
+    -buffer_name clock_leaf_buffer_$branch_groups -net_name clock_leaf_$branch_groups
+  incr branch_groups
+}
+utl::info FLW 8 "gave $branch_groups groups of registers on branch nets a leaf buffer"
+
+# Clock gate latency. The tree builder balances gated groups against each other and against
+# the free registers only coarsely, so each group whose midrange is more than 12 ps ahead of the
+# latest group's gets a BUFx12 ahead of its clock gate, about 22 ps at the slow corner. Weaker
+# buffers at the end of a long tree wire add up to 70 ps.
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend pins [sta::find_pin [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  dict set groups [$inst getName] [list [$inst findITerm CLK] [tree_nets [[$inst findITerm GCLK] getNet]]]
+}
+set free_net [$block findNet clk_regs]
+foreach iterm [$free_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    dict set groups free [list [[$iterm getInst] findITerm A] [tree_nets $free_net]]
+  }
+}
+
+set delay_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set midranges {}
+  dict for {name group} $groups {
+    set times {}
+    foreach net [lindex $group 1] {
+      foreach pin [register_pins $net] {
+        lappend times [rising_arrival $pin max]
+      }
+    }
+    if {![llength $times] || "NaN" in $times} {
+      utl::error FLW 33 "no slow-corner clock arrival at every register of $name"
+    }
+    dict set midranges $name [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  }
+  if {!$pass} {
+    set target [tcl::mathfunc::max {*}[dict values $midranges]]
+  }
+  set added 0
+  dict for {name midrange} $midranges {
+    if {$target - $midrange < 12} continue
+    set iterm [lindex [dict get $groups $name] 0]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
+    incr delay_buffers
+    incr added
+  }
+  if {!$added} break
+}
+utl::info FLW 34 "[format %.1f $target] ps register midrange, $delay_buffers clock delay buffers"
 
 # Each facing pair of SRAMs gets a clock buffer at the top of its channel, beside both clock
 # pins, fed from the nearest tree net that leaves the pair about 60 ps (slow corner) ahead of the
@@ -127,45 +229,11 @@ dict for {key members} $pairs {
 puts $report [format "register mean, slow corner: %.1f ps" $mean]
 close $report
 
-# The tree builder leaves some registers on branch nets between buffers. Where the long wire
-# there gives over 50 ps of clock slew at the slow corner (98 ps was seen at the typical corner
-# after routing), those registers get a leaf buffer.
-estimate_parasitics -placement
-set branch_groups 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set registers {}
-  set branches 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(SDF|DFF)} [$master getName]]} {
-      set pin [get_pins [[$iterm getInst] getName]/CLK]
-      if {[get_property $pin slew_max] > 50} {
-        lappend registers $iterm
-      }
-    } else {
-      incr branches
-    }
-  }
-  if {!$branches || ![llength $registers]} continue
-  set x 0
-  set y 0
-  foreach iterm $registers {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set location [list [expr {$x / [llength $registers] / $dbu}] [expr {$y / [llength $registers] / $dbu}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location $location \
-    -load_pins [lmap iterm $registers {get_pins [[$iterm getInst] getName]/CLK}] \
-    -buffer_name clock_leaf_buffer_$branch_groups -net_name clock_leaf_$branch_groups
-  incr branch_groups
-}
-utl::info FLW 8 "gave $branch_groups groups of registers with slow clock edges a leaf buffer"
 detailed_placement
 estimate_parasitics -placement
+
+# Scan chains by leaf clock net
+source flow/scan_reorder.tcl
 
 # Tree before repair
 report_clock_skew -scenes slow > $out/clock_before_repair.rpt
@@ -177,6 +245,13 @@ report_worst_slack -min >> $out/clock_before_repair.rpt
 # Setup, then hold at both corners. The hold margin covers the step from placement estimates to
 # extracted wires.
 repair_timing -setup -repair_tns 100
+
+# Hold repair takes HB4xp67 in RVT first, which gives 2.4 times the fast-corner delay per area of
+# BUFx2 in LVT, and BUFx2 then mends the endpoints whose setup slack can't take its 80 to 100 ps
+# at the slow corner.
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
@@ -247,9 +322,8 @@ set handle [open $out/area.rpt w]
 puts $handle [format "standard cells       %10d" $cells]
 puts $handle [format "clock tree cells     %10d" $clock_cells]
 puts $handle [format "SLVT cells           %10d (%.1f %%)" $slvt [expr {100.0 * $slvt / $cells}]]
-puts $handle [format "tree                 %10d s on %d threads" $tree_time $::env(THREADS)]
-puts $handle [format "run time             %10d s on %d threads" [expr {[clock seconds] - $start}] \
-  $::env(THREADS)]
+puts $handle [format "tree                 %10d s on 1 thread" $tree_time]
+puts $handle [format "run time             %10d s on 1 thread" [expr {[clock seconds] - $start}]]
 close $handle
 report_design_area
 if {$slvt > 0.35 * $cells} {

@@ -11,11 +11,11 @@ if [[ $# -gt 0 && $1 != +* ]]; then
 fi
 mkdir -p "$out"
 
-# Kit cell models for LVT and SLVT names, made at run time from the platform's RVT files.
+# Kit cell models for LVT, SLVT and RVT names, made at run time from the platform's RVT files.
 # Flop outputs get 50 ps of delay, because a flop behind a clock gate is clocked a zero-delay
 # step later than its neighbours and would otherwise take their new values.
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for vt in L SL; do
+for vt in L SL R; do
   cat $cells/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v \
     | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
       -e "s/^\(\s*\)buf (\(QN\?\), int_fwire_IQN\?);/\1buf #0.05 (\2, int_fwire_I\2);/" > "$out/cells_$vt.v"
@@ -30,6 +30,6 @@ fi
 
 iverilog -g2012 -gspecify -o "$out/four_state.vvp" -s four_state_tb \
   tests/four_state/four_state_tb.sv tests/four_state/fakeram_256x128.v \
-  "$out/cells_L.v" "$out/cells_SL.v" "${sources[@]}" 2>&1 | tee "$out/compile.log"
+  "$out/cells_L.v" "$out/cells_SL.v" "$out/cells_R.v" "${sources[@]}" 2>&1 | tee "$out/compile.log"
 vvp -n "$out/four_state.vvp" "$@" | tee "$out/run.log"
 grep -q "^FOUR-STATE PASS" "$out/run.log"

@@ -8,7 +8,7 @@ set start [clock seconds]
 
 # Kit cells and SRAM of the corner, netlist and parasitics of the views
 suppress_msg 1212
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz

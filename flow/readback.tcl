@@ -18,7 +18,7 @@ proc check {condition message} {
 
 proc read_kit_liberty {tag} {
   global lib_dir
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
@@ -33,6 +33,7 @@ proc read_kit_lef {} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $platform/lef/fakeram_256x128.lef
 }
 

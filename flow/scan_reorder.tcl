@@ -37,7 +37,7 @@ proc chain_flops {chain} {
   while 1 {
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
-      utl::error FLW 30 "chain $chain: net [$net getName] reaches [llength $loads] scan inputs"
+      utl::error FLW 35 "chain $chain: net [$net getName] reaches [llength $loads] scan inputs"
     }
     set flop [lindex $loads 0 0]
     if {$flop eq ""} {
@@ -132,7 +132,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $si connect [dict get $scan_net $previous]
   }
   if {[chain_flops $chain] ne $order} {
-    utl::error FLW 31 "chain $chain does not trace in the new order"
+    utl::error FLW 36 "chain $chain does not trace in the new order"
   }
 
   set after [scan_wire $chain $order]
@@ -149,6 +149,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 puts $reorder_report [format "%-6s %7s %12.0f %12.0f %12.0f %12.0f %10d %10d" total "" {*}$totals]
 close $reorder_report
 close $chains_report
-utl::info FLW 32 [format "scan hops %.0f to %.0f um, leaf net changes %d to %d" \
+utl::info FLW 37 [format "scan hops %.0f to %.0f um, leaf net changes %d to %d" \
   [lindex $totals 0] [lindex $totals 2] [lindex $totals 4] [lindex $totals 5]]
 estimate_parasitics -placement

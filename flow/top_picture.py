@@ -11,7 +11,8 @@ options = technology.load_layout_options
 options.lefdef_config.dbu = 0.001
 options.lefdef_config.lef_files = [
     os.path.join(platform, "lef", name)
-    for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
+    for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+                 "asap7sc7p5t_28_R_1x_220121a.lef")
 ] + [os.path.join(views, "aqp.lef")]
 
 view = pya.LayoutView()

@@ -10,7 +10,7 @@ set start [clock seconds]
 # Corners, each with aqp's early and late models of its own
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
@@ -23,6 +23,7 @@ foreach {corner tag} {slow SS fast FF} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $views/aqp.lef
 read_verilog $out/aqp_top_trial.v
 link_design aqp_top_trial

@@ -14,7 +14,7 @@ if {[llength $corners]} {
 }
 foreach corner $corners {
   set tag [dict get {slow SS fast FF} $corner]
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz

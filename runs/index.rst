@@ -171,3 +171,21 @@ utilisation of cells and SRAMs.
      - 0
      - 36,448 um2, 63.3% routed
      - ``release_1_0_1.rst``
+   * - synthesis without the inverters that drove only kept names, both lane counts
+     - synthesis (also LANES = 1) and floorplan on 4 threads, no placement or sign-off run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 36,448 um2
+     - ``synth_cleanup.rst``
+   * - clock tree without dummy loads, leaf buffers on every branch register, clock gate latency by group
+     - tree part of the clock-tree stage on the release 1.0.1 stitched database, 4 threads, no repair
+     - +5.9
+     - 0
+     - -51.6 before repair
+     - not run
+     - not run
+     - 36,448 um2
+     - ``clock_skew.rst``
