@@ -77,6 +77,34 @@ clock-report-fault: $(BUILD)/place/aqp.odb
 	  > $(CHECK_DIR)/clock_report_fault/clock_report.log 2>&1
 	grep -q "^FAIL  no clock tree" $(CHECK_DIR)/clock_report_fault/clock_report.log
 
+# Power by cell group on the sign-off workload, and the same with one pin's activity dropped
+# from the file and with a duty cycle out of range
+POWER_ODB ?= $(FINAL_ODB)
+POWER_SPEF ?= $(BUILD)/final/aqp.spef
+POWER_ACTIVITY ?= build/signoff/aqp/activity/activity.tcl
+POWER_FAULT_DIR = $(CHECK_DIR)/power_report_fault
+.PHONY: power-report power-report-fault
+
+power-report: $(POWER_ODB) $(POWER_SPEF) $(POWER_ACTIVITY)
+	mkdir -p $(REPORT_DIR)
+	INPUT_ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_ACTIVITY) REPORT_DIR=$(REPORT_DIR) \
+	  $(CHECK_OPENROAD) flow/power_report.tcl 2>&1 | tee $(REPORT_DIR)/power_report.log
+
+power-report-fault: $(POWER_ODB) $(POWER_SPEF) $(POWER_ACTIVITY)
+	mkdir -p $(POWER_FAULT_DIR)
+	sed '0,/\.CLK)" {/{/\.CLK)" {/d}' $(POWER_ACTIVITY) > $(POWER_FAULT_DIR)/dropped.tcl
+	test $$(($$(wc -l < $(POWER_ACTIVITY)) - $$(wc -l < $(POWER_FAULT_DIR)/dropped.tcl))) -eq 1
+	! INPUT_ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_FAULT_DIR)/dropped.tcl \
+	  REPORT_DIR=$(POWER_FAULT_DIR)/dropped $(CHECK_OPENROAD) flow/power_report.tcl \
+	  > $(POWER_FAULT_DIR)/dropped.log 2>&1
+	grep -q "^FAIL  no activity on .*/CLK (propagated)$$" $(POWER_FAULT_DIR)/dropped.log
+	grep -q "^FAIL  1 of [0-9]* signal pins have no activity" $(POWER_FAULT_DIR)/dropped.log
+	sed '2s/ [0-9.e+-]*}$$/ 1.5}/' $(POWER_ACTIVITY) > $(POWER_FAULT_DIR)/duty.tcl
+	! INPUT_ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_FAULT_DIR)/duty.tcl \
+	  REPORT_DIR=$(POWER_FAULT_DIR)/duty $(CHECK_OPENROAD) flow/power_report.tcl \
+	  > $(POWER_FAULT_DIR)/duty.log 2>&1
+	grep -q "^FAIL  .*duty.tcl line 2: cannot parse" $(POWER_FAULT_DIR)/duty.log
+
 # Lane rate on sparse passes, a case outside sign-off's twelve runs, and the same script on the
 # unipredicted case
 sparse-rate:

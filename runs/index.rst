@@ -189,3 +189,12 @@ utilisation of cells and SRAMs.
      - not run
      - 36,448 um2
      - ``clock_skew.rst``
+   * - power by cell group on release 1.0.1's finished block (sign-off workload activity)
+     - power and leakage report on the routed database (``make power-report``, no flow stage run)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 36,448 um2; 15.90 mW outside the SRAMs at TT
+     - ``power_baseline.rst``
