@@ -3,12 +3,13 @@
 FLOW_SDC ?= constraints/aqp_func.sdc
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: stitch cts groute route eco finish views
+.PHONY: stitch cts groute route eco recover finish views
 stitch: $(BUILD)/stitch/aqp.odb
 cts: $(BUILD)/cts/aqp.odb
 groute: $(BUILD)/groute/aqp.odb
 route: $(BUILD)/route/aqp.odb
 eco: $(BUILD)/eco/aqp.odb
+recover: $(BUILD)/recover/aqp.odb
 finish: $(BUILD)/final/aqp.gds
 views: $(BUILD)/views/aqp.lef
 
@@ -47,18 +48,25 @@ $(BUILD)/eco/inputs.stamp: FORCE
 $(BUILD)/eco/aqp.odb: $(BUILD)/route/aqp.odb $(BUILD)/eco/inputs.stamp
 	INPUT_ODB=$< $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
+# Leakage recovery by threshold voltage, in place on the routed block
+$(BUILD)/recover/inputs.stamp: FORCE
+	$(STAMP) flow/vt_recover.tcl flow/setup.tcl $(SDC) $(FLOW_SDC)
+
+$(BUILD)/recover/aqp.odb: $(BUILD)/eco/aqp.odb $(BUILD)/recover/inputs.stamp
+	INPUT_ODB=$< INPUT_SPEF=$(BUILD)/eco/aqp.spef $(OPENROAD) flow/vt_recover.tcl 2>&1 | tee $(@D)/recover.log
+
 # Fill, views, GDS and the layout picture
 $(BUILD)/final/inputs.stamp: FORCE
 	$(STAMP) flow/finish.tcl flow/stream.py flow/picture.py flow/setup.tcl $(SDC) $(FLOW_SDC)
 
-$(BUILD)/final/aqp.odb: $(BUILD)/eco/aqp.odb $(BUILD)/final/inputs.stamp
+$(BUILD)/final/aqp.odb: $(BUILD)/recover/aqp.odb $(BUILD)/final/inputs.stamp
 	INPUT_ODB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 
 $(BUILD)/final/aqp.gds: $(BUILD)/final/aqp.odb
 	cd $(@D) && timeout $(TIMEOUT) klayout -zz -r $(CURDIR)/flow/stream.py \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=aqp \
 	  -rd def_file=aqp.def -rd gds_file=aqp.gds 2>&1 | tee stream.log
-	openroad -python -exit flow/picture.py $(BUILD)/eco/aqp.odb $(@D)/aqp.png > $(@D)/picture.log 2>&1
+	openroad -python -exit flow/picture.py $(BUILD)/recover/aqp.odb $(@D)/aqp.png > $(@D)/picture.log 2>&1
 
 # Hand-off views: GDS, parasitics at both corners, constraints of both modes, the netlists and the
 # abstract, then early and late timing models of each corner, each in a session of its own. ASAP7's

@@ -116,7 +116,8 @@ sparse-rate-control:
 # The trial top comes last: its fault case reads the trial's own flat timing. Run without -j.
 own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
   clock-report clock-report-fault sparse-rate sparse-rate-control clock-gate-idle clock-gate-idle-fault \
-  bench-fault readback readback-fault top-spef top-spef-fault top-trial top-trial-fault
+  bench-fault readback readback-fault top-spef top-spef-fault top-trial top-trial-fault \
+  power-report power-report-fault
 
 # Trial top level on the hand-off views, and its fault case: the fast session reading the slow
 # models

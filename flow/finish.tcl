@@ -7,7 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Fill every row. Filler cells carry only the supply rails, where decap cells could break
 # spacing to routed M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 
