@@ -102,6 +102,27 @@ leaf buffer resizing to the group's 90th   121.1 ps   62.2 ps    8.31 mW
 percentile, then BUFx2 group delays
 ========================================== ========== ========== ===============
 
+BUFx4 leaf buffers with the committed tree
+------------------------------------------
+
+The whole clock-tree stage (tree, scan regrouping and repair, one thread) ran
+once more on the release 1.1 candidate's stitched database with
+``-sink_clustering_buffer BUFx4_ASAP7_75t_L`` added, against the committed
+stage on the same input.
+
+=================================== ============== ===============
+after the clock-tree stage          committed      BUFx4 leaves
+=================================== ============== ===============
+``clk`` register skew, SS           59.7 ps        80.9 ps
+``clk`` register skew, FF           45.1 ps        38.0 ps
+setup WNS, SS                       +5.8 ps        +10.6 ps
+hold buffers                        3,453          3,674
+clock delay buffers                 30             31
+=================================== ============== ===============
+
+Weaker leaves cost 21 ps of skew at SS, so they are not in the flow. Their
+clock power was not measured on the workload.
+
 Not run
 -------
 

@@ -198,3 +198,12 @@ utilisation of cells and SRAMs.
      - not run
      - 36,448 um2; 15.90 mW outside the SRAMs at TT
      - ``power_baseline.rst``
+   * - RVT swap on the routed block, and sign-off reading RVT cells
+     - recovery trials on the release 1.0.1 ECO database, then finish, GDS and sign-off's timing, power, placement, LVS and DRC checks
+     - +10.3 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - not run
+     - 0
+     - 36,448 um2
+     - ``vt_recovery.rst``
