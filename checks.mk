@@ -116,7 +116,7 @@ sparse-rate-control:
 # The trial top comes last: its fault case reads the trial's own flat timing. Run without -j.
 own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
   clock-report clock-report-fault sparse-rate sparse-rate-control clock-gate-idle clock-gate-idle-fault \
-  bench-fault readback readback-fault top-spef top-spef-fault top-trial top-trial-fault \
+  bench-fault readback readback-fault top-spef top-spef-fault compare-builds-fault top-trial top-trial-fault \
   power-report power-report-fault
 
 # Trial top level on the hand-off views, and its fault case: the fast session reading the slow
@@ -166,3 +166,29 @@ top-spef-fault:
 	grep -q "^top_spef: 1 ports of u_aqp on no D_NET of aqp's SPEF, first q$$" $(TOP_SPEF_DIR)/fault.log
 	test ! -e $(TOP_SPEF_DIR)/fault.spef
 	@echo "top-spef-fault: pass"
+
+# Two builds of one commit, compared stage by stage, file by file (logs aside). OTHER_BUILD names
+# the second build's block folder. The fault case compares the build with a linked copy of itself
+# in which one byte of the global-route database is flipped and one view is missing.
+.PHONY: compare-builds compare-builds-fault
+OTHER_BUILD ?=
+COMPARE_FAULT = $(CHECK_DIR)/compare_fault
+
+compare-builds:
+	test -n "$(OTHER_BUILD)" || { echo "compare-builds: set OTHER_BUILD to the second build's block folder"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) flow/compare_builds.py $(BUILD) $(OTHER_BUILD) | tee $(CHECK_DIR)/compare_builds.log
+	grep -q "^COMPARE PASS" $(CHECK_DIR)/compare_builds.log
+
+compare-builds-fault: $(BUILD)/views/aqp.lef
+	rm -rf $(COMPARE_FAULT) && mkdir -p $(COMPARE_FAULT)
+	cp -rs $(abspath $(BUILD))/. $(COMPARE_FAULT)/
+	rm $(COMPARE_FAULT)/groute/aqp.odb $(COMPARE_FAULT)/views/aqp_fast.spef
+	cp $(BUILD)/groute/aqp.odb $(COMPARE_FAULT)/groute/aqp.odb
+	$(PYTHON) -c "import sys; p = sys.argv[1]; b = bytearray(open(p, 'rb').read()); \
+	  b[len(b) // 2] ^= 1; open(p, 'wb').write(b)" $(COMPARE_FAULT)/groute/aqp.odb
+	! $(PYTHON) flow/compare_builds.py $(BUILD) $(COMPARE_FAULT) > $(CHECK_DIR)/compare_fault.log
+	grep -q "^cts  *same " $(CHECK_DIR)/compare_fault.log
+	grep -q "^groute  *FAIL .*differ: aqp.odb" $(CHECK_DIR)/compare_fault.log
+	grep -q "^views  *FAIL .*on one side only: aqp_fast.spef" $(CHECK_DIR)/compare_fault.log
+	grep -q "^COMPARE FAIL: first stage that differs: groute$$" $(CHECK_DIR)/compare_fault.log

@@ -46,7 +46,10 @@ for cell in streamed.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print(f"ERROR: orphan cell {cell.name}")
         errors += 1
-streamed.write(gds_file)
+# Without timestamps, so that two builds of one commit give the same file byte for byte
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+streamed.write(gds_file, options)
 print(f"wrote {gds_file}: {streamed.cells()} cells")
 
 sys.exit(1 if errors else 0)
