@@ -6,14 +6,19 @@ Usage: compare_builds.py BUILD_A BUILD_B
 Each stage folder of BUILD_A (synth, floorplan, ..., final, views) is compared
 with the one of the same name in BUILD_B: every file but the logs must exist
 in both and be equal byte for byte. Logs hold run times, so they are listed
-as equal or not and do not count. A stage folder that is missing on either
+as equal or not and do not count. A report that differs only in lines that
+give a run time in seconds on some threads counts as equal, and is listed. A stage folder that is missing on either
 side, a stage without its result (aqp.odb, or aqp.v, aqp.gds, aqp.lef) or a
 file on one side only fails the comparison.
 Prints one line for each stage and ends with COMPARE PASS or COMPARE FAIL.
 """
 import hashlib
 import pathlib
+import re
 import sys
+
+# Run-time lines of the stage reports ("run time  259 s on 1 thread")
+RUN_TIME = re.compile(rb"^.*\b\d+ s (after start )?on \d+ threads?\b.*$", re.MULTILINE)
 
 STAGES = ["synth", "floorplan", "macros", "pins", "taps", "pdn", "scan", "place",
           "stitch", "cts", "groute", "route", "eco", "recover", "final", "views"]
@@ -63,9 +68,14 @@ def main():
             first_difference = first_difference or stage
             continue
         only = sorted(set(lists[0]) ^ set(lists[1]))
-        same, differ, logs_same, logs_differ = [], [], 0, 0
+        same, differ, times, logs_same, logs_differ = [], [], [], 0, 0
         for name in sorted(set(lists[0]) & set(lists[1])):
             equal = digest(folders[0] / name) == digest(folders[1] / name)
+            if not equal and name.endswith(".rpt"):
+                texts = [RUN_TIME.sub(b"", (f / name).read_bytes()) for f in folders]
+                if texts[0] == texts[1]:
+                    times.append(name)
+                    continue
             if name.endswith(".log"):
                 logs_same += equal
                 logs_differ += not equal
@@ -75,6 +85,8 @@ def main():
                 differ.append(name)
         verdict = "FAIL" if (only or differ) else "same"
         line = f"{stage:10s} {verdict} {len(same)} files equal"
+        if times:
+            line += f"; equal but for run times: {' '.join(times)}"
         if differ:
             line += f"; differ: {' '.join(differ)}"
         if only:
