@@ -1,5 +1,5 @@
 # Broken copies of a database for the cell and stage checks (run with openroad -python)
-# cells: 40% of the logic cells in SLVT, one lane flop driving 30 more inverters, and an inverter
+# cells: 40% of the LVT and RVT logic cells in SLVT, one lane flop driving 30 more inverters, and an inverter
 #   whose named output net has no load
 # stages: the pending-write registers renamed, so that E16 has no endpoint
 import re
@@ -14,7 +14,7 @@ block = db.getChip().getBlock()
 
 if mode == "cells":
     logic = [inst for inst in block.getInsts()
-             if re.search(r"_ASAP7_75t_L$", inst.getMaster().getName())
+             if re.search(r"_ASAP7_75t_[LR]$", inst.getMaster().getName())
              and not re.match(r"^(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())]
     swapped = 0
     for inst in logic:
