@@ -236,7 +236,8 @@ close $handle
 set route_time [expr {[clock seconds] - $start}]
 
 # Fill, then the grid once more with every cell in place
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
