@@ -169,7 +169,8 @@ top-spef-fault:
 
 # Two builds of one commit, compared stage by stage, file by file (logs aside). OTHER_BUILD names
 # the second build's block folder. The fault case compares the build with a linked copy of itself
-# in which one byte of the global-route database is flipped and one view is missing.
+# in which one byte of the global-route database is flipped, one view is missing, one SPEF view
+# has another date and the finished block's SPEF has another date and one more byte.
 .PHONY: compare-builds compare-builds-fault
 OTHER_BUILD ?=
 COMPARE_FAULT = $(CHECK_DIR)/compare_fault
@@ -183,12 +184,19 @@ compare-builds:
 compare-builds-fault: $(BUILD)/views/aqp.lef
 	rm -rf $(COMPARE_FAULT) && mkdir -p $(COMPARE_FAULT)
 	cp -rs $(abspath $(BUILD))/. $(COMPARE_FAULT)/
-	rm $(COMPARE_FAULT)/groute/aqp.odb $(COMPARE_FAULT)/views/aqp_fast.spef
+	rm $(COMPARE_FAULT)/groute/aqp.odb $(COMPARE_FAULT)/views/aqp_fast.spef \
+	  $(COMPARE_FAULT)/views/aqp_slow.spef $(COMPARE_FAULT)/final/aqp.spef
 	cp $(BUILD)/groute/aqp.odb $(COMPARE_FAULT)/groute/aqp.odb
 	$(PYTHON) -c "import sys; p = sys.argv[1]; b = bytearray(open(p, 'rb').read()); \
 	  b[len(b) // 2] ^= 1; open(p, 'wb').write(b)" $(COMPARE_FAULT)/groute/aqp.odb
+	sed '3s/^\*DATE ".*"$$/*DATE "00:00:00 Monday January 1, 2000"/' $(BUILD)/views/aqp_slow.spef \
+	  > $(COMPARE_FAULT)/views/aqp_slow.spef
+	sed -e '3s/^\*DATE ".*"$$/*DATE "00:00:00 Monday January 1, 2000"/' -e '$$s/$$/ /' \
+	  $(BUILD)/final/aqp.spef > $(COMPARE_FAULT)/final/aqp.spef
 	! $(PYTHON) flow/compare_builds.py $(BUILD) $(COMPARE_FAULT) > $(CHECK_DIR)/compare_fault.log
 	grep -q "^cts  *same " $(CHECK_DIR)/compare_fault.log
 	grep -q "^groute  *FAIL .*differ: aqp.odb" $(CHECK_DIR)/compare_fault.log
-	grep -q "^views  *FAIL .*on one side only: aqp_fast.spef" $(CHECK_DIR)/compare_fault.log
+	grep -q "^final  *FAIL .*differ: aqp.spef" $(CHECK_DIR)/compare_fault.log
+	grep -q "^views  *FAIL .*equal but for the SPEF date: aqp_slow.spef.*on one side only: aqp_fast.spef" \
+	  $(CHECK_DIR)/compare_fault.log
 	grep -q "^COMPARE FAIL: first stage that differs: groute$$" $(CHECK_DIR)/compare_fault.log

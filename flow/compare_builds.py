@@ -7,9 +7,10 @@ Each stage folder of BUILD_A (synth, floorplan, ..., final, views) is compared
 with the one of the same name in BUILD_B: every file but the logs must exist
 in both and be equal byte for byte. Logs hold run times, so they are listed
 as equal or not and do not count. A report that differs only in lines that
-give a run time in seconds on some threads counts as equal, and is listed. A stage folder that is missing on either
-side, a stage without its result (aqp.odb, or aqp.v, aqp.gds, aqp.lef) or a
-file on one side only fails the comparison.
+give a run time in seconds on some threads, and a SPEF file that differs
+only in the *DATE line of its header, count as equal and are listed. A stage
+folder that is missing on either side, a stage without its result (aqp.odb,
+or aqp.v, aqp.gds, aqp.lef) or a file on one side only fails the comparison.
 Prints one line for each stage and ends with COMPARE PASS or COMPARE FAIL.
 """
 import hashlib
@@ -17,8 +18,10 @@ import pathlib
 import re
 import sys
 
-# Run-time lines of the stage reports ("run time  259 s on 1 thread")
+# Run-time lines of the stage reports ("run time  259 s on 1 thread"), and the date that the
+# extractor writes into every SPEF header
 RUN_TIME = re.compile(rb"^.*\b\d+ s (after start )?on \d+ threads?\b.*$", re.MULTILINE)
+SPEF_DATE = re.compile(rb"\A(\*SPEF [^\n]*\n\*DESIGN [^\n]*\n)\*DATE \"[^\"\n]*\"\n")
 
 STAGES = ["synth", "floorplan", "macros", "pins", "taps", "pdn", "scan", "place",
           "stitch", "cts", "groute", "route", "eco", "recover", "final", "views"]
@@ -33,6 +36,30 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             hasher.update(block)
     return hasher.hexdigest()
+
+
+def same_after(folders, name, offsets):
+    """True when both files are equal from the given offsets on."""
+    hashers = []
+    for folder, offset in zip(folders, offsets):
+        hasher = hashlib.sha256()
+        with open(folder / name, "rb") as handle:
+            handle.seek(offset)
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                hasher.update(block)
+        hashers.append(hasher.hexdigest())
+    return hashers[0] == hashers[1]
+
+
+def spef_date_only(folders, name):
+    """True when two SPEF files differ only in the *DATE line of their header."""
+    heads = []
+    for folder in folders:
+        with open(folder / name, "rb") as handle:
+            heads.append(SPEF_DATE.match(handle.read(4096)))
+    if not all(heads) or heads[0].group(1) != heads[1].group(1):
+        return False
+    return same_after(folders, name, [head.end() for head in heads])
 
 
 def files(folder):
@@ -68,7 +95,7 @@ def main():
             first_difference = first_difference or stage
             continue
         only = sorted(set(lists[0]) ^ set(lists[1]))
-        same, differ, times, logs_same, logs_differ = [], [], [], 0, 0
+        same, differ, times, dates, logs_same, logs_differ = [], [], [], [], 0, 0
         for name in sorted(set(lists[0]) & set(lists[1])):
             equal = digest(folders[0] / name) == digest(folders[1] / name)
             if not equal and name.endswith(".rpt"):
@@ -76,6 +103,9 @@ def main():
                 if texts[0] == texts[1]:
                     times.append(name)
                     continue
+            if not equal and name.endswith(".spef") and spef_date_only(folders, name):
+                dates.append(name)
+                continue
             if name.endswith(".log"):
                 logs_same += equal
                 logs_differ += not equal
@@ -87,6 +117,8 @@ def main():
         line = f"{stage:10s} {verdict} {len(same)} files equal"
         if times:
             line += f"; equal but for run times: {' '.join(times)}"
+        if dates:
+            line += f"; equal but for the SPEF date: {' '.join(dates)}"
         if differ:
             line += f"; differ: {' '.join(differ)}"
         if only:
@@ -99,7 +131,7 @@ def main():
     if failed:
         print(f"COMPARE FAIL: first stage that differs: {first_difference}")
         return 1
-    print("COMPARE PASS: every stage's files equal byte for byte (logs not judged)")
+    print("COMPARE PASS: every stage's files equal, logs not judged, run-time lines and SPEF dates as listed")
     return 0
 
 
