@@ -523,6 +523,64 @@ times a change of it.
      - 138
      - as shifted in
 
+Release 1.1
+~~~~~~~~~~~
+
+The views of release 1.1 (builds of commit ``1a5c78c``, run record "Release
+1.1 run") have the same pins, modes and files as release 1.0.1's. Three
+things differ for the top level.
+
+The clock arrives later and closer together. The registers' spread at SS is
+about 60 ps, against 105 ps, so the earliest sink moves little and the mean
+and latest arrivals change as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and corner
+     - minimum, rise (ps)
+     - maximum, rise (ps)
+     - maximum, fall (ps)
+     - mean at the registers in sign-off (ps)
+   * - ``clk``, SS
+     - 195.2
+     - 369.6
+     - 391.6
+     - 326.1
+   * - ``clk``, FF
+     - 121.0
+     - 231.3
+     - 243.3
+     - 197.8
+   * - ``ring_clk``, SS
+     - 95.6
+     - 129.7
+     - 142.3
+     - 118.9
+   * - ``ring_clk``, FF
+     - 65.0
+     - 91.6
+     - 96.6
+     - 75.7
+
+Most cells are RVT. Of the 76,747 placed cells, 69,065 are RVT, 7,671 LVT
+and 11 SLVT. The clock network (tree buffers, clock gates, the SRAM and leaf
+clock buffers) is LVT, and so are the cells on paths with less than 15 ps of
+setup slack at SS. A top that reads the netlist view must read the kit's RVT
+Liberty and LEF with the LVT and SLVT ones, and its GDS merge takes the RVT
+cell library too.
+
+The chains keep their ports, lengths and inversions (table above), but their
+order changed. After the tree each chain visits the flops of one leaf clock
+net together, so the order is no longer by location, and the test program
+must take it from the netlist view (``aqp.v``). Patterns made for release
+1.0.1 do not apply.
+
+The trial top level on these views passed (run record "Release 1.1 run").
+Its repair on the early models needed 664 hold buffers, against 938 on
+release 1.0.1's views. With the top's derates the models read at most 6.2 ps more slack
+than flat timing at any boundary pin.
+
 Open items
 ~~~~~~~~~~
 
@@ -534,5 +592,6 @@ Open items
   onto its pin. The block's GDS has no other M9 there, and
   ``check_power_grid`` then finds both nets connected.
 * There is no timing model for scan shift.
-* The netlist holds 17 ``INVx1`` cells, left by synthesis, that drive the
-  names of ``bank_weight_e13`` bits of both lanes and no pin.
+* The netlist of release 1.0.1 holds 17 ``INVx1`` cells, left by synthesis,
+  that drive the names of ``bank_weight_e13`` bits of both lanes and no pin.
+  Release 1.1 has none.

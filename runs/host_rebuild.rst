@@ -202,3 +202,9 @@ the record judged). Its report (``report.json``) gives setup +11.2 ps in
 +12.4 ps, hold +3.2 / +5.3 ps, worst lane stage +44.9 ps) release 1.0 moved
 by a few ps of slack, about a hundred hold buffers and 0.2% of the cells,
 with every limit met in every layout seen.
+
+Since commit ``4c64bfa`` the clock-tree stage sets one thread itself,
+whatever ``THREADS`` the other stages take, and since ``1a5c78c`` the GDS is
+written without timestamps. Two clean builds of ``1a5c78c`` at ``THREADS=8``
+then gave the same files at every stage, apart from the date line in the
+SPEF headers (run record "Release 1.1 run").

@@ -207,3 +207,21 @@ utilisation of cells and SRAMs.
      - 0
      - 36,448 um2
      - ``vt_recovery.rst``
+   * - release 1.1 run, two clean builds of ``1a5c78c``
+     - GDS and views in both, compared file by file; sign-off with the record judged and with ``--release`` (SIGNOFF PASS), the own checks with the trial top
+     - +15.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 36,448 um2, 61.4% routed
+     - ``release_1_1.rst``
+   * - downsizing after the Vt recovery (release 1.1 build)
+     - ``repair_timing -recover_power`` on the recovered database, power report; not legalized or routed
+     - +7.6 (flow)
+     - 0
+     - +7.8 (flow)
+     - not run
+     - not run
+     - 36,448 um2; 14.72 mW outside the SRAMs at TT
+     - ``downsize_trial.rst``

@@ -9,106 +9,128 @@ map for rate control. It is one flat ASAP7 block, `aqp`, at 1.188 GHz (SS,
 buffers, so the whole 9-bit vertical vector is handled, and finished words are
 drained one at a time in two streams, one for each row parity.
 
-![routed block](runs/pass6.png)
+![routed block](runs/release_1_1.png)
 
-The picture is the finished block of release 1.0.1 (`runs/release_1_0_1.rst`),
-which is release 1.0's (`runs/release.rst`) and the sixth pass's
-(`runs/pass6.rst`) file byte for byte. The eight SRAMs stand along the north
-edge, lane 0 (blue) in the west and lane 1 (green) in the east, with the
-`prop` output entries (magenta) in the middle and the mapper (purple), the
-input stage (orange) and the ring and configuration (cyan) along the south
-edge.
+The picture is the finished block of release 1.1 (`runs/release_1_1.rst`).
+The eight SRAMs stand along the north edge, lane 0 (blue) in the west and
+lane 1 (green) in the east, with the `prop` output entries (magenta) in the
+middle and the mapper (purple), the input stage (orange) and the ring and
+configuration (cyan) along the south edge.
 
-**Status: release 1.0.1 (commit `7c09fe6`) is signed off.** `make signoff
-THREADS=8` in a fresh clone of `7c09fe6` with an empty build folder ended
-with SIGNOFF PASS (29 checks, record judged), every own check passing with
-its fault case, the trial top level on that build's views included (TOP
-TRIAL PASS), and make exited with status 0. `signoff run signoff/aqp.toml
---release` on the same build ended with SIGNOFF PASS. The layout came out as
-release 1.0's: every sign-off figure that release 1.0's record gives is
-equal, and so are the picture and the exit tables. Release 1.0 (commit
-`77ea35a`, `runs/release.rst`) stays recorded as it was.
-
-What changed since release 1.0, and why: release 1.0's timing models,
-written by OpenSTA's `write_timing_model`, had one clock-to-output arc per
-output, from its longest path, and check arcs without the block's derates,
-so a trial top level read hold at the block's outputs up to 256 ps better
-than flat timing (`runs/top_trial.rst`). Release 1.0.1 hands off an early
-and a late model per corner, generated from the finished block's own timing
-with its derates (`flow/model.tcl`, `flow/model_lib.py`,
-`runs/timing_models.rst`); `make readback` holds every arc to the timing it
-came from. The trial top level now reads the models with `-min`/`-max`,
-judges both passes (without the top's derates and with them), takes its
-flat reference from one stitched SPEF a corner (`flow/top_spef.py`), and is
-part of `make signoff`. On the release build's views the models read at
-most 4.2 ps more slack than flat timing at any boundary pin with the
-top's derates, at both corners. No stage before `views` changed, so the
-RTL, the constraints and the layout flow are release 1.0's.
+**Status: release 1.1 is signed off.** Release 1.1 takes back power and area
+that closure spent in release 1.0.1, with the RTL, the bench and the outline
+of release 1.0.1. Two clean builds of commit `1a5c78c`, each a fresh clone
+with an empty build folder at the same thread counts, gave the same
+databases, netlists, GDS and views at every stage, and SPEF files that
+differ only in the extraction date in their header. `make signoff THREADS=8` on the first ended with SIGNOFF PASS
+(29 checks, record judged), and `signoff run signoff/aqp.toml --release` on
+it with SIGNOFF PASS too. Three own checks failed in that run because of
+faults in the checks themselves (a fault case built for an LVT netlist, and
+the trial top's filler list without RVT). They were fixed in `169eac3` and
+`8c790fb`, and `make signoff THREADS=8` of commit `f927491` on the same build
+(no stage ran again) ended with SIGNOFF PASS, every own check with its fault
+case and the trial top passing, and status 0. The commits after `1a5c78c`
+change no stage's input. The
+recovery meets its targets for leakage, area, hold buffers, cells without a
+load and the exact rebuild, and misses those for power (14.77 mW against
+14.3 mW) and routed `clk` skew (69.1 ps against 60 ps), which stay open
+below. Releases 1.0 (`runs/release.rst`) and 1.0.1
+(`runs/release_1_0_1.rst`) stay recorded as they were.
 
 ## Targets and results
 
-Figures come from the release 1.0.1 run of commit `7c09fe6`
-(`runs/release_1_0_1.rst`): the sign-off run of `make signoff`, judged
-against `runs/signoff.csv`, and the project's own checks that followed it.
-They equal those of the release 1.0 run of commit `77ea35a`
-(`runs/release.rst`) and of the sixth pass (`runs/pass6.rst`, stage inputs
-of commit `4f8b4fe`), which wrote the record. The RTL is that of commit
-`7f51788` and the bench that of commit `e7588b2`. The fourth pass's sign-off
-figures, on the RTL before the circular banks, are given for comparison.
+Figures come from build A of the release 1.1 run (`runs/release_1_1.rst`):
+the sign-off run of `make signoff`, judged against `runs/signoff.csv`, and
+the project's own checks. The RTL is that of commit `7f51788` and the bench
+that of commit `e7588b2`, both as in release 1.0.1, whose figures are given
+for comparison (`runs/release_1_0_1.rst`).
 
-| target | limit | release 1.0.1 run (`7c09fe6`) | fourth pass (RTL `cd983b7`) | source |
+| target | limit | release 1.1 (build of `1a5c78c`) | release 1.0.1 (`7c09fe6`) | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 841.7 ps | +9.6 ps (`qp_ready` to `mapper_ok`) | +13.3 ps | sign-off `slack` |
-| hold, every corner and mode | 0 | +4.0 ps at FF, +4.5 ps at SS, `func` and `shift` | +1.5 ps at FF | sign-off `slack` |
-| per-stage setup slack, routed SS | 0 | every stage positive, worst E16 +15.4 ps, E2 to E13 at least +63.4 ps | every stage positive, worst E0 +30.8 ps | `make stage-slack`, `runs/exit_stage_slack.rst` |
-| lane rate, sign-off's runs | at least 95% | 95.47% (lowest lane of every run) | 95.98% | sign-off `goals` |
-| lane rate, sparse passes | at least 95% | 95.41% (lane 0) and 95.52% (lane 1) | 90.83% | `make sparse-rate` |
-| vertical vector | 9 bits | full 9 bits | clamped to +-192 quarter-pel | model test, `+test=edges` |
+| core clock, setup at SS | 841.7 ps | +15.1 ps (`u_prop_out.word_select` to `prop_data`) | +9.6 ps | sign-off `slack` |
+| hold, every corner and mode | 0 | +5.9 ps at FF, +24.0 ps at SS, `func` and `shift` | +4.0 ps at FF, +4.5 ps at SS | sign-off `slack` |
+| per-stage setup slack, routed SS | 0 | every stage positive, worst E8 +15.1 ps | worst E16 +15.4 ps | `make stage-slack` |
+| lane rate, sign-off's runs | at least 95% | 95.47% (lowest lane of every run) | 95.47% | sign-off `goals` |
+| lane rate, sparse passes | at least 95% | 95.41% (lane 0) and 95.52% (lane 1) | the same | `make sparse-rate` |
+| vertical vector | 9 bits | full 9 bits | the same | model test, `+test=edges` |
 | latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | the same | sign-off `goals` |
-| mutants | 85% all, 70% control | 100% and 100% (30 of 30, 20 of 20) | 28 of 30, 20 of 20 | sign-off `mutants` |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| die area | at most 38,220.6 um2 | 38,220.6 um2 (core 272.16 x 133.92 um, 63.3% used) | the same, 59.5% used | sign-off `goals`, `size` |
-| power, workload at TT | reported | 74.8 mW (58.9 mW of it the SRAMs' estimate) | 73.5 mW | sign-off `power` |
-| static IR drop | at most 2% | 1.29% on VSS, 0.95% on VDD | 1.16% and 0.91% | sign-off `ir` |
-| clock slew | at most 60 ps | 41.0 ps at TT | 28.1 ps | sign-off `clocks` |
-| `clk` port skew | at most 42.1 ps | 38.3 ps at SS | 37.4 ps | sign-off `clocks` |
+| mutants | 85% all, 70% control | 100% and 100% | the same | sign-off `mutants` |
+| coverage | 90% lines and branches | 100% and 100% | the same | sign-off `coverage` |
+| die area | at most 38,220.6 um2 | 38,220.6 um2 (core 272.16 x 133.92 um, 61.4% used) | 63.3% used | sign-off `goals`, `size` |
+| power, workload at TT | reported | 73.6 mW (58.9 mW of it the SRAMs' estimate) | 74.8 mW | sign-off `power` |
+| static IR drop | at most 2% | 1.10% on VSS, 0.70% on VDD | 1.29% and 0.95% | sign-off `ir` |
+| clock slew | at most 60 ps | 49.0 ps at TT | 41.0 ps | sign-off `clocks` |
+| `clk` port skew | at most 42.1 ps | 21.6 ps at SS | 38.3 ps | sign-off `clocks` |
 | DRC, LVS, router markers | clean, 0 | clean, 0 | clean, 0 | sign-off `drc`, `lvs`, `routing` |
-| SLVT share | at most 35% of cells | 0.2% | 0.2% | `make check-cells` |
-| lane flop fanout | at most 24 sinks after cloning | 24, none over (132 registers cloned) | 24 | `make check-cells`, `runs/exit_clone_record.rst` |
+| SLVT share | at most 35% of cells | 0.0% (11 cells) | 0.2% | `make check-cells` |
+| lane flop fanout | at most 24 sinks after cloning | 24, none over | 24 | `make check-cells` |
 | scan shift | every chain | 16 chains, 1,674 cycles | 16 chains | `make scan-shift` |
-| global route overflow | none | 0 (M2 36.6%, M3 37.3%) | 0 | `make groute` |
-| `clk` register skew at SS | no limit | 115.7 ps after the tree, 104.9 ps routed | 93 ps, 150.7 ps | `flow/clock_report.tcl` |
-| hold buffers | no limit | 13,301 in the tree stage, 132 on global routes, 70 in the ECO | 4,758 on global routes, 123 in the ECO | stage logs |
+| global route overflow | none | 0 (M2 37.5%, M3 38.0%) | 0 | `make groute` |
+
+### Release 1.1 recovery targets
+
+Power less the SRAMs is sign-off's `power_mw` less `macro_power_mw`.
+Leakage and the power split come from `make power-report`
+(`flow/power_report.tcl`), skew from `make clock-report`
+(`flow/clock_report.tcl`), each on the finished block.
+
+| figure | release 1.0.1 | release 1.1 | target | state |
+|---|---|---|---|---|
+| power less the SRAMs, TT, workload | 15.90 mW | 14.77 mW | at most 14.3 mW | open |
+| standard-cell leakage, SS 100 C | 1,073.9 uW | 266.0 uW (-75.2%) | at least 50% lower | met |
+| `cell_area_um2` | 11,636.5 um2 | 10,933.4 um2 (-6.0%) | at most 11,050 um2 | met |
+| hold buffers, every stage | 13,503 | 3,509 (3,453 tree, 54 global routes, 2 ECO) | at most 6,000 | met |
+| `clk` register skew at SS, routed | 104.9 ps | 69.1 ps (59.7 ps after the tree) | at most 60 ps | open |
+| cells that drive no pin | 17 `INVx1` | 0 | none, by a check seen to fail | met |
+| rebuild | varies at 8 threads | two clean builds, the same databases at every stage (SPEF headers differ in their date) | the same databases | met |
+
+Power at TT on the sign-off workload, by group, in mW:
+
+| group | release 1.0.1 | release 1.1 | internal | switching | leakage |
+|---|---|---|---|---|---|
+| clock network | 3.989 | 3.846 | 1.888 | 1.952 | 0.006 |
+| registers | 6.663 | 6.458 | 5.620 | 0.830 | 0.008 |
+| hold buffers | 0.566 | 0.110 | 0.057 | 0.052 | 0.000 |
+| other logic | 4.680 | 4.358 | 1.643 | 2.704 | 0.010 |
+| all but the SRAMs | 15.898 | 14.771 | 9.209 | 5.539 | 0.024 |
+
+The kinds are release 1.1's. Leakage at SS is 266.0 uW in 1.1: 149.9 uW
+in the 7,671 LVT cells (the clock network among them), 115.4 uW in the
+69,065 RVT cells and 0.7 uW in 11 SLVT cells.
+
+What changed, and where each saving was made:
+
+- Synthesis drops the `keep` attribute after `abc`, which held 17 `INVx1`
+  on kept names with no load (`runs/synth_cleanup.rst`). `make check-cells`
+  fails on any standard cell that drives no pin.
+- The clock tree has no dummy loads, a leaf buffer for every register on a
+  branch net, and a `BUFx12` ahead of each clock gate group that arrives
+  more than 12 ps ahead of the latest group (`runs/clock_skew.rst`). The
+  spread came mostly from gated groups that the tree builder balanced only
+  coarsely against each other. Skew at SS after the tree fell from 115.7 to
+  59.7 ps, and the clock network's power by 0.14 mW.
+- The scan chains are regrouped by leaf clock net after the tree
+  (`flow/scan_reorder.tcl`, `runs/scan_reorder.rst`), and the tree stage's
+  hold repair takes `HB4xp67` in RVT before `BUFx2`, for its 2.4 times the
+  delay per area at FF. Hold buffers fell from 13,503 to 3,509 and their
+  power by 0.46 mW.
+- A recovery stage after the ECO swaps data cells, flops and hold buffers
+  to RVT in place wherever setup at SS keeps 15 ps and no load's slew
+  passes 288 ps (`flow/vt_recover.tcl`, `runs/vt_recovery.rst`). The clock
+  network keeps LVT. Sign-off reads the RVT cells at every corner.
+- The clock-tree stage runs on one thread, and the GDS is written without
+  timestamps, so that a rebuild gives the same files (`runs/host_rebuild.rst`).
 
 ### What a rebuild may move
 
-A rebuild from a clean clone is not exact from global routing on: at 8
-threads the clock-tree stage does not decide the mirror orientation of every
-hold buffer the same way in every run, on any host (`runs/host_rebuild.rst`).
-At one thread the stage repeated in four runs of four. Four clean runs of
-release 1.0's stage inputs are known, three on this project's current
-machine; synthesis, placement, scan stitching and the clock tree's figures
-were the same in all four. From global routing on they gave three layouts:
-
-| figure | release 1.0 and 1.0.1 runs | run of `b7a4f82` | rebuild of `d8f15bd` (two hosts) | moved by |
-|---|---|---|---|---|
-| global-route repair | 91 + 41 hold buffers | 91 + 36 | 32 buffers by `repair_design`, 210 + 76 | up to about 200 buffers |
-| hold ECO | 70 cells | 78 | 83 | 13 cells |
-| placed cells | 87,293 | 87,296 | 87,457 | 0.2% |
-| setup, func SS | +9.6 ps | +11.2 ps | +12.4 ps | 2.8 ps |
-| hold, FF / SS | +4.0 / +4.5 ps | +3.8 / +12.6 ps | +3.2 / +5.3 ps | 0.8 ps at FF, 8.1 ps at SS |
-| static IR drop, VSS | 1.29% | 1.30% | 1.26% | 0.04 points |
-| clock slew / `clk` port skew | 41.0 / 38.3 ps | 41.0 / 38.4 ps | 41.7 / 37.5 ps | 0.7 / 0.9 ps |
-| wire | 486,393 um | 486,401 um | 486,981 um | 0.1% |
-| worst lane stage, routed SS | E16 +15.4 ps | E16 +21.6 ps | E16 +44.9 ps | 29.5 ps |
-| `clk` register skew routed, SS | 104.9 ps | 105.5 ps | 101.9 ps | 3.6 ps |
-
-Every limit was met in every layout. The targets table above holds
-only for the layout of the release runs; a rebuild may move its figures by
-about the amounts above. The rebuild of `d8f15bd` gave the same flow
-figures on another 15-core AMD EPYC host and on this machine; its sign-off
-figures are the other host's. Running the clock-tree stage at one thread is
-the likely cure, and changes the layout; it is left to a later release.
+Nothing but the date in the SPEF headers, at the pinned thread counts
+(`THREADS=8`, the clock-tree stage on one thread by itself). The two clean
+builds of the release 1.1 run gave the same files at every stage from
+synthesis to the hand-off views, byte for byte, apart from logs, run-time
+lines of the reports and the `*DATE` line that the extractor writes into
+each SPEF file (`make compare-builds`, `runs/release_1_1.rst`). Other thread counts were not compared. Release
+1.0.1's flow varied from the clock-tree stage on at 8 threads
+(`runs/host_rebuild.rst`).
 
 ## Closed and open
 
@@ -133,7 +155,7 @@ Closed:
 - `prop_ready` reaches only a two-beat output slice. On the sixth pass no
   `aqp_prop_out` path is among the 20 worst `clk` paths.
 - The clock nets between tree buffers route on M4 to M7, the layers the tree
-  is built against, and routing no longer adds skew: 104.9 ps routed against
+  is built against. On the sixth pass routing added no skew: 104.9 ps routed against
   115.7 ps after the tree (fourth pass: 150.7 ps against 93 ps). Global
   routing repairs hold in two rounds (132 buffers, fourth pass 4,758).
 - The sixth pass: `make signoff` from a clean clone, SIGNOFF PASS, the own
@@ -162,31 +184,51 @@ Closed:
   (`runs/release_1_0_1.rst`). The layout equals release 1.0's by every
   recorded figure, the picture and the exit tables.
 
+- Release 1.1: two clean builds of `1a5c78c` that give the same databases
+  and views at every stage, SIGNOFF PASS with the record judged and with `--release`,
+  the own checks with the trial top (`runs/release_1_1.rst`). Standard-cell
+  leakage at SS is down by 75.2%, the cell area by 6.0%, the hold buffers
+  from 13,503 to 3,509, and every standard cell drives a pin or port.
+
 Open:
 
+- Power: 14.77 mW outside the SRAMs at TT, against the target of at most
+  14.3 mW. Four changes were tried on it: the clock tree's rework (clock
+  network 3.99 to 3.85 mW), the hold repair's cell with regrouped chains
+  (hold buffers 0.57 to 0.11 mW), the Vt recovery (the leakage and the
+  registers' internal power) and downsizing after the recovery, which saved
+  0.05 mW and cost 7.5 ps of setup and is not in the flow
+  (`runs/downsize_trial.rst`). The largest part left is the registers'
+  internal power (5.62 mW). In release 1.0.1, 4.21 mW of the flops'
+  internal power came with the clock edges (`runs/power_baseline.rst`).
+  Gating the clocks of the free-running registers that seldom toggle is
+  worth up to about 0.9 mW by that record's upper bound, and needs a change
+  of the RTL or of synthesis, which release 1.1 keeps as they were.
+- Routed `clk` register skew at SS: 69.1 ps against the target of at most
+  60 ps (59.7 ps after the tree). Seven tree settings and trials were run
+  (`runs/clock_skew.rst`: no insertion delay, macro clustering, no dummy
+  loads, BUFx4 sink clustering, leaf resizing, BUFx4 leaf buffers and the
+  group step that the flow keeps). What is left lies inside the large gated
+  groups, whose leaf stages differ by up to 50 ps, and routing adds about
+  9 ps.
 - The models are pessimistic without the top's derates by about 5% of each
-  path, since they carry the block's derates: up to 34.3 ps at
-  `qp_data` setup at SS, beyond the aim of 30 ps at 46 pins
-  (`qp_data` outputs and `qp_ready`). With the top's 5% the pessimism is gone.
-- A rebuild is not exact from global routing on, on any host
-  (`runs/host_rebuild.rst`, and "What a rebuild may move" above). At 8
-  threads the clock-tree stage does not decide the mirror orientation of two
-  hold buffers the same way in every run; at one thread it repeated. The
-  flow does not remove this yet, because doing so changes the layout.
-- Hold buffers: the clock-tree stage inserts 13,301 hold buffers (4.4% of
-  the cell area). Most drive scan inputs, because chains are stitched by
-  location before the tree and a hop between two leaf clock nets keeps a
-  median 0.8 ps of hold slack at FF. A trial that regroups the chains by leaf
-  net after the tree (`flow/scan_reorder.tcl`, `runs/scan_reorder.rst`) cut
-  them to 6,940 at the clock-tree stage. It has not been routed and is not in
-  the flow.
+  path, since they carry the block's derates: up to 37.3 ps at `qp_data`
+  setup at SS on release 1.1's views, beyond the aim of 30 ps at 53 pins.
+  With the top's 5% the pessimism is gone.
+- In the recovery stage the timing read -1,105 ps at SS after the 50 ps
+  retry, on a path that was not traced, and the slew step and the guard
+  mended it (`runs/release_1_1.rst`). The ECO stage routes every net again,
+  42 minutes for 2 hold buffers, because the router began with about a
+  million markers when old wires stood beside fresh guides.
+- The SPEF files of the ECO and finish stages and the SPEF views carry the
+  time of extraction in their header, so two builds' SPEF files differ in
+  that line. The flow does not rewrite it yet, and `make compare-builds`
+  lists such files apart.
 - Sign-off never times a change of `scan_en`, because both modes hold it by
   case analysis. The flow gives it 11 core cycles, which the tester must
   respect (integration notes, Scan).
 - The timing models hold the functional mode only. Scan shift is timed at
   the top flat, with `aqp.v`, the SPEF files and `aqp_shift.sdc`.
-- The netlist holds 17 `INVx1` cells left by synthesis that drive the names of
-  `bank_weight_e13` bits and no pin. They serve no function.
 - The schedule model gives each lane eight words of room in `prop`, one fewer
   than the RTL, whose output slice holds a ninth.
 
@@ -217,21 +259,27 @@ fault case.
 
 `make signoff` builds the level from synthesis to GDS and the hand-off views,
 runs `signoff run signoff/aqp.toml` and then the project's own checks
-(`make own-checks`): scan shift, SLVT share and lane fanout, the per-stage
-slack table and clone record, the clock report, the sparse lane rate, idle
-bank clocks, the bench fault cases, the read-back of every hand-off view, the
-timing models arc by arc included, the SPEF stitch of the trial top's flat
-reference (`make top-spef`), and the trial top level on the views
-(`make top-trial`), each with its fault case. Run it without `-j`: the trial's
+(`make own-checks`): scan shift, SLVT share, lane fanout and cells without a
+load, the per-stage slack table and clone record, the clock report, the
+sparse lane rate, idle bank clocks, the bench fault cases, the read-back of
+every hand-off view, the timing models arc by arc included, the SPEF stitch
+of the trial top's flat reference (`make top-spef`), the trial top level on
+the views (`make top-trial`) and the power of the finished block by cell
+group on the sign-off workload (`make power-report`), each with its fault
+case, and the fault case of the build comparison. Run it without `-j`: the trial's
 fault case reads the trial's own results. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`.
 
 Stage targets are `make synth`, `floorplan`, `place`, `stitch`, `cts`,
-`groute`, `route`, `eco`, `finish` and `views`. Each stage writes its database
+`groute`, `route`, `eco`, `recover`, `finish` and `views`. Each stage writes its database
 to `build/aqp/STAGE/aqp.odb` and runs again only when the content of its
 inputs changes. Other targets: `make cells` (cell counts at LANES = 1 and 2),
 `make congestion`, `make sparse-rate`, `make readback`, `make clock-report`
-and `make stage-slack`. `make top-trial VIEWS=DIR` builds the trial top level
+and `make stage-slack`. `make compare-builds OTHER_BUILD=DIR` compares
+the build with a second build's block folder stage by stage, file by file,
+and fails on any difference outside the logs and run-time lines
+(`make compare-builds-fault`, part of the own checks, is its fault case).
+`make top-trial VIEWS=DIR` builds the trial top level
 on the views in `DIR`, times it through the early and late models and flat
 (with one stitched SPEF a corner), and fails where the models read more than
 10 ps more slack than flat timing at a boundary pin, without the top's
