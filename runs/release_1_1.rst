@@ -232,9 +232,33 @@ The recovery stage's report::
     final        setup WNS slow    15.1 ps  TNS      0.0 ps  hold WNS fast    5.9 ps  slow   24.0 ps
     final        leakage SS   233.20 uW  RVT  69065  LVT   7671  SLVT   11 (0.01 %)
 
-After the 50 ps retry the timing read -1,105.5 ps at SS on a path with no
-retried cell. The slew step and the guard mended it, and which path it was
-was not traced. The stage's own leakage figure (233.2 uW) leaves out the
+After the 50 ps retry the timing read -1,105.5 ps at SS. The slew step and
+the guard then put 27 cells back to LVT, and the stage ended at +15.1 ps.
+To trace it, the stage was run again on build A's ECO database (8 threads,
+``STAGE_DIR`` of its own) from a copy of ``flow/vt_recover.tcl`` that stops
+after the 50 ps round with these lines::
+
+    puts $report "worst_slack before report_checks: [sta::worst_slack -scene slow -max]"
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
+    puts $report "find_timing_paths worst: [get_property $path slack] at [get_full_name [get_property $path endpoint]]"
+    report_checks -path_delay max -scenes slow -fields {slew capacitance fanout input_pin} -digits 1
+    puts $report "worst_slack after report_checks: [sta::worst_slack -scene slow -max]"
+    report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
+
+It repeated the stage's report up to that point and then gave::
+
+    after 50     setup WNS slow -1105.5 ps  TNS -734135.6 ps  hold WNS fast    5.9 ps  slow   24.0 ps
+    worst_slack before report_checks: -1105.481044459662
+    find_timing_paths worst: 15.115686 at lane1.u_lane1.amount_rows_e8[16]$_DFF_P_/D
+    worst_slack after report_checks: -1105.481044459662
+
+No path that the timer reports is below +15.1 ps in that state (worst three
+of each group: ``path delay`` +591.8 ps, ``clk`` +15.1, +15.6 and +15.8 ps,
+``ring_clk`` +1,777.1 ps), while its worst-slack figure reads -1,105.5 ps.
+The figure therefore belongs to no reported path, and which endpoint or
+check it comes from was not found. The stage's later steps act on it: the
+slew step and the guard put 27 cells back to LVT that the reported paths
+did not need. Sign-off timed the result at +15.1 ps. The stage's own leakage figure (233.2 uW) leaves out the
 clock network's 1,184 cells, which ``make power-report`` counts (266.0 uW).
 
 Own checks
@@ -341,6 +365,6 @@ signoff`` beside it) and 4.3 min for finish and views, ending at 04:26.
 Not run or not judged
 ---------------------
 
-The downsized block of ``downsize_trial.rst`` was not routed. The path that
-read -1,105 ps in the recovery stage was not traced. The ECO stage still
+The downsized block of ``downsize_trial.rst`` was not routed. The endpoint
+behind the recovery stage's -1,105.5 ps worst-slack figure was not found. The ECO stage still
 routes every net again for two hold buffers.

@@ -215,9 +215,10 @@ Open:
   path, since they carry the block's derates: up to 37.3 ps at `qp_data`
   setup at SS on release 1.1's views, beyond the aim of 30 ps at 53 pins.
   With the top's 5% the pessimism is gone.
-- In the recovery stage the timing read -1,105 ps at SS after the 50 ps
-  retry, on a path that was not traced, and the slew step and the guard
-  mended it (`runs/release_1_1.rst`). The ECO stage routes every net again,
+- In the recovery stage the timer's worst slack read -1,105.5 ps at SS
+  after the 50 ps retry, while no path that it reports was below +15.1 ps
+  in that state. The endpoint behind the figure was not found, and the slew
+  step and the guard put 27 cells back to LVT on it (`runs/release_1_1.rst`). The ECO stage routes every net again,
   42 minutes for 2 hold buffers, because the router began with about a
   million markers when old wires stood beside fresh guides.
 - The SPEF files of the ECO and finish stages and the SPEF views carry the
