@@ -256,9 +256,9 @@ No path that the timer reports is below +15.1 ps in that state (worst three
 of each group: ``path delay`` +591.8 ps, ``clk`` +15.1, +15.6 and +15.8 ps,
 ``ring_clk`` +1,777.1 ps), while its worst-slack figure reads -1,105.5 ps.
 The figure therefore belongs to no reported path, and which endpoint or
-check it comes from was not found. The stage's later steps act on it: the
-slew step and the guard put 27 cells back to LVT that the reported paths
-did not need. Sign-off timed the result at +15.1 ps. The stage's own leakage figure (233.2 uW) leaves out the
+check it comes from was not found. The guard acts on it, and put 6 cells
+back to LVT that no reported path needed (the slew step's 21 drivers went
+back for their loads' slew). Sign-off timed the result at +15.1 ps. The stage's own leakage figure (233.2 uW) leaves out the
 clock network's 1,184 cells, which ``make power-report`` counts (266.0 uW).
 
 Own checks

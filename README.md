@@ -217,8 +217,8 @@ Open:
   With the top's 5% the pessimism is gone.
 - In the recovery stage the timer's worst slack read -1,105.5 ps at SS
   after the 50 ps retry, while no path that it reports was below +15.1 ps
-  in that state. The endpoint behind the figure was not found, and the slew
-  step and the guard put 27 cells back to LVT on it (`runs/release_1_1.rst`). The ECO stage routes every net again,
+  in that state. The endpoint behind the figure was not found, and the
+  guard put 6 cells back to LVT on it (`runs/release_1_1.rst`). The ECO stage routes every net again,
   42 minutes for 2 hold buffers, because the router began with about a
   million markers when old wires stood beside fresh guides.
 - The SPEF files of the ECO and finish stages and the SPEF views carry the
