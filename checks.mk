@@ -14,6 +14,7 @@ CHECK_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 CHECK_OPENROAD = TMPDIR=/tmp THREADS=$(CHECK_THREADS) timeout 1h openroad -no_splash -exit
 
 .PHONY: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
+  scan-en-check scan-en-check-fault \
   clock-report clock-report-fault sparse-rate sparse-rate-control own-checks
 
 # Scan shift through every chain, then with one chain cut, and with one chain's inversion stated
@@ -65,6 +66,25 @@ stage-slack-fault: $(BUILD)/place/aqp.odb
 	  > $(CHECK_DIR)/stage_slack_fault/stage_slack.log 2>&1
 	grep -q "^FAIL  stage E16 has no endpoint" $(CHECK_DIR)/stage_slack_fault/stage_slack.log
 
+# Setup of scan_en to every scan flop under the flow's test-mode bounds, from the routed block,
+# and the same check on a copy of the constraints that leaves chain 15's scan_en paths unbounded
+scan-en-check: $(FINAL_ODB)
+	mkdir -p $(REPORT_DIR)
+	INPUT_ODB=$(FINAL_ODB) SPEF=$(BUILD)/final/aqp.spef CHECK_SDC=constraints/aqp_func.sdc REPORT_DIR=$(REPORT_DIR) \
+	  $(CHECK_OPENROAD) flow/scan_en_check.tcl 2>&1 | tee $(REPORT_DIR)/scan_en_check.log
+	grep -q "^PASS  every SE pin" $(REPORT_DIR)/scan_en_check.log
+
+scan-en-check-fault: $(FINAL_ODB)
+	rm -rf $(CHECK_DIR)/scan_en_fault
+	mkdir -p $(CHECK_DIR)/scan_en_fault/constraints
+	cp constraints/*.sdc $(CHECK_DIR)/scan_en_fault/constraints/
+	sed -i 's/^  set_max_delay .* -from \[get_ports scan_en\] -to \[get_clocks ring_clk\]$$/  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]/' \
+	  $(CHECK_DIR)/scan_en_fault/constraints/aqp_func.sdc
+	! diff -q constraints/aqp_func.sdc $(CHECK_DIR)/scan_en_fault/constraints/aqp_func.sdc > /dev/null
+	! INPUT_ODB=$(FINAL_ODB) SPEF=$(BUILD)/final/aqp.spef CHECK_SDC=$(CHECK_DIR)/scan_en_fault/constraints/aqp_func.sdc \
+	  REPORT_DIR=$(CHECK_DIR)/scan_en_fault $(CHECK_OPENROAD) flow/scan_en_check.tcl > $(CHECK_DIR)/scan_en_fault/check.log 2>&1
+	grep -q "^FAIL  [0-9]* of [0-9]* SE pins on ring_clk end no timed path from scan_en" $(CHECK_DIR)/scan_en_fault/check.log
+
 # Utilisation and clock trees, and the placed database seen to fail for want of a tree
 clock-report: $(CLOCK_ODB)
 	mkdir -p $(REPORT_DIR)
@@ -115,6 +135,7 @@ sparse-rate-control:
 
 # The trial top comes last: its fault case reads the trial's own flat timing. Run without -j.
 own-checks: scan-shift scan-shift-fault check-cells check-cells-fault stage-slack stage-slack-fault \
+  scan-en-check scan-en-check-fault \
   clock-report clock-report-fault sparse-rate sparse-rate-control clock-gate-idle clock-gate-idle-fault \
   bench-fault readback readback-fault top-spef top-spef-fault compare-builds-fault top-trial top-trial-fault \
   power-report power-report-fault

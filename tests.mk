@@ -4,6 +4,7 @@ CHECK_DIR ?= build/checks
 OPENROAD_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 
 .PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault \
+  crossing-proof crossing-proof-fault \
   mutant-proof mutant-proof-fault ci signoff \
   clock-gate-idle clock-gate-idle-fault bench-fault
 
@@ -97,7 +98,36 @@ mutant-proof-fault:
 	sby -f -d $(CHECK_DIR)/mutant_proof/reserved1 tests/mutant_proof/mutant_proof.sby reserved1
 	sby -f -d $(CHECK_DIR)/mutant_proof/alone tests/mutant_proof/mutant_proof.sby alone
 
-CI_STEPS = model-test function-signoff bench-fault mutant-proof mutant-proof-fault place early-signoff targets targets-fault four-state four-state-fault
+# Status and configuration crossings of the ring and clk sides under every order of clock edges,
+# resets of either domain and late synchroniser resolution: the proof, the reachability of loads
+# after each kind of reset, and two copies of the RTL that the proof must refute. One clears the
+# status request with a reset of clk, as a design that withdraws a request would. The other lets
+# the ring answer one edge after its reset, before its synchroniser holds a fresh request.
+crossing-proof:
+	mkdir -p $(CHECK_DIR)/crossing_proof
+	sby -f -d $(CHECK_DIR)/crossing_proof/prove tests/formal/status_crossing.sby prove
+	sby -f -d $(CHECK_DIR)/crossing_proof/cover tests/formal/status_crossing.sby cover
+
+CROSSING_FAULT = $(CHECK_DIR)/crossing_fault
+
+crossing-proof-fault:
+	rm -rf $(CROSSING_FAULT)
+	for fault in withdraw early_answer; do \
+	  mkdir -p $(CROSSING_FAULT)/$$fault/tests $(CROSSING_FAULT)/$$fault/tb || exit 1; \
+	  cp -r rtl $(CROSSING_FAULT)/$$fault/ && cp -r tests/formal $(CROSSING_FAULT)/$$fault/tests/ || exit 1; \
+	  cp tb/icg_cell.sv $(CROSSING_FAULT)/$$fault/tb/ || exit 1; \
+	done
+	sed -i 's/^        if (~request_hold) begin$$/        if (reset) begin\n            status_request <= 1'"'"'b0;\n        end else if (~request_hold) begin/' \
+	  $(CROSSING_FAULT)/withdraw/rtl/aqp_config.sv
+	sed -i 's/^    assign acknowledge_hold = ring_reset | (|ring_reset_history);$$/    assign acknowledge_hold = ring_reset | ring_reset_history[0];/' \
+	  $(CROSSING_FAULT)/early_answer/rtl/aqp_ring.sv
+	for fault in withdraw early_answer; do \
+	  ! diff -q -r rtl $(CROSSING_FAULT)/$$fault/rtl > /dev/null || exit 1; \
+	  ! (cd $(CROSSING_FAULT)/$$fault && sby -f -d run tests/formal/status_crossing.sby prove) > $(CROSSING_FAULT)/$$fault.log 2>&1 || exit 1; \
+	  grep -q "DONE (FAIL, rc=2)" $(CROSSING_FAULT)/$$fault.log || exit 1; \
+	done
+
+CI_STEPS = model-test function-signoff bench-fault mutant-proof mutant-proof-fault crossing-proof crossing-proof-fault place early-signoff targets targets-fault four-state four-state-fault
 
 # Make stops at the first step that fails, so reaching the summary means every step passed.
 ci: $(CI_STEPS)

@@ -18,9 +18,10 @@ if {[info exists ::flow_scan_en_free]} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   # Hold of scan_en paths stays at the launch edge, as in shift mode.
   set_multicycle_path -hold 10 -from [get_ports scan_en]
-  # The clk to ring_clk bound outranks the multicycle for the ring flops and counts from the
-  # reference register's clock, so scan_en's setup to ring_clk is left to shift mode.
-  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+  # scan_en is launched against clk, so its paths to chain 15 on ring_clk would fall under the
+  # one-period crossing bound. They get the same 11 core cycles as a bound of their own, which
+  # outranks the crossing bound.
+  set_max_delay [expr {11 * 841.7}] -from [get_ports scan_en] -to [get_clocks ring_clk]
 } else {
   # Functional mode never shifts, so scan_en is held low.
   set_case_analysis 0 [get_ports scan_en]

@@ -141,21 +141,31 @@ module aqp_config (
         end
     end
 
-    // Snapshot for the ring
-    logic snapshot_free;
-
-    assign snapshot_free = acknowledge_sync == status_request;
+    // Snapshot for the ring. The request follows the inverted acknowledge,
+    // so it flips once the ring has answered, and a snapshot is loaded with
+    // each flip. A reset of clk leaves the pair alone, because the ring may
+    // still act on a request and sample the snapshot. A ring reset clears the
+    // acknowledge, so the request is held while the ring is seen in reset and
+    // for two cycles after, until the cleared acknowledge has come through.
+    logic [1:0] ring_reset_seen;
+    logic       request_hold;
+    logic       snapshot_load;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
-            status_request <= 1'b0;
-        end else if (snapshot_free) begin
-            status_request <= ~status_request;
+        ring_reset_seen <= {ring_reset_seen[0], ring_in_reset};
+    end
+
+    assign request_hold = ring_in_reset | (|ring_reset_seen);
+    assign snapshot_load = ~request_hold & (acknowledge_sync == status_request);
+
+    always_ff @(posedge clk) begin
+        if (~request_hold) begin
+            status_request <= ~acknowledge_sync;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (~reset & snapshot_free) begin
+        if (snapshot_load) begin
             status_dropped <= dropped_records;
         end
     end

@@ -35,6 +35,19 @@ module aqp_ring #(
 
     localparam logic [2:0] NODE_ADDRESS = 3'(NODE);
 
+    // Reset stages. The registers, the write toggle and the acknowledge, which
+    // the clk side reads, are cleared from the second edge of a reset, so that
+    // the reset state that the clk side follows is ahead of them. A reset that
+    // the synchroniser shortens to one edge clears them at that edge.
+    logic [5:0] ring_reset_history;
+    logic       ring_clear;
+
+    always_ff @(posedge ring_clk) begin
+        ring_reset_history <= {ring_reset_history[4:0], ring_reset};
+    end
+
+    assign ring_clear = ring_reset & (ring_reset_history[0] | ~ring_reset_early);
+
     // Run position and arming after reset. The node also arms on a low strobe
     // while in reset, so that a command whose byte 0 arrives in the first cycle
     // after reset is acted on. A high strobe then may be the tail of a run cut
@@ -80,17 +93,19 @@ module aqp_ring #(
         end
     end
 
-    // Register write when a run of exactly three bytes ends
+    // Register write when a run of exactly three bytes ends. None is applied
+    // once the reset has reached the handshake stage, so that held data stays
+    // still for three edges after the last write, across a reset too.
     logic        write_now;
     logic [15:0] write_data;
     logic [3:0]  address;
 
     assign address = command[3:0];
     assign write_data = {data_high, data_low};
-    assign write_now = armed & ~ring_in_strobe & (run_length == 3'd3) & command[7] & (command[6:4] == NODE_ADDRESS) & (address <= 4'd9);
+    assign write_now = armed & ~ring_reset_early & ~ring_in_strobe & (run_length == 3'd3) & command[7] & (command[6:4] == NODE_ADDRESS) & (address <= 4'd9);
 
     always_ff @(posedge ring_clk) begin
-        if (ring_reset) begin
+        if (ring_clear) begin
             base_qp <= 6'd32;
             tree_strength <= 8'd128;
             activity_strength <= 8'd64;
@@ -129,12 +144,38 @@ module aqp_ring #(
         .q   (request_sync)
     );
 
+    // The acknowledge is cleared with the registers. Requests are answered
+    // again only six edges after the reset, once the synchroniser holds the
+    // request that the clk side left when it stopped. The first snapshot
+    // answered is dropped, because after power-up it may hold a value that
+    // the counter never had.
+    logic acknowledge_hold;
+    logic snapshot_armed;
+    logic snapshot_answer;
+
+    assign acknowledge_hold = ring_reset | (|ring_reset_history);
+    assign snapshot_answer = ~acknowledge_hold & (request_sync != status_acknowledge);
+
+    always_ff @(posedge ring_clk) begin
+        if (ring_clear) begin
+            status_acknowledge <= 1'b0;
+        end else if (~acknowledge_hold) begin
+            status_acknowledge <= request_sync;
+        end
+    end
+
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
-            status_acknowledge <= 1'b0;
+            snapshot_armed <= 1'b0;
+        end else if (snapshot_answer) begin
+            snapshot_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        if (ring_reset) begin
             dropped_records <= 16'd0;
-        end else if (request_sync != status_acknowledge) begin
-            status_acknowledge <= request_sync;
+        end else if (snapshot_answer & snapshot_armed) begin
             dropped_records <= status_dropped;
         end
     end
