@@ -6,7 +6,7 @@ OPENROAD_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 .PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault \
   crossing-proof crossing-proof-fault \
   mutant-proof mutant-proof-fault ci signoff \
-  clock-gate-idle clock-gate-idle-fault bench-fault
+  clock-gate-idle clock-gate-idle-fault status-reset status-reset-fault bench-fault
 
 # Model and its cases
 model-test:
@@ -56,6 +56,25 @@ clock-gate-idle-fault:
 	  ! RTL_DIR=$$folder/rtl $(CLOCK_PROBES) flow/bench_run.sh $$folder/run +test=small || exit 1; \
 	  grep -q "^ERROR .*lane 0: clock_bank_$$gate rose" $$folder/run/run.log || exit 1; \
 	done
+
+# Status snapshot held still at every load of the ring's copy, across short clk resets placed
+# after each change of the status request. The probes look into u_config and u_ring.
+STATUS_PROBES = BENCH_DEFINES=+define+AQP_STATUS_PROBES
+
+status-reset:
+	$(STATUS_PROBES) flow/bench_run.sh $(CHECK_DIR)/status_reset +test=status_reset
+	grep "^status snapshot loads checked" $(CHECK_DIR)/status_reset/run.log
+
+# The same on a copy of the RTL in which a clk reset clears the status request again
+STATUS_FAULT = $(CHECK_DIR)/status_reset_fault
+
+status-reset-fault:
+	rm -rf $(STATUS_FAULT) && mkdir -p $(STATUS_FAULT) && cp -r rtl $(STATUS_FAULT)/
+	sed -i 's/^        if (~request_hold) begin$$/        if (reset) begin\n            status_request <= 1'"'"'b0;\n        end else if (~request_hold) begin/' \
+	  $(STATUS_FAULT)/rtl/aqp_config.sv
+	! diff -q -r rtl $(STATUS_FAULT)/rtl > /dev/null
+	! RTL_DIR=$(STATUS_FAULT)/rtl $(STATUS_PROBES) flow/bench_run.sh $(STATUS_FAULT)/run +test=status_reset
+	grep -m 4 "^ERROR .*ring loaded status snapshot [0-9]* at .* but status_dropped went from" $(STATUS_FAULT)/run/run.log
 
 # The bench's macro access, sweep and window checks, each on a copy of the RTL with one fault:
 # bank 3 of every lane enabled in every read slot, admission that does not wait for the sweep,
@@ -127,7 +146,7 @@ crossing-proof-fault:
 	  grep -q "DONE (FAIL, rc=2)" $(CROSSING_FAULT)/$$fault.log || exit 1; \
 	done
 
-CI_STEPS = model-test function-signoff bench-fault mutant-proof mutant-proof-fault crossing-proof crossing-proof-fault place early-signoff targets targets-fault four-state four-state-fault
+CI_STEPS = model-test function-signoff bench-fault status-reset status-reset-fault mutant-proof mutant-proof-fault crossing-proof crossing-proof-fault place early-signoff targets targets-fault four-state four-state-fault
 
 # Make stops at the first step that fails, so reaching the summary means every step passed.
 ci: $(CI_STEPS)

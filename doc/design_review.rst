@@ -375,3 +375,82 @@ its rates are slightly low where the port stalls.
 The testbench on the RTL of commit 7f51788 measured 96.19% and 95.47% on
 ``workload``, 96.07% and 96.06% on ``unipred`` and 95.41% and 95.52% on
 ``sparse``.
+
+Crossings across resets
+-----------------------
+
+After release 1.1 a reset of ``clk`` alone was found to let the ring sample a
+snapshot as it changed. We then wrote a formal model of both crossings
+(``make crossing-proof``), with free clocks, resets of either domain and
+synchronisers that may resolve a cycle late, and used its counterexamples to
+find the rest, and a bench test that places short ``clk`` resets against the
+status request (``make status-reset``).
+The rows below give each fault, and the specification carries each fix. The
+proof checks that every ring load takes a snapshot that has not changed since
+the ring's previous edge, and that every load of the configuration that a
+write toggle starts takes held data that has not changed since the ``clk``
+side's previous edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 27 7 28 22
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - C1
+     - A reset of ``clk`` withdrew a status request
+     - ``rst_n`` low for about eight core cycles just after a request was
+       raised. The ring's synchroniser still held the request, the first
+       ``clk`` edge out of reset loaded a new snapshot (98 to 0) and raised
+       the request again, and the ring loaded its copy from it 1.8 ns later.
+       The withdrawn request also left extra transitions in the request and
+       acknowledge loop, after which the ring loaded at every edge until the
+       next reset. On release 1.1's RTL ``+test=status_reset`` saw 121 of
+       551 loads take a changing snapshot.
+     - serious
+     - The request follows the inverted acknowledge, and no reset of
+       ``clk`` touches it.
+     - ``make status-reset`` (64 pulses of 6 to 12 cycles, 0 to 15 cycles
+       after a change of the request, 504 loads checked, none changing) and
+       ``make crossing-proof``. The fault case of each is a copy whose ``clk``
+       reset clears the request again: 128 bench errors, and a refuted
+       proof.
+   * - C2
+     - A ring reset cleared the acknowledge that the ``clk`` side acts on
+     - In counterexamples of the proof the acknowledge changed before the
+       ``clk`` side saw the ring in reset, or the ring answered a request
+       that its synchroniser had taken before the reset, so the ``clk`` side
+       loaded a new snapshot while the ring sampled one.
+     - serious
+     - The acknowledge clears one edge after the ring's reset state. The
+       ``clk`` side holds its request while it sees the ring in reset and
+       two cycles after. The ring answers again six edges after its reset
+       and drops the first snapshot it answers.
+     - ``make crossing-proof``, and its fault case, a copy that answers two
+       edges after the reset
+   * - C3
+     - A ring reset changed held configuration that the ``clk`` side was
+       still loading
+     - A write applied at edge 3 of a ring reset flipped the toggle at the
+       edge at which the reset state rose, and the registers took their
+       reset values one ring edge later, while the ``clk`` side loaded them
+       for the write. Release 1.1's register and toggle logic, put into the
+       proof with today's status logic, fails it at three ``clk`` edges a
+       ring cycle.
+     - serious
+     - No write is applied from edge 3, and the registers and the toggle
+       take their reset values one edge after the reset state.
+     - ``make crossing-proof``
+   * - C4
+     - ``scan_en`` to the scan flops on ``ring_clk`` had no bound
+     - The flow cut those paths with a setup false path, and both sign-off
+       modes hold ``scan_en`` constant, so the 9.3 ns given to the tester
+       held for the ``clk`` chains only.
+     - minor
+     - The flow bounds them by ``set_max_delay`` of 11 core cycles and
+       repairs them.
+     - ``make scan-en-check``, and its fault case with the false path

@@ -1035,6 +1035,86 @@ module aqp_tb;
   endfunction
 `endif
 
+`ifdef AQP_STATUS_PROBES
+  // Status snapshot seen by the ring. At every ring_clk edge that changes the
+  // ring's copy, status_dropped must have stood still since the edge before.
+  // A load of the value already held changes nothing and is not seen. These
+  // probes look into u_config and u_ring, so only an RTL build has them.
+  localparam int SNAPSHOT_LOADS_MIN = 200;
+  localparam real RESET_NEIGHBOURHOOD_NS = 20.0;
+
+  typedef struct {
+    realtime at;
+    bit [15:0] old_value;
+    bit [15:0] new_value;
+  } snapshot_change_t;
+
+  snapshot_change_t snapshot_changes [$];
+  bit [15:0] snapshot_value = '0;
+  realtime ring_edge_at = 0.0;
+  realtime ring_edge_before = 0.0;
+  realtime core_reset_end = -1.0e6;
+  bit [15:0] ring_copy = '0;
+  bit ring_copy_in_reset = 1'b1;
+  int snapshot_loads = 0;
+  int snapshot_loads_near_reset = 0;
+  int snapshot_errors = 0;
+
+  always @(dut.u_config.status_dropped) begin : snapshot_monitor
+    snapshot_change_t change;
+    change.at = $realtime;
+    change.old_value = snapshot_value;
+    change.new_value = dut.u_config.status_dropped;
+    snapshot_value = dut.u_config.status_dropped;
+    snapshot_changes.push_back(change);
+  end
+
+  always @(negedge dut.u_config.reset) begin
+    core_reset_end = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge_before = ring_edge_at;
+    ring_edge_at = $realtime;
+  end
+
+  // The copy and ring_reset change only at rising edges of ring_clk, so two
+  // falling edges give their values before and after the rising edge between.
+  always @(negedge ring_clk) begin : snapshot_check
+    bit [15:0] copy;
+    copy = dut.u_ring.dropped_records;
+    if (!ring_copy_in_reset && copy != ring_copy) begin
+      snapshot_loads++;
+      if (ring_edge_at - core_reset_end <= RESET_NEIGHBOURHOOD_NS) begin
+        snapshot_loads_near_reset++;
+      end
+      foreach (snapshot_changes[index]) begin
+        if (snapshot_changes[index].at > ring_edge_before && snapshot_changes[index].at <= ring_edge_at) begin
+          snapshot_errors++;
+          fail($sformatf("ring loaded status snapshot %0d at %0.3f ns, but status_dropped went from %0d to %0d at %0.3f ns, after the ring_clk edge at %0.3f ns",
+                         copy, ring_edge_at, snapshot_changes[index].old_value, snapshot_changes[index].new_value,
+                         snapshot_changes[index].at, ring_edge_before));
+          break;
+        end
+      end
+    end
+    while (snapshot_changes.size() != 0 && snapshot_changes[0].at <= ring_edge_at) begin
+      void'(snapshot_changes.pop_front());
+    end
+    ring_copy = copy;
+    ring_copy_in_reset = dut.u_ring.ring_reset;
+  end
+
+  function automatic void check_snapshot_loads();
+    $display("status snapshot loads checked: %0d, %0d of them within %0.0f ns after a clk reset, %0d loaded a changing snapshot",
+             snapshot_loads, snapshot_loads_near_reset, RESET_NEIGHBOURHOOD_NS, snapshot_errors);
+    if (snapshot_loads < SNAPSHOT_LOADS_MIN) begin
+      fail($sformatf("only %0d status snapshot loads seen, fewer than the %0d needed to judge the crossing",
+                     snapshot_loads, SNAPSHOT_LOADS_MIN));
+    end
+  endfunction
+`endif
+
   // Prop port stalled for a window case. The port stops once neither lane
   // has a pass in flight and opens again when the stream has stood still for
   // WINDOW_HOLD cycles. The lane then holds with its oldest undrained words
@@ -2118,6 +2198,81 @@ module aqp_tb;
     run_stimulus(1'b0);
   endtask
 
+`ifdef AQP_STATUS_PROBES
+  // Short core resets against the status request, with the counter moving.
+  // Both lanes are disabled, so every record is dropped and counted, and the
+  // banks see only their sweeps. Each pulse starts a chosen number of cycles
+  // after status_request changes, and stepping that delay and the pulse length
+  // moves the clk side's first snapshot out of reset across the ring's loads.
+  bit status_traffic = 1'b0;
+
+  task automatic status_traffic_loop();
+    logic [175:0] beat;
+    driver_busy = 1'b1;
+    while (status_traffic) begin
+      beat = random_beat();
+      beat[87:82] = 6'b000001;
+      beat[175:170] = 6'b000010;
+      offer_beat(beat);
+    end
+    driver_busy = 1'b0;
+  endtask
+
+  task automatic wait_status_recovery(input int cycles);
+    while (beats_accepted == beats_at_release) begin
+      @(negedge clk);
+    end
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic run_status_reset();
+    int lengths [4] = '{8, 6, 10, 12};
+    int delays;
+    int pulse;
+    longint changed_at;
+    delays = 16;
+    watchdog_cycles = 4 * delays * 1000 + 20000;
+    initial_reset();
+    push_ring(RING_WRITE, {4'h8, 4'd9, 16'd0});
+    wait_ring_idle();
+    repeat (64) @(negedge clk);
+    status_traffic = 1'b1;
+    fork
+      status_traffic_loop();
+    join_none
+
+    pulse = 0;
+    foreach (lengths[choice]) begin
+      for (int delay = 0; delay < delays; delay++) begin
+        wait_status_recovery(100);
+
+        @(dut.u_config.status_request);
+        changed_at = aqp_bench_pkg::cycle;
+        @(negedge clk);
+        repeat (delay) @(negedge clk);
+        rst_n = 1'b0;
+        lanes_in_reset();
+        $display("status reset %0d: rst_n low at cycle %0d for %0d cycles, %0d after status_request changed in cycle %0d",
+                 pulse, aqp_bench_pkg::cycle, lengths[choice], delay, changed_at);
+        repeat (lengths[choice]) @(negedge clk);
+
+        // The counter restarts, and no beat passes until the sweep is done.
+        rst_n = 1'b1;
+        dropped_by_bench = 0;
+        sweep_check_due = 1'b1;
+        watch_sweep();
+        pulse++;
+      end
+    end
+
+    wait_status_recovery(200);
+    status_traffic = 1'b0;
+    while (driver_busy) begin
+      @(negedge clk);
+    end
+  endtask
+`endif
+
   // A lane record at (0, 0) whose vertical vector lies beyond the old clamp
   // of -192 to +192, so that all its parts fall outside a frame one row high
   function automatic bit [87:0] outside_record(int dest, bit last);
@@ -2196,6 +2351,7 @@ module aqp_tb;
 
   // End of run
   task automatic finish_run();
+    int dropped_expected;
     while (driver_busy) begin
       @(negedge clk);
     end
@@ -2217,13 +2373,16 @@ module aqp_tb;
         fail($sformatf("no reply to the read of register %0d", address));
       end
     end
-    if (replies[12] != int'(status_expected[1])) begin
-      fail($sformatf("dropped_records reads %0d, expected %0d", replies[12], status_expected[1]));
+    // The status test has no case file, and its counter restarts with every
+    // reset, so it expects the records that the bench dropped since the last.
+    dropped_expected = (test_name == "status_reset") ? dropped_by_bench : int'(status_expected[1]);
+    if (replies[12] != dropped_expected) begin
+      fail($sformatf("dropped_records reads %0d, expected %0d", replies[12], dropped_expected));
     end
     if (replies[13] != 0) begin
       fail($sformatf("address 13 reads %0d, expected 0", replies[13]));
     end
-    if (dropped_by_bench != int'(status_expected[1])) begin
+    if (test_name != "status_reset" && dropped_by_bench != int'(status_expected[1])) begin
       fail($sformatf("the bench dropped %0d records where %s counts %0d", dropped_by_bench, case_name, status_expected[1]));
     end
 
@@ -2246,6 +2405,9 @@ module aqp_tb;
     end
 `ifdef AQP_CLOCK_PROBES
     check_quiet_clocks();
+`endif
+`ifdef AQP_STATUS_PROBES
+    check_snapshot_loads();
 `endif
 
     if (error_count == 0) begin
@@ -2286,6 +2448,9 @@ module aqp_tb;
 
     case (test_name)
       "core_reset": run_core_reset();
+`ifdef AQP_STATUS_PROBES
+      "status_reset": run_status_reset();
+`endif
       "workload", "unipred", "backpressure", "ring_reset", "ring_config", "edges", "mapper", "multiref", "forwarding", "small", "sparse": begin
         load_case(test_name);
         watchdog_cycles = 4 * case_cycles() + 20000;
