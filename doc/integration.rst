@@ -136,39 +136,47 @@ how many lanes were built. It then writes every register before the first
 record is sent. During operation it writes ``frame_mean`` (and ``base_qp`` when
 rate control changes it) for each mapper frame.
 
-Every write loads the whole register file into the core, and each unit takes
-the values at its next frame or pass start. A write must therefore land well
-before the start it is meant for. The command's last byte must reach the
-block at least 600 core cycles (about 0.5 us) before the first record of that
-frame or pass. The crossing itself takes only a few ring cycles. A set of
+Every applied write loads the whole register file into the core, and each
+unit takes the values at its next frame or pass start. A write to a read-only
+or unused address, or to another node, is not applied and loads nothing. A
+write must therefore land well before the start it is meant for. The
+command's last byte must reach the block at least 600 core cycles (about
+0.5 us) before the first record of that frame or pass. The crossing itself takes at most four core cycles. A set of
 writes meant for one frame must all land before that frame starts, since a
 unit that starts in between takes a partial set. ``frame_width`` and
 ``frame_height`` serve the lanes and the mapper alike, so a size change applies
 to each unit's next start and must be timed for both.
 
-``lane_enable`` acts on the record router as soon as it is loaded. It should
-change only between passes, and the DMA must then send no records to the
-disabled lane, because they are dropped and counted.
+``lane_enable`` acts on the record router as soon as it is loaded. A lane may
+be disabled once the last record of its pass has been accepted, and it still
+drains that pass. It may be enabled again only after that pass's
+``prop_last``. The DMA must send no records to a disabled lane, because they
+are dropped and counted.
 
 Reset sequencing
 ----------------
 
 Both clocks must run while their resets are asserted, and each reset must be
 held low across at least two rising edges of its clock. At power-up both resets
-are asserted together, and the configuration is written after they end.
+are asserted together, and the configuration is written after they end. While
+``ring_rst_n`` is low, for six ``ring_clk`` cycles after it rises and while a
+command is on the ring, ``clk`` must run at least three times as fast as
+``ring_clk`` (specification, Clocks and crossings). At the rated 1.188 GHz and
+200 MHz the ratio is 5.9.
 
 After ``rst_n`` alone, records, drained words and QPs in flight are lost. The
 DMA discards the partial output of the passes and the mapper frame that were
 running and restarts them from their first records. It may offer beats at
 once, and ``stat_ready`` rises after the banks have been swept. The ring keeps
 its registers and the core reloads them, so nothing needs to be written again.
-The status counters start again from zero.
+The status counter starts again from zero.
 
 After ``ring_rst_n`` alone, the core keeps running on its old configuration,
 but the ring registers are back at their reset values, and the next write
 loads all of them into the core. The ring controller must therefore write
 every register again, and finish before the next frame or pass start of any
-unit.
+unit. The counter reads as zero until the second snapshot after the reset
+arrives.
 
 Scan
 ----
@@ -182,9 +190,13 @@ inverted output, so each chain inverts its data an odd or even number of
 times, and the flow records which for the test program.
 
 Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en``
-is not timed there. The flow gives its paths 11 core cycles for setup, so the
-tester must keep ``scan_en`` steady for at least 11 core cycles (9.3 ns) before
-the capture edge and after the last shift edge.
+is not timed there. The flow gives its paths to the scan flops of both clocks
+11 core cycles for setup (a multicycle path to the ``clk`` chains, and
+``set_max_delay`` of 9,258.7 ps to chain 15 on ``ring_clk``), repairs them, and
+``make scan-en-check`` reports every SE pin of both clocks timed with setup met
+on the routed block. The tester must therefore keep ``scan_en`` steady for at
+least 11 core cycles (9.3 ns) before the capture edge and after the last shift
+edge.
 
 Hand-off views
 --------------

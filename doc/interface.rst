@@ -215,9 +215,10 @@ likes, and ``stat_data`` is sampled only at the transfer edge.
 The block raises ``prop_valid`` or ``qp_valid`` when it has a beat, and then
 holds valid high and the beat unchanged until the beat is taken. ``prop_ready``
 and ``qp_ready`` may be driven from anything, including the valid, and may stay
-low for as long as the receiver needs. A stalled output fills its FIFO, then
-draining or the mapper stops, and ``stat_ready`` stays low until there is room
-again. A record that has been admitted is never stalled, and no record or beat
+low for as long as the receiver needs. A stalled ``prop`` port stops a lane's
+draining once its entries are full, and the lane holds ``stat_ready`` low once
+its window check fails. A stalled ``qp`` port holds ``stat_ready`` low once the
+mapper has no room. ``stat_ready`` rises again when there is room. A record that has been admitted is never stalled, and no record or beat
 is lost to back-pressure.
 
 No transfer completes while the logic behind a port is in reset. The edge
@@ -324,13 +325,14 @@ a pass therefore holds
 
 An even stream has ``2S * ceil(H/2)`` beats and an odd stream
 ``2S * floor(H/2)``, which is 16,200 beats in all for a 480 by 270 frame. The
-two streams of a lane interleave in an order that depends on timing, with
-whole words (both beats) kept together. The DMA must therefore count each
+two streams of a lane interleave in an order that depends on timing. The two
+beats of a word are adjacent on the port, with no beat of either lane between
+them. The DMA must therefore count each
 stream on its own, for example with one write address per row parity.
 
 ``prop_last`` is set on the last beat of a lane's pass, after which no beat of
 that pass follows from either stream. The passes of one lane follow one
-another without overlap. ``prop_lane`` names the lane, and beats of the two
+another without overlap. ``prop_lane`` names the lane, and words of the two
 lanes may interleave in any order.
 
 For example, a pass with ``W = 32`` has two column words per row. Its even
@@ -564,15 +566,16 @@ Registers
      - read only
      - lanes built
 
-Unused bits read as zero. Writes to read-only or unused addresses are ignored,
-and reads of unused addresses (10, 11, 13 and 15) return zero. A read returns the
-ring-side register, so reading back a written value does not show whether the
-core has loaded it yet.
+Unused bits read as zero, and reads of unused addresses (10, 11, 13 and 15)
+return zero. A write to a read-only or unused address, or to another node, is
+not applied and loads nothing into the core. A read returns the ring-side
+register, so reading back a written value does not show whether the core has
+loaded it yet.
 
-A write reaches the ``clk`` side a few cycles after it is applied. The lanes
-take ``frame_width`` and ``frame_height`` at the first record of a pass, and the
-mapper takes its registers at the first record of a frame. ``lane_enable`` acts
-on the record router as soon as it is loaded. The two counters are kept on the
+A write reaches the ``clk`` side at most four core cycles after it is applied.
+The lanes take ``frame_width`` and ``frame_height`` at the first record of a
+pass, and the mapper takes its registers at the first record of a frame. ``lane_enable`` acts
+on the record router as soon as it is loaded. The counter is kept on the
 ``clk`` side, cleared only by ``rst_n``, and copied to the ring as snapshots.
 
 Latency and throughput
@@ -646,8 +649,9 @@ pin changes:
      - handshake registers (``stat_ready``, ``prop_valid``, ``qp_valid``,
        ``ring_out_strobe``) are cleared, and a transfer can still complete at
        this edge
-     - handshake registers run again but stay low, the logic takes the reset
-       for the last time
+     - ``stat_ready``, ``prop_valid`` and ``qp_valid`` stay low,
+       ``ring_out_strobe`` forwards the strobe sampled at this edge, and the
+       logic takes the reset for the last time
    * - 4
      - the logic takes the reset, and the domain is in reset from this edge
      - the logic runs, which is the first edge out of reset
@@ -657,7 +661,7 @@ the handshake registers are low from edge 3 until the logic is out of reset,
 no transfer completes at edge 4 or later while the domain is in reset.
 
 A reset of ``clk`` alone clears the lanes, the mapper, the output FIFOs, the
-counters and the configuration copies, sweeps the banks, and reloads the
+counter and the configuration copies, sweeps the banks, and reloads the
 ring's current registers when it ends. ``stat_ready`` stays low until the
 sweep is done, and the ``prop`` and ``qp`` ports start empty. A reset of the
 ring alone returns the ring registers to their reset values and leaves the
@@ -691,21 +695,22 @@ Where requests meet
      - Not possible. ``stat_ready`` stays low until the mapper has room.
    * - ``prop`` beats of the two lanes, and of the two row parities
      - The order between lanes, and between the even and odd streams of one
-       lane, is free. Within one stream it is fixed, and the two beats of a
-       word follow one another.
+       lane, is free. Within one stream it is fixed. The two beats of a word
+       are adjacent on the port, with no beat of either lane between them.
    * - last record of a pass and the next pass on that lane
      - The next pass is accepted only after the old one has been drained, so
        all its beats come first.
    * - ring write against the start of a frame or pass
      - The value takes effect at the unit's next frame or pass start after
        the ``clk`` side has loaded it. A write that lands during a frame
-       affects the next one. Within a few cycles of a start, either value
-       can apply.
+       affects the next one. A write applied fewer than eight core cycles
+       before a start may or may not apply to it.
    * - ring write of ``lane_enable`` against records in flight
      - Beats accepted after the load follow the new value. Which beat is
        first is free.
    * - ring read of a counter against its update
-     - The read returns a snapshot, which may be a few ring cycles old.
+     - The read returns a value that the counter held at most seven ring
+       cycles and four core cycles before byte 0 passed.
    * - ring read after a ring write of the same register
      - Commands act in ring order, so the read returns the written value.
    * - ``rst_n`` against traffic
@@ -717,16 +722,17 @@ Where requests meet
        or by the write's own crossing.
    * - ``ring_rst_n`` against traffic
      - The ``stat``, ``prop`` and ``qp`` ports carry on unchanged, and the
-       core keeps its configuration. The counters read as zero until the
-       next snapshot arrives.
+       core keeps its configuration. The counter reads as zero until the
+       second snapshot after the reset arrives, at most ten ring cycles and
+       ten core cycles after the first edge out of reset.
    * - ``ring_rst_n`` against a command in flight
      - Bytes that arrive while ``ring_out_strobe`` is held are not passed
        on. A write in flight is lost or reset, so its register ends at the
        reset value. Nodes downstream see a shortened run and discard it, and
        a read that the reset cuts returns a run of the wrong length.
    * - ``ring_rst_n`` against a write just applied
-     - A write applied within a few ring cycles before the reset may or may
-       not reach the core.
+     - A write applied up to edge 2 is loaded into the core before it sees
+       the ring in reset. No write is applied from edge 3 on.
    * - both resets together
      - The block starts as after power-up, with the configuration at its
        reset values until it is written again.

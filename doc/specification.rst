@@ -286,7 +286,8 @@ drained, so the banks are all zero when the pass ends.
 
 After reset every bank is swept to zero before the first beat is accepted. The
 sweep writes one word of every bank per cycle, all 256 of them, and the first
-beat can be accepted about 260 cycles after the logic leaves reset.
+beat can be accepted 259 cycles after the first edge out of reset (edge 4
+under Resets).
 
 Admission
 ---------
@@ -376,7 +377,11 @@ The HEVC predicted QP of the group is ``(qA + qB + 1) >> 1``. ``qA`` is the
 final QP of the group to the left and ``qB`` of the group above, where that
 group lies in the same CTU, and otherwise ``qPrev``, the final QP of the
 previous group in decoding order. For the first group of a frame ``qPrev`` is
-``base_qp`` (the slice QP). If ``|cand - pred| <= dead_zone``, then
+``base_qp`` (the slice QP). H.265 (clause 8.6.1) also restarts ``qPrev`` at the
+first quantization group of each slice, of each tile and, with
+``entropy_coding_sync_enabled_flag``, of each CTB row, so the prediction is
+HEVC's for a picture coded as one slice and one tile without wavefront
+parallel processing. If ``|cand - pred| <= dead_zone``, then
 ``cand = pred``. Finally the QP is clipped to the range, as ``min(max(cand, qp_min), qp_max)``,
 so ``qp_min`` must not exceed ``qp_max``. The
 result is the group's final QP.
@@ -485,37 +490,60 @@ passes.
      - ``LANES``
      - read only
 
-Unused bits read as zero. Writes to read-only or unused addresses are ignored,
-and reads of unused addresses return zero.
+Unused bits read as zero. A write to a read-only or unused address, or to
+another node, is not applied and loads nothing into the core. Reads of unused
+addresses return zero.
 
 Clocks and crossings
 --------------------
 
 ``clk`` runs the lanes, the mapper, the input and output stages and the
 configuration copies. ``ring_clk`` runs the ring node and its register file.
-The two are asynchronous.
+The two are asynchronous. Both may run below their rated frequencies, and
+``ring_clk`` may stop between commands. While a command is on the ring, while
+``ring_rst_n`` is low and for six ``ring_clk`` cycles after it rises, ``clk``
+must run at least three times as fast as ``ring_clk``. With ``clk`` stopped,
+two writes would cancel in the toggle and a ring reset could reach the core
+as a write.
 
 Configuration goes from the ring to ``clk`` as held data qualified by a toggle.
 Each applied write flips the toggle, whose ``clk``-side copy passes through an
 ``aqp_sync`` synchroniser. When the synchronised toggle changes, the ``clk``
 side loads every held configuration register. The held data then stays still
-for at least three ring cycles, far longer than the synchroniser takes. The
+for at least three ring cycles, which covers the synchroniser and the load at
+the clock ratio above. This holds across a ring reset too, because no write is
+applied once the reset reaches the ring's handshake stage, and the registers
+and the toggle take their reset values one edge after the ring's reset state,
+which the ``clk`` side follows. The
 loaded values take effect when the unit that uses them next starts a frame or
 pass. Each unit keeps its own copy. The mapper takes the QP settings, the frame
 mean and the frame size at the first record of its frame, and each lane takes
 the frame size at the first record of its pass. The three units usually work
 on different frames, so a write made while the mapper is in the middle of a
 frame reaches a lane that starts a pass meanwhile at once, and the mapper only
-at its next frame. ``lane_enable`` acts on the record router at once, and must be changed only
-while the lane is between passes.
+at its next frame. ``lane_enable`` acts on the record router at once. A lane
+may be disabled once the last record of its pass has been accepted, and it
+still drains that pass. It may be enabled again only after that pass's
+``prop_last``.
 
-Status counters go the other way by a request and acknowledge pair. The
-``clk`` side loads a snapshot of the counters and flips the request; the ring
+The status counter goes the other way by a request and acknowledge pair. The
+``clk`` side loads a snapshot of the counter and flips the request. The ring
 side, once its synchronised request changes, loads the snapshot and returns
 the request as the acknowledge, and the ``clk`` side loads the next snapshot
-when the synchronised acknowledge equals its request.
+when the synchronised acknowledge equals its request. The ring thus loads only
+a snapshot that has stood still since before the request it acts on, and
+neither reset may change a request or an acknowledge that the other side can
+still act on. A reset of ``clk`` leaves the pair running. A ring reset clears
+the acknowledge one edge after the ring's reset state, and the ``clk`` side
+holds its request while it sees the ring in reset and for two cycles after.
+The ring answers again from the sixth edge after its first edge out of reset,
+when its synchroniser holds the request that the ``clk`` side left, and drops
+the first snapshot it answers, which after power-up can hold a value that the counter never had.
 
-Every crossing is bounded by ``set_max_delay`` of one core period.
+Every crossing is bounded by ``set_max_delay`` of one core period. A formal
+proof (``make crossing-proof``) shows both crossings safe under every order of
+the two clocks' edges that the rule above allows, resets of either domain and
+synchronisers that resolve a cycle late.
 
 Resets
 ------
@@ -543,13 +571,16 @@ is sampled at edge 4 is acted on when the strobe was low at edge 3, because
 the node arms itself on a low strobe during reset as well.
 
 A reset of ``clk`` alone clears the lanes, the mapper, the output FIFOs, the
-status counters and the configuration copies, sweeps the banks, and leaves the
+status counter and the configuration copies, sweeps the banks, and leaves the
 ring running. When it ends, the ``clk`` side loads the ring's current register
 values again. Records and QPs in flight are lost, and the DMA must restart its
 passes.
 
 A reset of the ring alone returns the ring registers to their reset values and
-leaves the core running. The ring's reset state crosses to ``clk`` through its
+leaves the core running. The registers, the write toggle and the acknowledge
+take their reset values at edge 5, one edge after the rest of the ring logic
+(at edge 4 if the synchroniser shortens the reset to one edge), and no write
+is applied from edge 3 on. The ring's reset state crosses to ``clk`` through its
 own ``aqp_sync`` ahead of the toggle and held data, and while it is set the
 ``clk`` side ignores the toggle and keeps its copies, so a ring reset never
 reaches the core as a write. The core keeps its configuration until the next

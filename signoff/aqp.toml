@@ -55,11 +55,11 @@ from = ["u_ring.base_qp", "u_ring.tree_strength", "u_ring.activity_strength", "u
 to = ["u_config.base_qp", "u_config.tree_strength", "u_config.activity_strength", "u_config.frame_mean",
       "u_config.dead_zone", "u_config.qp_min", "u_config.qp_max", "u_config.frame_width",
       "u_config.frame_height", "u_config.lane_enable"]
-reason = "the ring registers hold still for at least three ring cycles after a write, and the clk side loads them only when the synchronised write toggle changes"
+reason = "the ring registers hold still for at least three ring cycles after a write, across a ring reset too, since no write is applied once the reset reaches the handshake stage and the registers clear one edge after the reset state that the clk side follows; the clk side loads them only when the synchronised write toggle changes (proved by make crossing-proof)"
 
 # Status snapshot to the ring
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.status_dropped"]
 to = ["u_ring.dropped_records"]
-reason = "the clk side holds each snapshot until the synchronised acknowledge returns, and the ring side loads it only when the synchronised request changes"
+reason = "the clk side loads a snapshot only as it flips its request and holds it until the synchronised acknowledge returns, and the ring side loads it only when the synchronised request changes; no reset of clk touches the pair, a ring reset clears the acknowledge while the clk side holds its request, and the ring answers again only once its synchroniser holds that request (proved by make crossing-proof)"
