@@ -40,7 +40,7 @@ foreach clock {clk ring_clk} {
     -group_path_count [llength $se_pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
   set worst ""
   foreach path $paths {
-    set slack [expr {[get_property $path slack] * 1e12}]
+    set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }

@@ -225,3 +225,12 @@ utilisation of cells and SRAMs.
      - not run
      - 36,448 um2; 14.72 mW outside the SRAMs at TT
      - ``downsize_trial.rst``
+   * - release 1.2 run, build of ``5eeebd2`` (crossings across resets, ``scan_en`` bound)
+     - GDS and views; sign-off with ``--record`` and with ``--release`` (SIGNOFF PASS), the own checks with the trial top
+     - +15.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 36,448 um2, 61.5% routed
+     - ``release_1_2.rst``

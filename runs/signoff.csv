@@ -2,17 +2,17 @@ name,figure,value
 aqp,bench_lane_rate_pct,95.47
 aqp,bench_latency_max_cycles,17
 aqp,bench_latency_min_cycles,17
-aqp,cell_area_um2,10933.4
+aqp,cell_area_um2,10971.3
 aqp,core_area_um2,36447.7
 aqp,die_area_um2,38220.6
 aqp,excepted_endpoints,364
 aqp,exceptions,10
-aqp,hold_slack_ns,0.005909
+aqp,hold_slack_ns,0.004781
 aqp,latency_spread_cycles,0
 aqp,max_delays_ns,0.8417
 aqp,period_ns,0.8417
-aqp,power_mw,73.6323
-aqp,setup_slack_ns,0.0151
-aqp,synth_cells,71745
-aqp,timed_endpoints,52460
-aqp,wire_length_um,495935
+aqp,power_mw,73.776
+aqp,setup_slack_ns,0.015089
+aqp,synth_cells,71816
+aqp,timed_endpoints,52520
+aqp,wire_length_um,497946

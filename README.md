@@ -9,96 +9,97 @@ map for rate control. It is one flat ASAP7 block, `aqp`, at 1.188 GHz (SS,
 buffers, so the whole 9-bit vertical vector is handled, and finished words are
 drained one at a time in two streams, one for each row parity.
 
-![routed block](runs/release_1_1.png)
+![routed block](runs/release_1_2.png)
 
-The picture is the finished block of release 1.1 (`runs/release_1_1.rst`).
+The picture is the finished block of release 1.2 (`runs/release_1_2.rst`).
 The eight SRAMs stand along the north edge, lane 0 (blue) in the west and
 lane 1 (green) in the east, with the `prop` output entries (magenta) in the
 middle and the mapper (purple), the input stage (orange) and the ring and
 configuration (cyan) along the south edge.
 
-**Status: release 1.1 is signed off.** Release 1.1 takes back power and area
-that closure spent in release 1.0.1, with the RTL, the bench and the outline
-of release 1.0.1. Two clean builds of commit `1a5c78c`, each a fresh clone
-with an empty build folder at the same thread counts, gave the same
-databases, netlists, GDS and views at every stage, and SPEF files that
-differ only in the extraction date in their header. `make signoff THREADS=8` on the first ended with SIGNOFF PASS
-(29 checks, record judged), and `signoff run signoff/aqp.toml --release` on
-it with SIGNOFF PASS too. Three own checks failed in that run because of
-faults in the checks themselves (a fault case built for an LVT netlist, and
-the trial top's filler list without RVT). They were fixed in `169eac3` and
-`8c790fb`, and `make signoff THREADS=8` of commit `f927491` on the same build
-(no stage ran again) ended with SIGNOFF PASS, every own check with its fault
-case and the trial top passing, and status 0. The commits after `1a5c78c`
-change no stage's input. The
-recovery meets its targets for leakage, area, hold buffers, cells without a
-load and the exact rebuild, and misses those for power (14.77 mW against
-14.3 mW) and routed `clk` skew (69.1 ps against 60 ps), which stay open
-below. Releases 1.0 (`runs/release.rst`) and 1.0.1
-(`runs/release_1_0_1.rst`) stay recorded as they were.
+**Status: release 1.2 is signed off.** Release 1.2 makes the status and
+configuration crossings between `clk` and `ring_clk` safe across a reset of
+either domain, and bounds `scan_en` to the scan chain on `ring_clk` in the
+flow (design review rows C1 to C4). The RTL changed in `aqp_config` and
+`aqp_ring` only, and the flow in one line of the functional SDC's test-mode
+branch. A build of commit `5eeebd2` into an empty build folder at
+`THREADS=8` gave the block, the GDS and the views. `signoff run
+signoff/aqp.toml --record` on it ended with SIGNOFF PASS (28 checks) and
+renewed `runs/signoff.csv`, and `signoff run signoff/aqp.toml --release` on
+the same build ended with SIGNOFF PASS (29 checks, the record judged). The own checks
+(`make own-checks targets four-state`, run as two `make -k` groups because
+the ones that read sign-off's parasitics had to wait for it) all passed,
+each with its fault case, the trial top included, and both groups exited
+with status 0.
+The commits after `5eeebd2` change the bench, the documents, the own checks
+and the records, but no stage's input. The targets for power (14.89 mW
+against 14.3 mW) and routed `clk` skew (87.6 ps against 60 ps) stay open
+below. Releases 1.0, 1.0.1 and 1.1 stay recorded as they were
+(`runs/release.rst`, `runs/release_1_0_1.rst`, `runs/release_1_1.rst`).
 
 ## Targets and results
 
-Figures come from build A of the release 1.1 run (`runs/release_1_1.rst`):
-the sign-off run of `make signoff`, judged against `runs/signoff.csv`, and
-the project's own checks. The RTL is that of commit `7f51788` and the bench
-that of commit `e7588b2`, both as in release 1.0.1, whose figures are given
-for comparison (`runs/release_1_0_1.rst`).
+Figures come from the release 1.2 build (`runs/release_1_2.rst`): the
+sign-off run with `--record`, the release run judged against
+`runs/signoff.csv`, and the project's own checks. Release 1.1's figures are
+given for comparison (`runs/release_1_1.rst`).
 
-| target | limit | release 1.1 (build of `1a5c78c`) | release 1.0.1 (`7c09fe6`) | source |
+| target | limit | release 1.2 (build of `5eeebd2`) | release 1.1 (`1a5c78c`) | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 841.7 ps | +15.1 ps (`u_prop_out.word_select` to `prop_data`) | +9.6 ps | sign-off `slack` |
-| hold, every corner and mode | 0 | +5.9 ps at FF, +24.0 ps at SS, `func` and `shift` | +4.0 ps at FF, +4.5 ps at SS | sign-off `slack` |
-| per-stage setup slack, routed SS | 0 | every stage positive, worst E8 +15.1 ps | worst E16 +15.4 ps | `make stage-slack` |
+| core clock, setup at SS | 841.7 ps | +15.1 ps (`u_prop_out` pending word to an entry) | +15.1 ps | sign-off `slack` |
+| hold, every corner and mode | 0 | +4.8 ps at FF, +12.0 ps at SS, `func` and `shift` | +5.9 ps at FF, +24.0 ps at SS | sign-off `slack` |
+| per-stage setup slack, routed SS | 0 | every stage positive, worst E12 +15.2 ps | every stage positive, worst E8 +15.1 ps | `make stage-slack` |
 | lane rate, sign-off's runs | at least 95% | 95.47% (lowest lane of every run) | 95.47% | sign-off `goals` |
-| lane rate, sparse passes | at least 95% | 95.41% (lane 0) and 95.52% (lane 1) | the same | `make sparse-rate` |
+| lane rate, sparse passes | at least 95% | 95.41% (lane 0) and 95.52% (lane 1) | 95.41% and 95.52% | `make sparse-rate` |
 | vertical vector | 9 bits | full 9 bits | the same | model test, `+test=edges` |
 | latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | the same | sign-off `goals` |
 | mutants | 85% all, 70% control | 100% and 100% | the same | sign-off `mutants` |
-| coverage | 90% lines and branches | 100% and 100% | the same | sign-off `coverage` |
-| die area | at most 38,220.6 um2 | 38,220.6 um2 (core 272.16 x 133.92 um, 61.4% used) | 63.3% used | sign-off `goals`, `size` |
-| power, workload at TT | reported | 73.6 mW (58.9 mW of it the SRAMs' estimate) | 74.8 mW | sign-off `power` |
-| static IR drop | at most 2% | 1.10% on VSS, 0.70% on VDD | 1.29% and 0.95% | sign-off `ir` |
-| clock slew | at most 60 ps | 49.0 ps at TT | 41.0 ps | sign-off `clocks` |
-| `clk` port skew | at most 42.1 ps | 21.6 ps at SS | 38.3 ps | sign-off `clocks` |
+| coverage | 90% lines and branches | 100% and 100% (984 lines, 371 branches) | 100% and 100% | sign-off `coverage` |
+| status and configuration crossings across resets | every load of a still snapshot | proved under the clock rule; 504 loads checked over 64 `clk` resets, none changing | 121 of 551 loads changing (bench on its RTL) | `make crossing-proof`, `make status-reset` |
+| `scan_en` setup to every scan flop | 11 core cycles | 12,309 SE pins on `clk` (worst +7,613.3 ps) and 145 on `ring_clk` (+7,879.3 ps), every one timed | `ring_clk` pins untimed | `make scan-en-check` |
+| die area | at most 38,220.6 um2 | 38,220.6 um2 (core 272.16 x 133.92 um, 61.5% used) | 61.4% used | sign-off `goals`, `size` |
+| power, workload at TT | reported | 73.8 mW (58.9 mW of it the SRAMs' estimate) | 73.6 mW | sign-off `power` |
+| static IR drop | at most 2% | 1.03% on VSS, 0.72% on VDD | 1.10% and 0.70% | sign-off `ir` |
+| clock slew | at most 60 ps | 41.7 ps at TT | 49.0 ps | sign-off `clocks` |
+| `clk` port skew | at most 42.1 ps | 14.6 ps at SS | 21.6 ps | sign-off `clocks` |
 | DRC, LVS, router markers | clean, 0 | clean, 0 | clean, 0 | sign-off `drc`, `lvs`, `routing` |
-| SLVT share | at most 35% of cells | 0.0% (11 cells) | 0.2% | `make check-cells` |
-| lane flop fanout | at most 24 sinks after cloning | 24, none over | 24 | `make check-cells` |
-| scan shift | every chain | 16 chains, 1,674 cycles | 16 chains | `make scan-shift` |
-| global route overflow | none | 0 (M2 37.5%, M3 38.0%) | 0 | `make groute` |
+| SLVT share | at most 35% of cells | 0.0% (no SLVT cell) | 0.0% (11 cells) | `make check-cells` |
+| lane flop fanout | at most 24 sinks after cloning | 24, none over | 24, none over | `make check-cells` |
+| scan shift | every chain | 16 chains, 1,674 cycles | 16 chains, 1,674 cycles | `make scan-shift` |
+| global route overflow | none | 0 (M2 37.3%, M3 36.8%) | 0 (M2 37.5%, M3 38.0%) | `make groute` |
 
-### Release 1.1 recovery targets
+### Recovery targets
 
-Power less the SRAMs is sign-off's `power_mw` less `macro_power_mw`.
-Leakage and the power split come from `make power-report`
-(`flow/power_report.tcl`), skew from `make clock-report`
-(`flow/clock_report.tcl`), each on the finished block.
+Release 1.1 set these targets against release 1.0.1. Power less the SRAMs is
+sign-off's `power_mw` less `macro_power_mw`. Leakage and the power split come
+from `make power-report` (`flow/power_report.tcl`), skew from `make
+clock-report` (`flow/clock_report.tcl`), each on the finished block.
 
-| figure | release 1.0.1 | release 1.1 | target | state |
-|---|---|---|---|---|
-| power less the SRAMs, TT, workload | 15.90 mW | 14.77 mW | at most 14.3 mW | open |
-| standard-cell leakage, SS 100 C | 1,073.9 uW | 266.0 uW (-75.2%) | at least 50% lower | met |
-| `cell_area_um2` | 11,636.5 um2 | 10,933.4 um2 (-6.0%) | at most 11,050 um2 | met |
-| hold buffers, every stage | 13,503 | 3,509 (3,453 tree, 54 global routes, 2 ECO) | at most 6,000 | met |
-| `clk` register skew at SS, routed | 104.9 ps | 69.1 ps (59.7 ps after the tree) | at most 60 ps | open |
-| cells that drive no pin | 17 `INVx1` | 0 | none, by a check seen to fail | met |
-| rebuild | varies at 8 threads | two clean builds, the same databases at every stage (SPEF headers differ in their date) | the same databases | met |
+| figure | release 1.0.1 | release 1.1 | release 1.2 | target | state |
+|---|---|---|---|---|---|
+| power less the SRAMs, TT, workload | 15.90 mW | 14.77 mW | 14.89 mW | at most 14.3 mW | open |
+| standard-cell leakage, SS 100 C | 1,073.9 uW | 266.0 uW | 270.4 uW (-74.8%) | at least 50% lower | met |
+| `cell_area_um2` | 11,636.5 um2 | 10,933.4 um2 | 10,971.3 um2 (-5.7%) | at most 11,050 um2 | met |
+| hold buffers, every stage | 13,503 | 3,509 | 3,845 (3,753 tree, 85 global routes, 7 ECO) | at most 6,000 | met |
+| `clk` register skew at SS, routed | 104.9 ps | 69.1 ps (59.7 ps after the tree) | 87.6 ps (75.2 ps after the tree) | at most 60 ps | open |
+| cells that drive no pin | 17 `INVx1` | 0 | 0 | none, by a check seen to fail | met |
+| rebuild | varies at 8 threads | two clean builds, the same databases at every stage (SPEF headers differ in their date) | one build, not compared | the same databases | met in 1.1, not repeated |
 
 Power at TT on the sign-off workload, by group, in mW:
 
-| group | release 1.0.1 | release 1.1 | internal | switching | leakage |
+| group | release 1.1 | release 1.2 | internal | switching | leakage |
 |---|---|---|---|---|---|
-| clock network | 3.989 | 3.846 | 1.888 | 1.952 | 0.006 |
-| registers | 6.663 | 6.458 | 5.620 | 0.830 | 0.008 |
-| hold buffers | 0.566 | 0.110 | 0.057 | 0.052 | 0.000 |
-| other logic | 4.680 | 4.358 | 1.643 | 2.704 | 0.010 |
-| all but the SRAMs | 15.898 | 14.771 | 9.209 | 5.539 | 0.024 |
+| clock network | 3.846 | 3.916 | 1.945 | 1.965 | 0.006 |
+| registers | 6.458 | 6.460 | 5.631 | 0.822 | 0.008 |
+| hold buffers | 0.110 | 0.155 | 0.082 | 0.072 | 0.000 |
+| other logic | 4.358 | 4.356 | 1.608 | 2.738 | 0.010 |
+| all but the SRAMs | 14.771 | 14.888 | 9.266 | 5.597 | 0.024 |
 
-The kinds are release 1.1's. Leakage at SS is 266.0 uW in 1.1: 149.9 uW
-in the 7,671 LVT cells (the clock network among them), 115.4 uW in the
-69,065 RVT cells and 0.7 uW in 11 SLVT cells.
+The kinds are release 1.2's. Leakage at SS is 270.4 uW in 1.2: 155.6 uW
+in the 8,011 LVT cells (the clock network among them) and 114.8 uW in the
+68,930 RVT cells, with no SLVT cell.
 
-What changed, and where each saving was made:
+What release 1.1 changed, and where each saving was made:
 
 - Synthesis drops the `keep` attribute after `abc`, which held 17 `INVx1`
   on kept names with no load (`runs/synth_cleanup.rst`). `make check-cells`
@@ -123,7 +124,8 @@ What changed, and where each saving was made:
 
 ### What a rebuild may move
 
-Nothing but the date in the SPEF headers, at the pinned thread counts
+Release 1.2 was built once, so its rebuild was not compared. For release
+1.1 nothing but the date in the SPEF headers moved, at the pinned thread counts
 (`THREADS=8`, the clock-tree stage on one thread by itself). The two clean
 builds of the release 1.1 run gave the same files at every stage from
 synthesis to the hand-off views, byte for byte, apart from logs, run-time
@@ -189,45 +191,87 @@ Closed:
   the own checks with the trial top (`runs/release_1_1.rst`). Standard-cell
   leakage at SS is down by 75.2%, the cell area by 6.0%, the hold buffers
   from 13,503 to 3,509, and every standard cell drives a pin or port.
+- The crossings across resets (design review rows C1 to C4). A reset of
+  `clk` no longer touches the status request, a ring reset clears the
+  acknowledge, the registers and the write toggle one edge after the reset
+  state that the `clk` side follows, the `clk` side holds its request around
+  a ring reset, and the ring answers again only once its synchroniser holds
+  a fresh request. `make crossing-proof` proves both crossings (PDR) under the
+  clock rule above, and refutes two faulty copies; `make status-reset` places
+  64 short `clk` resets against the status request with no load of a
+  changing snapshot, and fails on a copy whose reset clears the request and
+  on release 1.1's RTL. The flow bounds `scan_en` to chain 15 on `ring_clk`.
+- The interface, specification and integration notes where they were wrong
+  or silent: edge 3 after a reset rises, one status counter, back-pressure,
+  adjacent beats of a `prop` word, `lane_enable` between passes, writes that
+  are not applied, the HEVC prediction's scope, slow and stopped clocks, and
+  figures in place of 'about' and 'a few'.
 
 Open:
 
-- Power: 14.77 mW outside the SRAMs at TT, against the target of at most
-  14.3 mW. Four changes were tried on it: the clock tree's rework (clock
-  network 3.99 to 3.85 mW), the hold repair's cell with regrouped chains
-  (hold buffers 0.57 to 0.11 mW), the Vt recovery (the leakage and the
-  registers' internal power) and downsizing after the recovery, which saved
-  0.05 mW and cost 7.5 ps of setup and is not in the flow
-  (`runs/downsize_trial.rst`). The largest part left is the registers'
-  internal power (5.62 mW). In release 1.0.1, 4.21 mW of the flops'
+- Power: 14.89 mW outside the SRAMs at TT in release 1.2 (14.77 mW in
+  1.1), against the target of at most 14.3 mW. Four changes were tried on
+  it in release 1.1: the clock tree's rework (clock network 3.99 to
+  3.85 mW), the hold repair's cell with regrouped chains (hold buffers 0.57
+  to 0.11 mW), the Vt recovery (the leakage and the registers' internal
+  power) and downsizing after the recovery, which saved 0.05 mW and cost
+  7.5 ps of setup and is not in the flow (`flow/trial_downsize.tcl`, which
+  runs on the recovery stage's database of a build of commit `1a5c78c`,
+  `runs/downsize_trial.rst`). Release 1.2's tree and hold repair came out
+  0.07 mW and 0.05 mW above 1.1's. The largest part left is the registers'
+  internal power (5.63 mW). In release 1.0.1, 4.21 mW of the flops'
   internal power came with the clock edges (`runs/power_baseline.rst`).
   Gating the clocks of the free-running registers that seldom toggle is
   worth up to about 0.9 mW by that record's upper bound, and needs a change
-  of the RTL or of synthesis, which release 1.1 keeps as they were.
-- Routed `clk` register skew at SS: 69.1 ps against the target of at most
-  60 ps (59.7 ps after the tree). Seven tree settings and trials were run
-  (`runs/clock_skew.rst`: no insertion delay, macro clustering, no dummy
-  loads, BUFx4 sink clustering, leaf resizing, BUFx4 leaf buffers and the
-  group step that the flow keeps). What is left lies inside the large gated
-  groups, whose leaf stages differ by up to 50 ps, and routing adds about
-  9 ps.
+  of the RTL or of synthesis.
+- Routed `clk` register skew at SS: 87.6 ps in release 1.2 (75.2 ps after
+  the tree), against the target of at most 60 ps. Release 1.1's build gave
+  69.1 ps (59.7 ps after the tree) with the same tree scripts, so the tree
+  builder's result moved by about 15 ps with the placement that the RTL
+  change brought. This was not looked into further. Seven tree settings
+  and trials were run for release 1.1 (`runs/clock_skew.rst`: no insertion
+  delay, macro clustering, no dummy loads, BUFx4 sink clustering, leaf
+  resizing, BUFx4 leaf buffers and the group step that the flow keeps).
+  What was left there lay inside the large gated groups, whose leaf stages
+  differ by up to 50 ps. Sign-off's port skew (14.6 ps against 42.1 ps) and
+  clock slew limits are met.
 - The models are pessimistic without the top's derates by about 5% of each
-  path, since they carry the block's derates: up to 37.3 ps at `qp_data`
-  setup at SS on release 1.1's views, beyond the aim of 30 ps at 53 pins.
+  path, since they carry the block's derates: up to 38.4 ps at `qp_data`
+  setup at SS on release 1.2's views, beyond the aim of 30 ps at 54 pins
+  (37.3 ps and 53 pins on release 1.1's).
   With the top's 5% the pessimism is gone.
-- In the recovery stage the timer's worst slack read -1,105.5 ps at SS
-  after the 50 ps retry, while no path that it reports was below +15.1 ps
-  in that state. The endpoint behind the figure was not found, and the
-  guard put 6 cells back to LVT on it (`runs/release_1_1.rst`). The ECO stage routes every net again,
-  42 minutes for 2 hold buffers, because the router began with about a
-  million markers when old wires stood beside fresh guides.
+- In release 1.1's recovery stage the timer's worst slack read -1,105.5 ps
+  at SS after the 50 ps retry, while no path that it reports was below
+  +15.1 ps in that state. The endpoint behind the figure was not found, and
+  the guard put 6 cells back to LVT on it (`runs/release_1_1.rst`). In
+  release 1.2's build the stage read +13.8 ps after the same round, and the
+  guard put back one cell, so the cause is still unknown. The ECO stage
+  routes every net again (53 minutes for 7 hold buffers in release 1.2),
+  because the router began with about a million markers when old wires
+  stood beside fresh guides.
 - The SPEF files of the ECO and finish stages and the SPEF views carry the
   time of extraction in their header, so two builds' SPEF files differ in
   that line. The flow does not rewrite it yet, and `make compare-builds`
   lists such files apart.
 - Sign-off never times a change of `scan_en`, because both modes hold it by
-  case analysis. The flow gives it 11 core cycles, which the tester must
-  respect (integration notes, Scan).
+  case analysis. The flow bounds it to the scan flops of both clocks by 11
+  core cycles, which the tester must respect (integration notes, Scan), and
+  `make scan-en-check` reports those bounds on the routed block.
+- The crossing proof assumes that `clk` runs at least three times as fast as
+  `ring_clk` while a command is on the ring, while `ring_rst_n` is low and for
+  six ring cycles after (specification, Clocks and crossings). At equal rates
+  the status crossing alone still holds, but the configuration crossing
+  across a ring reset was not proved. The proof's harness builds the two
+  reset synchronisers as `aqp` does, written again in the harness, and it
+  does not cover `aqp` around the two modules.
+- The bench's snapshot check (`make status-reset`) sees a ring load only
+  when it changes the ring's copy (504 of 1,471 answers in its run), judges
+  one ring period before each load, and places its 64 resets at fixed clock
+  phases. A reset of `clk` still makes the core reload the configuration at
+  an arbitrary moment, which may meet a write. The write's own toggle loads
+  it again within four cycles, and no unit reads the copies before the
+  sweep ends, so this is left as the interface states it (`rst_n` against a
+  ring write).
 - The timing models hold the functional mode only. Scan shift is timed at
   the top flat, with `aqp.v`, the SPEF files and `aqp_shift.sdc`.
 - The schedule model gives each lane eight words of room in `prop`, one fewer
@@ -239,10 +283,11 @@ The RTL was frozen at commit `cd983b7`, and the outline was fixed then from
 the synthesized area: 7,944.1 um2 of cells and 11,235.8 um2 of SRAMs at 53%
 give 36,188 um2 of core in a 2:1 outline, rounded to a core of 272.16 x
 133.92 um (the height on the 2.16 um grid of eight rows), inside a die of
-276.48 x 138.24 um, that is 38,220.6 um2. Two RTL changes came after the
+276.48 x 138.24 um, that is 38,220.6 um2. Three RTL changes came after the
 freeze, each with its reason in its commit: the circular banks for design
-review rows R17 and R18 (`2a2900e`) and the sweep gating of admission
-(`7f51788`). The outline did not change.
+review rows R17 and R18 (`2a2900e`), the sweep gating of admission
+(`7f51788`), and the crossings across resets for rows C1 to C3 (`5eeebd2`).
+The outline did not change.
 
 ## Building and testing
 
@@ -252,8 +297,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the bench's own checks on faulty copies of the RTL
-(`make bench-fault`), the equivalence proof of one mutant and its two refuted
-cases (`make mutant-proof mutant-proof-fault`), the flow through detailed
+(`make bench-fault`), the status snapshot test across short `clk` resets and
+its fault case (`make status-reset status-reset-fault`), the equivalence proof
+of one mutant and its two refuted cases (`make mutant-proof
+mutant-proof-fault`), the crossing proof with its reachability covers and its
+two refuted copies (`make crossing-proof crossing-proof-fault`), the flow through detailed
 placement, `signoff run --early` on the placed database, the floorplan and
 scan target check and its fault case, and the four-state simulation and its
 fault case.
@@ -261,7 +309,8 @@ fault case.
 `make signoff` builds the level from synthesis to GDS and the hand-off views,
 runs `signoff run signoff/aqp.toml` and then the project's own checks
 (`make own-checks`): scan shift, SLVT share, lane fanout and cells without a
-load, the per-stage slack table and clone record, the clock report, the
+load, the per-stage slack table and clone record, the `scan_en` bounds
+(`make scan-en-check`), the clock report, the
 sparse lane rate, idle bank clocks, the bench fault cases, the read-back of
 every hand-off view, the timing models arc by arc included, the SPEF stitch
 of the trial top's flat reference (`make top-spef`), the trial top level on
