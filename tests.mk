@@ -6,7 +6,7 @@ OPENROAD_PYTHON = TMPDIR=/tmp openroad -no_splash -python -exit
 .PHONY: model-test function-signoff early-signoff targets targets-fault four-state four-state-fault \
   crossing-proof crossing-proof-fault \
   mutant-proof mutant-proof-fault ci signoff \
-  clock-gate-idle clock-gate-idle-fault status-reset status-reset-fault bench-fault
+  clock-gate-idle clock-gate-idle-fault status-reset status-reset-fault ring-reset-short ring-reset-short-fault bench-fault
 
 # Model and its cases
 model-test:
@@ -65,6 +65,27 @@ status-reset:
 	$(STATUS_PROBES) flow/bench_run.sh $(CHECK_DIR)/status_reset +test=status_reset
 	grep "^status snapshot loads checked" $(CHECK_DIR)/status_reset/run.log
 
+# Ring reset of two edges after an odd number of writes, then a pass on each lane and a mapper
+# frame, which must run on the written configuration
+ring-reset-short:
+	flow/bench_run.sh $(CHECK_DIR)/ring_reset_short +test=ring_reset_short
+	grep "^ring reset short:" $(CHECK_DIR)/ring_reset_short/run.log
+
+# The same on a copy of the RTL that clears the ring registers at the edge at which a two-edge
+# reset ends, as the reset state that the clk side follows falls
+SHORT_FAULT = $(CHECK_DIR)/ring_reset_short_fault
+
+ring-reset-short-fault:
+	rm -rf $(SHORT_FAULT) && mkdir -p $(SHORT_FAULT) && cp -r rtl $(SHORT_FAULT)/
+	sed -i -e 's/^        ring_reset_state <= ring_reset_early | ring_reset | (|ring_reset_history\[1:0\]);$$/        ring_reset_state <= ring_reset_early;/' \
+	  -e 's/^    assign ring_clear = ring_reset_history\[0\];$$/    assign ring_clear = ring_reset \& (ring_reset_history[0] | ~ring_reset_early);/' \
+	  $(SHORT_FAULT)/rtl/aqp_ring.sv
+	grep -q "^        ring_reset_state <= ring_reset_early;$$" $(SHORT_FAULT)/rtl/aqp_ring.sv
+	grep -q "^    assign ring_clear = ring_reset & (ring_reset_history\[0\] | ~ring_reset_early);$$" $(SHORT_FAULT)/rtl/aqp_ring.sv
+	! RTL_DIR=$(SHORT_FAULT)/rtl flow/bench_run.sh $(SHORT_FAULT)/run +test=ring_reset_short
+	grep -q "^ERROR .*QP beat [0-9]*: expected .* data 1616161616161616, seen .* data 2020202020202020" $(SHORT_FAULT)/run/run.log
+	grep -q "^ERROR .*lane 1 odd stream: beat 3 of pass 1 has prop_last 0, expected 1" $(SHORT_FAULT)/run/run.log
+
 # The same on a copy of the RTL in which a clk reset clears the status request again
 STATUS_FAULT = $(CHECK_DIR)/status_reset_fault
 
@@ -119,9 +140,12 @@ mutant-proof-fault:
 
 # Status and configuration crossings of the ring and clk sides under every order of clock edges,
 # resets of either domain and late synchroniser resolution: the proof, the reachability of loads
-# after each kind of reset, and two copies of the RTL that the proof must refute. One clears the
-# status request with a reset of clk, as a design that withdraws a request would. The other lets
-# the ring answer one edge after its reset, before its synchroniser holds a fresh request.
+# after each kind of reset, and three copies of the RTL that the proof must refute. One clears the
+# status request with a reset of clk, as a design that withdraws a request would. One lets the
+# ring answer from the second edge after its reset, earlier than the specification allows; the
+# snapshot stays safe there, so only the proof's answer-timing property refutes it. One clears
+# the ring registers at the edge at which a two-edge reset ends, with the reset state that the
+# clk side follows falling at that same edge.
 crossing-proof:
 	mkdir -p $(CHECK_DIR)/crossing_proof
 	sby -f -d $(CHECK_DIR)/crossing_proof/prove tests/formal/status_crossing.sby prove
@@ -131,7 +155,7 @@ CROSSING_FAULT = $(CHECK_DIR)/crossing_fault
 
 crossing-proof-fault:
 	rm -rf $(CROSSING_FAULT)
-	for fault in withdraw early_answer; do \
+	for fault in withdraw early_answer clear_at_fall; do \
 	  mkdir -p $(CROSSING_FAULT)/$$fault/tests $(CROSSING_FAULT)/$$fault/tb || exit 1; \
 	  cp -r rtl $(CROSSING_FAULT)/$$fault/ && cp -r tests/formal $(CROSSING_FAULT)/$$fault/tests/ || exit 1; \
 	  cp tb/icg_cell.sv $(CROSSING_FAULT)/$$fault/tb/ || exit 1; \
@@ -140,13 +164,19 @@ crossing-proof-fault:
 	  $(CROSSING_FAULT)/withdraw/rtl/aqp_config.sv
 	sed -i 's/^    assign acknowledge_hold = ring_reset | (|ring_reset_history);$$/    assign acknowledge_hold = ring_reset | ring_reset_history[0];/' \
 	  $(CROSSING_FAULT)/early_answer/rtl/aqp_ring.sv
-	for fault in withdraw early_answer; do \
+	sed -i -e 's/^        ring_reset_state <= ring_reset_early | ring_reset | (|ring_reset_history\[1:0\]);$$/        ring_reset_state <= ring_reset_early;/' \
+	  -e 's/^    assign ring_clear = ring_reset_history\[0\];$$/    assign ring_clear = ring_reset \& (ring_reset_history[0] | ~ring_reset_early);/' \
+	  $(CROSSING_FAULT)/clear_at_fall/rtl/aqp_ring.sv
+	grep -q "^        ring_reset_state <= ring_reset_early;$$" $(CROSSING_FAULT)/clear_at_fall/rtl/aqp_ring.sv
+	grep -q "^    assign ring_clear = ring_reset & (ring_reset_history\[0\] | ~ring_reset_early);$$" \
+	  $(CROSSING_FAULT)/clear_at_fall/rtl/aqp_ring.sv
+	for fault in withdraw early_answer clear_at_fall; do \
 	  ! diff -q -r rtl $(CROSSING_FAULT)/$$fault/rtl > /dev/null || exit 1; \
 	  ! (cd $(CROSSING_FAULT)/$$fault && sby -f -d run tests/formal/status_crossing.sby prove) > $(CROSSING_FAULT)/$$fault.log 2>&1 || exit 1; \
 	  grep -q "DONE (FAIL, rc=2)" $(CROSSING_FAULT)/$$fault.log || exit 1; \
 	done
 
-CI_STEPS = model-test function-signoff bench-fault status-reset status-reset-fault mutant-proof mutant-proof-fault crossing-proof crossing-proof-fault place early-signoff targets targets-fault four-state four-state-fault
+CI_STEPS = model-test function-signoff bench-fault status-reset status-reset-fault ring-reset-short ring-reset-short-fault mutant-proof mutant-proof-fault crossing-proof crossing-proof-fault place early-signoff targets targets-fault four-state four-state-fault
 
 # Make stops at the first step that fails, so reaching the summary means every step passed.
 ci: $(CI_STEPS)

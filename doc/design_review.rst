@@ -387,9 +387,13 @@ find the rest, and a bench test that places short ``clk`` resets against the
 status request (``make status-reset``).
 The rows below give each fault, and the specification carries each fix. The
 proof checks that every ring load takes a snapshot that has not changed since
-the ring's previous edge, and that every load of the configuration that a
-write toggle starts takes held data that has not changed since the ``clk``
-side's previous edge.
+the ring's previous edge, that every load of the configuration that a write
+toggle starts takes held data that has not changed since the ``clk`` side's
+previous edge, that the copies change only after a write applied since the
+last ring clear and the last load, and that the ring answers no request
+before the sixth edge after its first edge out of reset. The last two
+properties came with C5, found after release 1.2 by a ring reset of the
+shortest allowed length.
 
 .. list-table::
    :header-rows: 1
@@ -426,12 +430,13 @@ side's previous edge.
        that its synchroniser had taken before the reset, so the ``clk`` side
        loaded a new snapshot while the ring sampled one.
      - serious
-     - The acknowledge clears one edge after the ring's reset state. The
-       ``clk`` side holds its request while it sees the ring in reset and
-       two cycles after. The ring answers again six edges after its reset
-       and drops the first snapshot it answers.
+     - The acknowledge clears with the registers, inside the ring's reset
+       state (C5). The ``clk`` side holds its request while it sees the ring
+       in reset and two cycles after. The ring answers again six edges after
+       its reset and drops the first snapshot it answers.
      - ``make crossing-proof``, and its fault case, a copy that answers two
-       edges after the reset
+       edges after the reset. Since C5 that copy keeps the snapshot safe, and
+       only the proof's answer-timing property refutes it.
    * - C3
      - A ring reset changed held configuration that the ``clk`` side was
        still loading
@@ -443,7 +448,7 @@ side's previous edge.
        ring cycle.
      - serious
      - No write is applied from edge 3, and the registers and the toggle
-       take their reset values one edge after the reset state.
+       take their reset values two edges after the reset state rises (C5).
      - ``make crossing-proof``
    * - C4
      - ``scan_en`` to the scan flops on ``ring_clk`` had no bound
@@ -454,3 +459,26 @@ side's previous edge.
      - The flow bounds them by ``set_max_delay`` of 11 core cycles and
        repairs them.
      - ``make scan-en-check``, and its fault case with the false path
+   * - C5
+     - A ring reset of the shortest allowed length reached the core as a
+       write
+     - Three writes (``frame_width`` 14, ``frame_height`` 2, ``base_qp`` 22)
+       left the toggle at 1, and ``ring_rst_n`` was sampled low at two
+       ``ring_clk`` edges. The registers and the toggle cleared at the edge
+       at which the reset state that the ``clk`` side follows fell, so the
+       ``clk`` side saw the toggle change once it saw the ring out of reset
+       and loaded the reset values. The next passes ran as 480 x 270 with
+       ``base_qp`` 32. The proof had no property for a reset without a
+       write, and passed.
+     - serious
+     - The reset state that crosses to ``clk`` is a register of its own in
+       the ring. It rises one edge after the synchronised reset, the
+       registers, the toggle and the acknowledge clear from two edges later
+       for as long as the reset lasts, and it falls two edges after the last
+       clear, for a reset of any length.
+     - ``make ring-reset-short`` (three writes, a two-edge ring reset, a
+       one-record pass on each lane and a mapper frame, every beat checked),
+       and ``make crossing-proof`` with the property that the copies change
+       only after an applied write. The fault case of each is a copy with
+       release 1.2's clear and reset-state timing, on which the bench stops
+       at 201 errors and the proof fails.

@@ -513,8 +513,8 @@ side loads every held configuration register. The held data then stays still
 for at least three ring cycles, which covers the synchroniser and the load at
 the clock ratio above. This holds across a ring reset too, because no write is
 applied once the reset reaches the ring's handshake stage, and the registers
-and the toggle take their reset values one edge after the ring's reset state,
-which the ``clk`` side follows. The
+and the toggle take their reset values only while the ring's reset state, which
+the ``clk`` side follows, has been set for two ring edges (see Resets). The
 loaded values take effect when the unit that uses them next starts a frame or
 pass. Each unit keeps its own copy. The mapper takes the QP settings, the frame
 mean and the frame size at the first record of its frame, and each lane takes
@@ -534,8 +534,9 @@ when the synchronised acknowledge equals its request. The ring thus loads only
 a snapshot that has stood still since before the request it acts on, and
 neither reset may change a request or an acknowledge that the other side can
 still act on. A reset of ``clk`` leaves the pair running. A ring reset clears
-the acknowledge one edge after the ring's reset state, and the ``clk`` side
-holds its request while it sees the ring in reset and for two cycles after.
+the acknowledge with the registers, inside the ring's reset state, and the
+``clk`` side holds its request while it sees the ring in reset and for two
+cycles after.
 The ring answers again from the sixth edge after its first edge out of reset,
 when its synchroniser holds the request that the ``clk`` side left, and drops
 the first snapshot it answers, which after power-up can hold a value that the counter never had.
@@ -577,14 +578,18 @@ values again. Records and QPs in flight are lost, and the DMA must restart its
 passes.
 
 A reset of the ring alone returns the ring registers to their reset values and
-leaves the core running. The registers, the write toggle and the acknowledge
-take their reset values at edge 5, one edge after the rest of the ring logic
-(at edge 4 if the synchroniser shortens the reset to one edge), and no write
-is applied from edge 3 on. The ring's reset state crosses to ``clk`` through its
-own ``aqp_sync`` ahead of the toggle and held data, and while it is set the
-``clk`` side ignores the toggle and keeps its copies, so a ring reset never
-reaches the core as a write. The core keeps its configuration until the next
-applied write, which then loads the whole (reset) register file.
+leaves the core running. No write is applied from edge 3 on. The ring's reset
+state, which crosses to ``clk`` through its own ``aqp_sync``, is set from edge
+3. The registers, the write toggle and the acknowledge take their reset values
+from edge 5 up to the fourth edge after the pin rises, and the reset state
+falls at the sixth edge after the pin rises, two edges after the last clear.
+The same spacing holds for a reset of any length, one that the synchroniser
+shortens to a single edge included. The ``clk`` side thus sees the ring in
+reset before any of these registers changes and until the change has passed
+its synchroniser, and while it does, it ignores the toggle and keeps its
+copies, so a ring reset never reaches the core as a write. The core keeps its
+configuration until the next applied write, which then loads the whole (reset)
+register file.
 
 Test
 ----

@@ -56,6 +56,7 @@ module aqp #(
     logic ring_reset_n_sync;
     logic ring_reset_early;
     logic ring_reset;
+    logic ring_reset_state;
 
     aqp_sync u_sync_ring_reset (
         .clk (ring_clk),
@@ -240,6 +241,7 @@ module aqp #(
         .ring_clk           (ring_clk),
         .ring_reset         (ring_reset),
         .ring_reset_early   (ring_reset_early),
+        .ring_reset_state   (ring_reset_state),
         .ring_in_data       (ring_in_data),
         .ring_in_strobe     (ring_in_strobe),
         .ring_out_data      (ring_out_data),
@@ -275,7 +277,7 @@ module aqp #(
         .ring_frame_height      (ring_frame_height),
         .ring_lane_enable       (ring_lane_enable),
         .write_toggle           (write_toggle),
-        .ring_reset_state       (ring_reset),
+        .ring_reset_state       (ring_reset_state),
         .status_request         (status_request),
         .status_dropped         (status_dropped),
         .status_acknowledge     (status_acknowledge),

@@ -145,8 +145,8 @@ module aqp_config (
     // so it flips once the ring has answered, and a snapshot is loaded with
     // each flip. A reset of clk leaves the pair alone, because the ring may
     // still act on a request and sample the snapshot. A ring reset clears the
-    // acknowledge, so the request is held while the ring is seen in reset and
-    // for two cycles after, until the cleared acknowledge has come through.
+    // acknowledge while the ring is seen in reset, so the request is held then
+    // and for two cycles after.
     logic [1:0] ring_reset_seen;
     logic       request_hold;
     logic       snapshot_load;

@@ -10,6 +10,7 @@ module aqp_ring #(
     input  logic        ring_clk,
     input  logic        ring_reset,
     input  logic        ring_reset_early,
+    output logic        ring_reset_state,
 
     input  logic [7:0]  ring_in_data,
     input  logic        ring_in_strobe,
@@ -36,17 +37,19 @@ module aqp_ring #(
     localparam logic [2:0] NODE_ADDRESS = 3'(NODE);
 
     // Reset stages. The registers, the write toggle and the acknowledge, which
-    // the clk side reads, are cleared from the second edge of a reset, so that
-    // the reset state that the clk side follows is ahead of them. A reset that
-    // the synchroniser shortens to one edge clears them at that edge.
+    // the clk side reads, are cleared one edge after ring_reset rises and for
+    // as long as it lasts. The reset state that the clk side follows rises two
+    // edges ahead of the first clear and falls two edges after the last, for
+    // a reset of any length.
     logic [5:0] ring_reset_history;
     logic       ring_clear;
 
     always_ff @(posedge ring_clk) begin
         ring_reset_history <= {ring_reset_history[4:0], ring_reset};
+        ring_reset_state <= ring_reset_early | ring_reset | (|ring_reset_history[1:0]);
     end
 
-    assign ring_clear = ring_reset & (ring_reset_history[0] | ~ring_reset_early);
+    assign ring_clear = ring_reset_history[0];
 
     // Run position and arming after reset. The node also arms on a low strobe
     // while in reset, so that a command whose byte 0 arrives in the first cycle

@@ -43,7 +43,7 @@ reason = "both reset pins are asynchronous, and each passes its own two-stage aq
 # Ring reset state, configuration toggle and status handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_reset", "u_ring.write_toggle", "u_ring.status_acknowledge", "u_config.status_request"]
+from = ["u_ring.ring_reset_state", "u_ring.write_toggle", "u_ring.status_acknowledge", "u_config.status_request"]
 reason = "one-bit levels, each taken through a two-stage aqp_sync in the receiving domain"
 
 # Configuration held in the ring registers
@@ -55,7 +55,7 @@ from = ["u_ring.base_qp", "u_ring.tree_strength", "u_ring.activity_strength", "u
 to = ["u_config.base_qp", "u_config.tree_strength", "u_config.activity_strength", "u_config.frame_mean",
       "u_config.dead_zone", "u_config.qp_min", "u_config.qp_max", "u_config.frame_width",
       "u_config.frame_height", "u_config.lane_enable"]
-reason = "the ring registers hold still for at least three ring cycles after a write, across a ring reset too, since no write is applied once the reset reaches the handshake stage and the registers clear one edge after the reset state that the clk side follows; the clk side loads them only when the synchronised write toggle changes (proved by make crossing-proof)"
+reason = "the ring registers hold still for at least three ring cycles after a write, across a ring reset too, since no write is applied once the reset reaches the handshake stage; a ring reset of any length clears them only while the reset state that the clk side follows has been set for two ring edges, and that state falls two ring edges after the last clear; the clk side loads them only when the synchronised write toggle changes (proved by make crossing-proof)"
 
 # Status snapshot to the ring
 [[crossing]]

@@ -2349,6 +2349,173 @@ module aqp_tb;
     check_reply(13, 16'h0000, "after 65,536 lane records with vertical vectors beyond 192 quarter-pel");
   endtask
 
+  // Shortest ring reset against a configuration held in the core. Three
+  // writes leave the write toggle at 1, and ring_rst_n is then sampled low
+  // at exactly two ring_clk edges. Each lane's record straddles one edge of
+  // the written frame, lane 0 its last column and lane 1 its last row, so
+  // that a pass on any other frame size drains other words. The mapper
+  // frame goes first, so that its QPs are checked before a wrong pass fills
+  // the error count. It has no propagate cost and activity at the frame
+  // mean, so every QP is base_qp.
+  localparam int STRADDLE_PART = 1333;
+
+  int ring_reset_low_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_low_edges++;
+    end
+  end
+
+  // Costs 3000, 1000 and 5000 give an amount of 5333, and the vector's
+  // half-group fractions split it into four parts of STRADDLE_PART (model).
+  function automatic bit [87:0] straddle_record(int dest, int column, int row);
+    bit [87:0] record;
+    record = '0;
+    record[13:0] = 14'd3000;
+    record[27:14] = 14'd1000;
+    record[38:28] = 11'(32 * column + 16);
+    record[47:39] = 9'(32 * row + 16);
+    record[69:54] = 16'd5000;
+    record[83:82] = 2'(dest);
+    record[86] = 1'b1;
+    record[87] = 1'b1;
+    return record;
+  endfunction
+
+  function automatic bit [87:0] flat_mapper_record(bit last);
+    bit [87:0] record;
+    record = '0;
+    record[13:0] = 14'd100;
+    record[83:82] = 2'd3;
+    record[87] = last;
+    return record;
+  endfunction
+
+  task automatic short_reset_pass(input string label, input int width, input int height, input int base_qp,
+                                  output int prop_beats, output int qp_beats);
+    int stride;
+    int words [2];
+    int corner [LANES][2];
+    bit [35:0] parts [LANES];
+    bit [127:0] beats [LANES][2][int];
+    int groups;
+    int prop_before;
+    int qp_before;
+    bit [63:0] fields;
+
+    // Parts inside the frame
+    stride = (width + 15) / 16;
+    words[0] = stride * ((height + 1) / 2);
+    words[1] = stride * (height / 2);
+    corner[0] = '{width - 1, 0};
+    corner[1] = '{0, height - 1};
+    for (int lane = 0; lane < LANES; lane++) begin
+      parts[lane] = '0;
+      for (int part = 0; part < 4; part++) begin
+        int x;
+        int y;
+        int word;
+        x = corner[lane][0] + part % 2;
+        y = corner[lane][1] + part / 2;
+        if (x >= width || y >= height) begin
+          continue;
+        end
+        word = (y / 2) * stride + x / 16;
+        parts[lane][9 * (2 * (y % 2) + x % 2) +: 9] = {1'b1, 8'(word)};
+        if (!beats[lane][y % 2].exists(2 * word + x % 2)) begin
+          beats[lane][y % 2][2 * word + x % 2] = '0;
+        end
+        beats[lane][y % 2][2 * word + x % 2][16 * ((x / 2) % 8) +: 16] = 16'(STRADDLE_PART);
+      end
+    end
+
+    // Expected streams
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [7:0] pass;
+      pass = next_pass(lane);
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int beat = 0; beat < 2 * words[parity]; beat++) begin
+          set_prop_entry(lane, parity, prop_count[lane][parity] + 1,
+                         {pass, beats[lane][parity].exists(beat) ? beats[lane][parity][beat] : 128'h0});
+          prop_count[lane][parity]++;
+        end
+      end
+      parts_count[lane]++;
+    end
+    groups = width * height;
+    for (int first = 0; first < groups; first += 8) begin
+      fields = '0;
+      for (int field = 0; field < 8 && first + field < groups; field++) begin
+        fields[8 * field +: 8] = 8'(base_qp);
+      end
+      qp_expected[qp_count + 1] = {first + 8 >= groups, fields};
+      qp_count++;
+    end
+
+    prop_before = prop_received[0][0] + prop_received[0][1] + prop_received[1][0] + prop_received[1][1];
+    qp_before = qp_received;
+    for (int group = 0; group < groups; group++) begin
+      offer_beat({88'h0, flat_mapper_record(group == groups - 1)});
+    end
+    offer_beat({straddle_record(2, corner[1][0], corner[1][1]), straddle_record(1, corner[0][0], corner[0][1])});
+
+    // Own traffic has no parts from a case file, so the bank checks take them from here.
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_records[lane][lane_records[lane].size() - 1].parts = parts[lane];
+    end
+    while (!outputs_complete()) begin
+      @(negedge clk);
+    end
+    repeat (64) @(negedge clk);
+
+    prop_beats = prop_received[0][0] + prop_received[0][1] + prop_received[1][0] + prop_received[1][1] - prop_before;
+    qp_beats = qp_received - qp_before;
+    $display("%s pass: %0d x %0d, %0d prop beats and %0d QP beats taken, expected %0d and %0d",
+             label, width, height, prop_beats, qp_beats, 2 * LANES * (words[0] + words[1]), (groups + 7) / 8);
+  endtask
+
+  task automatic run_ring_reset_short();
+    int width;
+    int height;
+    int base_qp;
+    int prop_beats;
+    int qp_beats;
+    int low_edges;
+    width = 14;
+    height = 2;
+    base_qp = 22;
+    own_traffic = 1'b1;
+    watchdog_cycles = 40000;
+    initial_reset();
+
+    // Odd number of writes
+    push_ring(RING_WRITE, {4'h8, 4'd7, 16'(width)});
+    push_ring(RING_WRITE, {4'h8, 4'd8, 16'(height)});
+    push_ring(RING_WRITE, {4'h8, 4'd0, 16'(base_qp)});
+    wait_ring_idle();
+    repeat (64) @(negedge clk);
+    short_reset_pass("before the ring reset", width, height, base_qp, prop_beats, qp_beats);
+
+    // Two low edges, changed at falling edges
+    @(negedge ring_clk);
+    ring_reset_low_edges = 0;
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    low_edges = ring_reset_low_edges;
+    $display("ring_rst_n sampled low at %0d ring_clk rising edges, high again at cycle %0d", low_edges, aqp_bench_pkg::cycle);
+    if (low_edges != 2) begin
+      fail($sformatf("ring_rst_n sampled low at %0d ring_clk rising edges, expected 2", low_edges));
+    end
+    repeat (12) @(negedge ring_clk);
+    repeat (64) @(negedge clk);
+
+    short_reset_pass("after the ring reset", width, height, base_qp, prop_beats, qp_beats);
+    $display("ring reset short: %0d lanes, %0d prop beats and %0d QP beats at base_qp %0d checked after a ring reset of %0d edges",
+             LANES, prop_beats, qp_beats, base_qp, low_edges);
+  endtask
+
   // End of run
   task automatic finish_run();
     int dropped_expected;
@@ -2451,6 +2618,7 @@ module aqp_tb;
 `ifdef AQP_STATUS_PROBES
       "status_reset": run_status_reset();
 `endif
+      "ring_reset_short": run_ring_reset_short();
       "workload", "unipred", "backpressure", "ring_reset", "ring_config", "edges", "mapper", "multiref", "forwarding", "small", "sparse": begin
         load_case(test_name);
         watchdog_cycles = 4 * case_cycles() + 20000;

@@ -1,6 +1,8 @@
-// Status snapshot crossing with both resets and free-running, stopping or
-// racing clocks. Every ring load must take a snapshot that has not changed
-// since the ring's previous edge.
+// Status snapshot and configuration crossings with both resets and
+// free-running, stopping or racing clocks. Every ring load must take a
+// snapshot that has not changed since the ring's previous edge, every toggle
+// load held data that stood still, and the copies change only after a write
+// applied since the last clear and the last load.
 module status_crossing (
     input logic       clk,
     input logic       ring_clk,
@@ -46,11 +48,15 @@ module status_crossing (
     logic        ring_out_strobe;
     logic        snapshot_answer;
     logic        snapshot_armed;
+    logic        ring_reset_state;
+    logic        write_now;
+    logic        ring_clear;
 
     aqp_ring u_ring (
         .ring_clk           (ring_clk),
         .ring_reset         (ring_reset),
         .ring_reset_early   (ring_reset_early),
+        .ring_reset_state   (ring_reset_state),
         .ring_in_data       (ring_in_data),
         .ring_in_strobe     (ring_in_strobe),
         .ring_out_data      (ring_out_data),
@@ -70,7 +76,9 @@ module status_crossing (
         .status_dropped     (status_dropped),
         .status_acknowledge (status_acknowledge),
         .snapshot_answer    (snapshot_answer),
-        .snapshot_armed     (snapshot_armed)
+        .snapshot_armed     (snapshot_armed),
+        .write_now          (write_now),
+        .ring_clear         (ring_clear)
     );
 
     logic [5:0]  base_qp;
@@ -101,7 +109,7 @@ module status_crossing (
         .ring_frame_height      (ring_frame_height),
         .ring_lane_enable       (ring_lane_enable),
         .write_toggle           (write_toggle),
-        .ring_reset_state       (ring_reset),
+        .ring_reset_state       (ring_reset_state),
         .status_request         (status_request),
         .status_dropped         (status_dropped),
         .status_acknowledge     (status_acknowledge),
@@ -229,6 +237,8 @@ module status_crossing (
             assume (!core_reset_seen);
             assume (ring_quiet_edges == 3'd0);
             assume (!ring_reset_seen);
+            assume (!write_pending);
+            assume (ring_run_edges == 3'd0);
         end
         if (started && rst_n && !rst_n_last) begin
             assume (low_edges >= 3'd2);
@@ -293,6 +303,62 @@ module status_crossing (
         end
     end
 
+    // Copies changed only by a reset of clk, the reload after it, or a load
+    // that follows a write applied since the last ring clear and the last
+    // toggle load. A ring reset with no write leaves them as they were.
+    logic [76:0] copies;
+    logic [76:0] copies_last;
+    logic        reload_last;
+    logic        write_last;
+    logic        clear_last;
+    logic        write_pending;
+
+    assign copies = {base_qp, tree_strength, activity_strength, frame_mean, dead_zone, qp_min,
+                     qp_max, frame_width, frame_height, lane_enable};
+
+    always @($global_clock) begin
+        copies_last <= copies;
+        reload_last <= reset | reload_pending;
+        write_last <= write_now;
+        clear_last <= ring_clear;
+        if (ring_edge && write_last) begin
+            write_pending <= 1'b1;
+        end else if ((ring_edge && clear_last) || (clk_edge && toggle_load_last)) begin
+            write_pending <= 1'b0;
+        end
+    end
+
+    always @* begin
+        if (powered && clk_edge && toggle_load_last) begin
+            assert (write_pending);
+        end
+        if (powered && clk_edge && !reload_last && copies != copies_last) begin
+            assert (write_pending);
+        end
+    end
+
+    // The ring answers again from the sixth edge after its first edge out of
+    // reset (specification, Clocks and crossings).
+    logic [2:0] ring_run_edges;
+    logic       answer_any_last;
+
+    always @($global_clock) begin
+        answer_any_last <= snapshot_answer;
+        if (ring_edge) begin
+            if (ring_reset_last) begin
+                ring_run_edges <= 3'd0;
+            end else if (ring_run_edges != 3'd7) begin
+                ring_run_edges <= ring_run_edges + 3'd1;
+            end
+        end
+    end
+
+    always @* begin
+        if (powered && ring_edge && answer_any_last) begin
+            assert (ring_run_edges >= 3'd6);
+        end
+    end
+
     // Reachability: loads after power-up, after a reset of clk alone and after
     // a reset of the ring alone
     logic core_reset_seen;
@@ -316,6 +382,7 @@ module status_crossing (
         cover (powered && ring_load && status_dropped != 16'd0);
         cover (core_reset_seen && !reset && ring_load);
         cover (ring_reset_seen && !ring_reset && ring_load);
+        cover (ring_reset_seen && !ring_reset && clk_edge && toggle_load_last);
     end
 
 endmodule
