@@ -22,11 +22,16 @@ foreach inst [$block getInsts] {
 
 # Trees for clk and ring_clk
 # Small leaf clusters keep the spread inside each gated group to about 20 ps. The tree builder's
-# dummy loads are left out, because on this block they added clock power and spread.
+# dummy loads are left out, because on this block they added clock power and spread. At each
+# two-way split the builder lets one branch take at most a share of the clusters, 60% by
+# default. The registers of a lane's gated groups crowd into part of the group's box, so with
+# 60% the dense half's surplus clusters went to the other branch, whose buffer sat 40 to 50 um
+# away from them; 90% lets the split follow the placement.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -clustering_unbalance_ratio 0.9 \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
 set tree_time [expr {[clock seconds] - $start}]
 
@@ -93,10 +98,12 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 8 "gave $branch_groups groups of registers on branch nets a leaf buffer"
 
-# Clock gate latency. The tree builder balances gated groups against each other and against
-# the free registers only coarsely, so each group whose midrange is more than 12 ps ahead of the
-# latest group's gets a BUFx12 ahead of its clock gate, about 22 ps at the slow corner. Weaker
-# buffers at the end of a long tree wire add up to 70 ps.
+# The tree builder leaves its buffers where it wants them, over other cells, and legalising them
+# moved whole gated groups by 10 to 15 ps. Every arrival below is read on a legal placement, and
+# everything that loads the tree is in place before the groups are balanced.
+detailed_placement
+
+# Clock gate groups: the registers below each clock gate, and the free registers below clk_regs
 proc register_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -121,11 +128,14 @@ foreach iterm [$free_net getITerms] {
   }
 }
 
-set delay_buffers 0
-for {set pass 0} {$pass < 4} {incr pass} {
+# Midrange of each group's latest rising edge at the slow corner, and the mean over all clk
+# registers
+proc group_midranges {groups} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set midranges {}
+  set sum 0.0
+  set count 0
   dict for {name group} $groups {
     set times {}
     foreach net [lindex $group 1] {
@@ -137,33 +147,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
       utl::error FLW 33 "no slow-corner clock arrival at every register of $name"
     }
     dict set midranges $name [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    set sum [expr {$sum + [tcl::mathop::+ {*}$times]}]
+    incr count [llength $times]
   }
-  if {!$pass} {
-    set target [tcl::mathfunc::max {*}[dict values $midranges]]
-  }
-  set added 0
-  dict for {name midrange} $midranges {
-    if {$target - $midrange < 12} continue
-    set iterm [lindex [dict get $groups $name] 0]
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
-      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
-    incr delay_buffers
-    incr added
-  }
-  if {!$added} break
+  return [list $midranges [expr {$sum / $count}]]
 }
-utl::info FLW 34 "[format %.1f $target] ps register midrange, $delay_buffers clock delay buffers"
 
 # Each facing pair of SRAMs gets a clock buffer at the top of its channel, beside both clock
 # pins, fed from the nearest tree net that leaves the pair about 60 ps (slow corner) ahead of the
-# registers' mean. Their inputs need 50 ps of hold, which the launching registers' own delay then
-# covers with few hold buffers, while the read and write paths keep hundreds of ps.
+# registers' mean once the groups are balanced. Their inputs need 50 ps of hold, which the
+# launching registers' own delay then covers with few hold buffers, while the read and write
+# paths keep hundreds of ps. Balancing lifts the register mean to about the latest group's
+# midrange, so the mean that the pairs lead is that of now, moved by the balancing to come.
+lassign [group_midranges $groups] midranges register_mean
 set sram_lead 60.0
 set feed_delay 50.0
-set mean [mean_clock_arrival clk slow]
+set mean [expr {[mean_clock_arrival clk slow] + [tcl::mathfunc::max {*}[dict values $midranges]] - $register_mean}]
 set pins {}
 foreach sram $srams {
   lassign $sram inst net_name
@@ -226,10 +225,117 @@ dict for {key members} $pairs {
     $best_distance $best_arrival [lmap member $members {[lindex $member 0] getName}]]
   incr index
 }
-puts $report [format "register mean, slow corner: %.1f ps" $mean]
+puts $report [format "register mean to lead, slow corner: %.1f ps" $mean]
 close $report
-
 detailed_placement
+
+# Clock gate latency. The tree builder balances gated groups against each other and against
+# the free registers only coarsely, so each group whose midrange is more than 12 ps ahead of the
+# latest group's gets a BUFx12 ahead of its clock gate, about 22 ps at the slow corner. Weaker
+# buffers at the end of a long tree wire add up to 70 ps. The latest group is read with the SRAM
+# buffers' load in place, and each pass is legalised before the next is read.
+set delay_buffers 0
+proc balance_groups {} {
+  global groups target delay_buffers dbu
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set midranges [lindex [group_midranges $groups] 0]
+    if {![info exists target]} {
+      set target [tcl::mathfunc::max {*}[dict values $midranges]]
+    }
+    set added 0
+    dict for {name midrange} $midranges {
+      if {$target - $midrange < 12} continue
+      set iterm [lindex [dict get $groups $name] 0]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+        -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
+      incr delay_buffers
+      incr added
+    }
+    if {!$added} break
+    detailed_placement
+  }
+}
+balance_groups
+
+# Late branches. Inside a group, a branch buffer that drives more leaf buffers or longer wires
+# than its siblings leaves its registers up to 30 ps after the rest of the group. Each branch
+# buffer above a register later than 15 ps past the target grows one size (BUFx12 to BUFx16f,
+# BUFx16f to BUFx24), in up to two rounds, each kept only if the spread of the clk registers
+# falls. The groups are then balanced again against the same target.
+proc clk_register_arrivals {} {
+  global block
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    lappend arrivals [list [rising_arrival $pin max] $inst]
+  }
+  return $arrivals
+}
+
+proc arrival_spread {arrivals} {
+  set times [lmap arrival $arrivals {lindex $arrival 0}]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+set larger {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set grown 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals [clk_register_arrivals]
+  set spread [arrival_spread $arrivals]
+  set branches {}
+  foreach arrival $arrivals {
+    lassign $arrival time inst
+    if {$time <= $target + 15} continue
+    set leaf ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set branch [$iterm getInst]
+      if {[string match clkbuf_* [$branch getName]] && ![string match clkbuf_0_* [$branch getName]]
+          && [dict exists $larger [[$branch getMaster] getName]]} {
+        dict set branches [$branch getName] [[$branch getMaster] getName]
+      }
+    }
+  }
+  if {![dict size $branches]} break
+  dict for {name master} $branches {
+    replace_cell $name [dict get $larger $master]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set after [arrival_spread [clk_register_arrivals]]
+  if {$after >= $spread} {
+    dict for {name master} $branches {
+      replace_cell $name $master
+    }
+    utl::info FLW 38 "round [expr {$round + 1}]: [dict size $branches] late branch buffers\
+      grown would take the clk spread from [format %.1f $spread] to [format %.1f $after] ps; kept as they were"
+    break
+  }
+  utl::info FLW 38 "round [expr {$round + 1}]: [dict size $branches] late branch buffers grown,\
+    clk spread [format %.1f $spread] to [format %.1f $after] ps"
+  incr grown [dict size $branches]
+  detailed_placement
+}
+balance_groups
+
+set midranges [dict values [lindex [group_midranges $groups] 0]]
+utl::info FLW 34 "[format %.1f $target] ps register midrange, $delay_buffers clock delay buffers,\
+  $grown branch buffers grown, group midranges [format %.1f [tcl::mathfunc::min {*}$midranges]] to\
+  [format %.1f [tcl::mathfunc::max {*}$midranges]] ps"
+
 estimate_parasitics -placement
 
 # Scan chains by leaf clock net

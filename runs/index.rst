@@ -234,3 +234,12 @@ utilisation of cells and SRAMs.
      - 0
      - 36,448 um2, 61.5% routed
      - ``release_1_2.rst``
+   * - clock-tree stage: legal tree before balancing, SRAM feed before balancing, split ratio 0.9, late branch buffers grown
+     - clock-tree stage alone, one thread, on the stitched databases of releases 1.1 and 1.2 and of ``ac1b30c``
+     - -1.5 (``ac1b30c``)
+     - -1.5
+     - +3.0
+     - not run
+     - not run
+     - 36,448 um2
+     - ``tree_balance.rst``
