@@ -593,6 +593,58 @@ Its repair on the early models needed 664 hold buffers, against 938 on
 release 1.0.1's views. With the top's derates the models read at most 6.2 ps more slack
 than flat timing at any boundary pin.
 
+Release 1.3
+~~~~~~~~~~~
+
+The views of release 1.3 (build of commit ``b3dcd40``, run record "Release
+1.3 run") have the same pins, modes and files as release 1.1's. For the top
+level the clock and the chains differ.
+
+The clock tree was rebuilt: the registers' spread at SS is 71.2 ps routed,
+the SRAMs' mean arrival at SS is 116.4 ps ahead of the registers' (245.3 against
+361.7 ps with the 5% derate, ``make clock-report``), and the insertion delays
+and sign-off's mean register arrivals are as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and corner
+     - minimum, rise (ps)
+     - maximum, rise (ps)
+     - maximum, fall (ps)
+     - mean at the registers in sign-off (ps)
+   * - ``clk``, SS
+     - 183.2
+     - 378.8
+     - 414.5
+     - 336.8
+   * - ``clk``, FF
+     - 110.9
+     - 241.6
+     - 254.9
+     - 204.0
+   * - ``ring_clk``, SS
+     - 96.0
+     - 125.8
+     - 138.4
+     - 120.9
+   * - ``ring_clk``, FF
+     - 65.1
+     - 87.4
+     - 92.4
+     - 77.1
+
+Of the 76,448 placed cells, 68,448 are RVT, 7,994 LVT and 6 SLVT. Chain 15
+holds 146 flops, since the ring's reset state is a register of its own; the
+other chains keep their lengths and inversions. The order inside each chain
+follows the new tree's leaf clock nets, so the test program must take it
+from this netlist view (``aqp.v``).
+
+The trial top level on these views passed. Its repair on the early models
+needed 527 hold buffers. With the top's derates the models read at most
+5.4 ps more slack than flat timing at any boundary pin; without them they
+read up to 38.3 ps less (``qp_data`` setup at SS).
+
 Open items
 ~~~~~~~~~~
 

@@ -243,3 +243,21 @@ utilisation of cells and SRAMs.
      - not run
      - 36,448 um2
      - ``tree_balance.rst``
+   * - release 1.3 run, build of ``b3dcd40`` (ring reset state, clock-tree stage)
+     - GDS and views; sign-off with ``--record`` and with ``--release`` (SIGNOFF PASS), the own checks with the trial top
+     - +15.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 36,448 um2, 61.3% routed
+     - ``release_1_3.rst``
+   * - ECO balanced on the routed tree (``flow/trial_routed_balance.tcl``)
+     - ECO stage alone on the release 1.3 build's routed database, 8 threads; no recovery, finish or sign-off
+     - +12.3 (flow)
+     - 0
+     - -10.2 (flow)
+     - not run
+     - 0 router markers
+     - 36,448 um2
+     - ``release_1_3.rst``

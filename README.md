@@ -9,95 +9,97 @@ map for rate control. It is one flat ASAP7 block, `aqp`, at 1.188 GHz (SS,
 buffers, so the whole 9-bit vertical vector is handled, and finished words are
 drained one at a time in two streams, one for each row parity.
 
-![routed block](runs/release_1_2.png)
+![routed block](runs/release_1_3.png)
 
-The picture is the finished block of release 1.2 (`runs/release_1_2.rst`).
+The picture is the finished block of release 1.3 (`runs/release_1_3.rst`).
 The eight SRAMs stand along the north edge, lane 0 (blue) in the west and
 lane 1 (green) in the east, with the `prop` output entries (magenta) in the
 middle and the mapper (purple), the input stage (orange) and the ring and
 configuration (cyan) along the south edge.
 
-**Status: release 1.2 is signed off.** Release 1.2 makes the status and
-configuration crossings between `clk` and `ring_clk` safe across a reset of
-either domain, and bounds `scan_en` to the scan chain on `ring_clk` in the
-flow (design review rows C1 to C4). The RTL changed in `aqp_config` and
-`aqp_ring` only, and the flow in one line of the functional SDC's test-mode
-branch. A build of commit `5eeebd2` into an empty build folder at
-`THREADS=8` gave the block, the GDS and the views. `signoff run
-signoff/aqp.toml --record` on it ended with SIGNOFF PASS (28 checks) and
-renewed `runs/signoff.csv`, and `signoff run signoff/aqp.toml --release` on
-the same build ended with SIGNOFF PASS (29 checks, the record judged). The own checks
-(`make own-checks targets four-state`, run as two `make -k` groups because
-the ones that read sign-off's parasitics had to wait for it) all passed,
-each with its fault case, the trial top included, and both groups exited
-with status 0.
-The commits after `5eeebd2` change the bench, the documents, the own checks
-and the records, but no stage's input. The targets for power (14.89 mW
-against 14.3 mW) and routed `clk` skew (87.6 ps against 60 ps) stay open
-below. Releases 1.0, 1.0.1 and 1.1 stay recorded as they were
-(`runs/release.rst`, `runs/release_1_0_1.rst`, `runs/release_1_1.rst`).
+**Status: release 1.3 is signed off; its routed `clk` skew and its power
+outside the SRAMs miss release 1.1's figures.** Release 1.3 mends a ring
+reset of the shortest allowed length, which reached the core as a write of
+the ring's reset values (design review row C5), and changes the clock-tree
+stage after release 1.2's skew grew with its RTL change
+(`runs/tree_balance.rst`). The RTL changed in `aqp_ring` and one connection
+of `aqp`, and the flow in `flow/cts.tcl`. A build with the stage inputs of
+commit `b3dcd40` at `THREADS=8` gave the block, the GDS and the views.
+`make signoff SIGNOFF_ARGS=--record` on it ended with SIGNOFF PASS (28
+checks), renewed `runs/signoff.csv` and ran the own checks (`make -k
+own-checks targets four-state`), each with its fault case and the trial top
+included, with no target failing. `signoff run signoff/aqp.toml --release`
+on the same build ended with SIGNOFF PASS (29 checks, the record judged).
+The commits after `b3dcd40` change the documents, the records and a trial
+script outside the flow, but no stage's input. Routed `clk` register skew
+at SS is 71.2 ps (87.6 ps in release 1.2, 69.1 ps in release 1.1, target
+60 ps) and power outside the SRAMs 14.90 mW (14.89 and 14.77 mW, target
+14.3 mW); both stay open below. Releases 1.0 to 1.2 stay recorded as they
+were (`runs/release.rst`, `runs/release_1_0_1.rst`, `runs/release_1_1.rst`,
+`runs/release_1_2.rst`).
 
 ## Targets and results
 
-Figures come from the release 1.2 build (`runs/release_1_2.rst`): the
+Figures come from the release 1.3 build (`runs/release_1_3.rst`): the
 sign-off run with `--record`, the release run judged against
-`runs/signoff.csv`, and the project's own checks. Release 1.1's figures are
-given for comparison (`runs/release_1_1.rst`).
+`runs/signoff.csv`, and the project's own checks. Release 1.2's figures are
+given for comparison (`runs/release_1_2.rst`).
 
-| target | limit | release 1.2 (build of `5eeebd2`) | release 1.1 (`1a5c78c`) | source |
+| target | limit | release 1.3 (build of `b3dcd40`) | release 1.2 (`5eeebd2`) | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 841.7 ps | +15.1 ps (`u_prop_out` pending word to an entry) | +15.1 ps | sign-off `slack` |
-| hold, every corner and mode | 0 | +4.8 ps at FF, +12.0 ps at SS, `func` and `shift` | +5.9 ps at FF, +24.0 ps at SS | sign-off `slack` |
-| per-stage setup slack, routed SS | 0 | every stage positive, worst E12 +15.2 ps | every stage positive, worst E8 +15.1 ps | `make stage-slack` |
+| core clock, setup at SS | 841.7 ps | +15.4 ps | +15.1 ps | sign-off `slack` |
+| hold, every corner and mode | 0 | +7.7 ps at FF, +18.2 ps at SS, `func` and `shift` | +4.8 ps at FF, +12.0 ps at SS | sign-off `slack` |
+| per-stage setup slack, routed SS | 0 | every stage positive, worst E3 +15.4 ps | every stage positive, worst E12 +15.2 ps | `make stage-slack` |
 | lane rate, sign-off's runs | at least 95% | 95.47% (lowest lane of every run) | 95.47% | sign-off `goals` |
 | lane rate, sparse passes | at least 95% | 95.41% (lane 0) and 95.52% (lane 1) | 95.41% and 95.52% | `make sparse-rate` |
 | vertical vector | 9 bits | full 9 bits | the same | model test, `+test=edges` |
 | latency, acceptance to bank write | fixed, at most 17 cycles | 17 cycles for every record (min = max) | the same | sign-off `goals` |
-| mutants | 85% all, 70% control | 100% and 100% | the same | sign-off `mutants` |
-| coverage | 90% lines and branches | 100% and 100% (984 lines, 371 branches) | 100% and 100% | sign-off `coverage` |
-| status and configuration crossings across resets | every load of a still snapshot | proved under the clock rule; 504 loads checked over 64 `clk` resets, none changing | 121 of 551 loads changing (bench on its RTL) | `make crossing-proof`, `make status-reset` |
-| `scan_en` setup to every scan flop | 11 core cycles | 12,309 SE pins on `clk` (worst +7,613.3 ps) and 145 on `ring_clk` (+7,879.3 ps), every one timed | `ring_clk` pins untimed | `make scan-en-check` |
-| die area | at most 38,220.6 um2 | 38,220.6 um2 (core 272.16 x 133.92 um, 61.5% used) | 61.4% used | sign-off `goals`, `size` |
-| power, workload at TT | reported | 73.8 mW (58.9 mW of it the SRAMs' estimate) | 73.6 mW | sign-off `power` |
-| static IR drop | at most 2% | 1.03% on VSS, 0.72% on VDD | 1.10% and 0.70% | sign-off `ir` |
-| clock slew | at most 60 ps | 41.7 ps at TT | 49.0 ps | sign-off `clocks` |
-| `clk` port skew | at most 42.1 ps | 14.6 ps at SS | 21.6 ps | sign-off `clocks` |
+| mutants | 85% all, 70% control | 100% and 100% | 100% and 100% | sign-off `mutants` |
+| coverage | 90% lines and branches | 100% and 100% (985 lines, 371 branches) | 100% and 100% | sign-off `coverage` |
+| status and configuration crossings across resets | every load of a still snapshot; no core write from a ring reset | proved under the clock rule; 504 loads checked over 64 `clk` resets, none changing; a two-edge ring reset keeps the written frame and `base_qp` | a two-edge ring reset loaded the reset values (bench on its RTL) | `make crossing-proof`, `make status-reset`, `make ring-reset-short` |
+| `scan_en` setup to every scan flop | 11 core cycles | 12,304 SE pins on `clk` (worst +7,431.0 ps) and 146 on `ring_clk` (+7,753.5 ps), every one timed | every one timed | `make scan-en-check` |
+| die area | at most 38,220.6 um2 | 38,220.6 um2 (core 272.16 x 133.92 um, 61.3% used) | 61.5% used | sign-off `goals`, `size` |
+| power, workload at TT | reported | 73.8 mW (58.9 mW of it the SRAMs' estimate) | 73.8 mW | sign-off `power` |
+| static IR drop | at most 2% | 1.03% on VSS, 0.68% on VDD | 1.03% and 0.72% | sign-off `ir` |
+| clock slew | at most 60 ps | 37.9 ps at TT | 41.7 ps | sign-off `clocks` |
+| `clk` port skew | at most 42.1 ps | 22.4 ps at SS | 14.6 ps | sign-off `clocks` |
 | DRC, LVS, router markers | clean, 0 | clean, 0 | clean, 0 | sign-off `drc`, `lvs`, `routing` |
-| SLVT share | at most 35% of cells | 0.0% (no SLVT cell) | 0.0% (11 cells) | `make check-cells` |
-| lane flop fanout | at most 24 sinks after cloning | 24, none over | 24, none over | `make check-cells` |
+| SLVT share | at most 35% of cells | 0.0% (6 SLVT cells) | 0.0% (no SLVT cell) | `make check-cells` |
+| lane flop fanout | at most 24 sinks after cloning | 23, none over | 24, none over | `make check-cells` |
 | scan shift | every chain | 16 chains, 1,674 cycles | 16 chains, 1,674 cycles | `make scan-shift` |
-| global route overflow | none | 0 (M2 37.3%, M3 36.8%) | 0 (M2 37.5%, M3 38.0%) | `make groute` |
+| global route overflow | none | 0 (M2 36.6%, M3 37.0%) | 0 (M2 37.3%, M3 36.8%) | `make groute` |
 
 ### Recovery targets
 
-Release 1.1 set these targets against release 1.0.1. Power less the SRAMs is
-sign-off's `power_mw` less `macro_power_mw`. Leakage and the power split come
-from `make power-report` (`flow/power_report.tcl`), skew from `make
-clock-report` (`flow/clock_report.tcl`), each on the finished block.
+Release 1.1 set these targets against release 1.0.1. A later release may
+not take a figure past what an earlier one stated for it. Power less the
+SRAMs is sign-off's `power_mw` less `macro_power_mw`. Leakage and the power
+split come from `make power-report` (`flow/power_report.tcl`), skew from
+`make clock-report` (`flow/clock_report.tcl`), each on the finished block.
 
-| figure | release 1.0.1 | release 1.1 | release 1.2 | target | state |
-|---|---|---|---|---|---|
-| power less the SRAMs, TT, workload | 15.90 mW | 14.77 mW | 14.89 mW | at most 14.3 mW | open |
-| standard-cell leakage, SS 100 C | 1,073.9 uW | 266.0 uW | 270.4 uW (-74.8%) | at least 50% lower | met |
-| `cell_area_um2` | 11,636.5 um2 | 10,933.4 um2 | 10,971.3 um2 (-5.7%) | at most 11,050 um2 | met |
-| hold buffers, every stage | 13,503 | 3,509 | 3,845 (3,753 tree, 85 global routes, 7 ECO) | at most 6,000 | met |
-| `clk` register skew at SS, routed | 104.9 ps | 69.1 ps (59.7 ps after the tree) | 87.6 ps (75.2 ps after the tree) | at most 60 ps | open |
-| cells that drive no pin | 17 `INVx1` | 0 | 0 | none, by a check seen to fail | met |
-| rebuild | varies at 8 threads | two clean builds, the same databases at every stage (SPEF headers differ in their date) | one build, not compared | the same databases | met in 1.1, not repeated |
+| figure | release 1.0.1 | release 1.1 | release 1.2 | release 1.3 | target | state |
+|---|---|---|---|---|---|---|
+| power less the SRAMs, TT, workload | 15.90 mW | 14.77 mW | 14.89 mW | 14.90 mW | at most 14.3 mW | open, above release 1.1 |
+| standard-cell leakage, SS 100 C | 1,073.9 uW | 266.0 uW | 270.4 uW | 270.1 uW (-74.9%) | at least 50% lower | met |
+| `cell_area_um2` | 11,636.5 um2 | 10,933.4 um2 | 10,971.3 um2 | 10,908.6 um2 (-6.3%) | at most 11,050 um2 | met |
+| hold buffers, every stage | 13,503 | 3,509 | 3,845 | 3,423 (3,305 tree, 78 global routes, 40 ECO) | at most 6,000 | met |
+| `clk` register skew at SS, routed | 104.9 ps | 69.1 ps (59.7 ps after the tree) | 87.6 ps (75.2 ps) | 71.2 ps (56.5 ps after the tree) | at most 60 ps | open, above release 1.1 |
+| cells that drive no pin | 17 `INVx1` | 0 | 0 | 0 | none, by a check seen to fail | met |
+| rebuild | varies at 8 threads | two clean builds, the same databases at every stage (SPEF headers differ in their date) | one build, not compared | one build, not compared | the same databases | met in 1.1, not repeated |
 
 Power at TT on the sign-off workload, by group, in mW:
 
-| group | release 1.1 | release 1.2 | internal | switching | leakage |
-|---|---|---|---|---|---|
-| clock network | 3.846 | 3.916 | 1.945 | 1.965 | 0.006 |
-| registers | 6.458 | 6.460 | 5.631 | 0.822 | 0.008 |
-| hold buffers | 0.110 | 0.155 | 0.082 | 0.072 | 0.000 |
-| other logic | 4.358 | 4.356 | 1.608 | 2.738 | 0.010 |
-| all but the SRAMs | 14.771 | 14.888 | 9.266 | 5.597 | 0.024 |
+| group | release 1.1 | release 1.2 | release 1.3 | internal | switching | leakage |
+|---|---|---|---|---|---|---|
+| clock network | 3.846 | 3.916 | 3.970 | 2.006 | 1.958 | 0.006 |
+| registers | 6.458 | 6.460 | 6.441 | 5.623 | 0.811 | 0.007 |
+| hold buffers | 0.110 | 0.155 | 0.119 | 0.065 | 0.054 | 0.000 |
+| other logic | 4.358 | 4.356 | 4.374 | 1.643 | 2.720 | 0.011 |
+| all but the SRAMs | 14.771 | 14.888 | 14.904 | 9.337 | 5.543 | 0.024 |
 
-The kinds are release 1.2's. Leakage at SS is 270.4 uW in 1.2: 155.6 uW
-in the 8,011 LVT cells (the clock network among them) and 114.8 uW in the
-68,930 RVT cells, with no SLVT cell.
+The kinds are release 1.3's. Leakage at SS is 270.1 uW in 1.3: 154.9 uW
+in the 7,994 LVT cells (the clock network among them), 114.7 uW in the
+68,448 RVT cells and 0.5 uW in 6 SLVT cells.
 
 What release 1.1 changed, and where each saving was made:
 
@@ -124,7 +126,7 @@ What release 1.1 changed, and where each saving was made:
 
 ### What a rebuild may move
 
-Release 1.2 was built once, so its rebuild was not compared. For release
+Releases 1.2 and 1.3 were each built once, so their rebuilds were not compared. For release
 1.1 nothing but the date in the SPEF headers moved, at the pinned thread counts
 (`THREADS=8`, the clock-tree stage on one thread by itself). The two clean
 builds of the release 1.1 run gave the same files at every stage from
@@ -191,16 +193,30 @@ Closed:
   the own checks with the trial top (`runs/release_1_1.rst`). Standard-cell
   leakage at SS is down by 75.2%, the cell area by 6.0%, the hold buffers
   from 13,503 to 3,509, and every standard cell drives a pin or port.
-- The crossings across resets (design review rows C1 to C4). A reset of
-  `clk` no longer touches the status request, a ring reset clears the
-  acknowledge, the registers and the write toggle one edge after the reset
-  state that the `clk` side follows, the `clk` side holds its request around
-  a ring reset, and the ring answers again only once its synchroniser holds
-  a fresh request. `make crossing-proof` proves both crossings (PDR) under the
-  clock rule above, and refutes two faulty copies; `make status-reset` places
-  64 short `clk` resets against the status request with no load of a
-  changing snapshot, and fails on a copy whose reset clears the request and
-  on release 1.1's RTL. The flow bounds `scan_en` to chain 15 on `ring_clk`.
+- The crossings across resets (design review rows C1 to C5). A reset of
+  `clk` no longer touches the status request. The reset state that the `clk`
+  side follows is a register of the ring's own: it rises two ring edges
+  before the registers, the write toggle and the acknowledge clear and falls
+  two edges after the last clear, for a ring reset of any length, so a ring
+  reset never reaches the core as a write. The `clk` side holds its request
+  around a ring reset, and the ring answers again only from the sixth edge
+  after its first edge out of reset. `make crossing-proof` proves both
+  crossings (PDR) under the clock rule above, with the properties that the
+  copies change only after an applied write and that the ring answers no
+  earlier, and refutes three faulty copies; `make status-reset` places 64
+  short `clk` resets against the status request with no load of a changing
+  snapshot; `make ring-reset-short` holds `ring_rst_n` low across two
+  `ring_clk` edges after three writes and checks a pass on each lane and a
+  mapper frame against the written values. Each bench test fails on a copy
+  with the fault it guards against. The flow bounds `scan_en` to chain 15 on
+  `ring_clk`.
+- The cause of release 1.2's growth in `clk` skew (`runs/tree_balance.rst`):
+  the clock-tree stage balanced its groups before the SRAM clock buffers were
+  hung on the tree and before the tree was legalised, and the tree builder's
+  two-way splits sent clusters to branches 40 to 50 um away. The stage now
+  legalises before every measurement, hangs the SRAM buffers first, lets the
+  splits follow the placement and grows late branch buffers; its figure on
+  release 1.3's placement is 56.5 ps, where release 1.2's stage gives 85.5 ps.
 - The interface, specification and integration notes where they were wrong
   or silent: edge 3 after a reset rises, one status counter, back-pressure,
   adjacent beats of a `prop` word, `lane_enable` between passes, writes that
@@ -209,36 +225,44 @@ Closed:
 
 Open:
 
-- Power: 14.89 mW outside the SRAMs at TT in release 1.2 (14.77 mW in
-  1.1), against the target of at most 14.3 mW. Four changes were tried on
-  it in release 1.1: the clock tree's rework (clock network 3.99 to
-  3.85 mW), the hold repair's cell with regrouped chains (hold buffers 0.57
-  to 0.11 mW), the Vt recovery (the leakage and the registers' internal
-  power) and downsizing after the recovery, which saved 0.05 mW and cost
-  7.5 ps of setup and is not in the flow (`flow/trial_downsize.tcl`, which
-  runs on the recovery stage's database of a build of commit `1a5c78c`,
-  `runs/downsize_trial.rst`). Release 1.2's tree and hold repair came out
-  0.07 mW and 0.05 mW above 1.1's. The largest part left is the registers'
-  internal power (5.63 mW). In release 1.0.1, 4.21 mW of the flops'
-  internal power came with the clock edges (`runs/power_baseline.rst`).
-  Gating the clocks of the free-running registers that seldom toggle is
-  worth up to about 0.9 mW by that record's upper bound, and needs a change
-  of the RTL or of synthesis.
-- Routed `clk` register skew at SS: 87.6 ps in release 1.2 (75.2 ps after
-  the tree), against the target of at most 60 ps. Release 1.1's build gave
-  69.1 ps (59.7 ps after the tree) with the same tree scripts, so the tree
-  builder's result moved by about 15 ps with the placement that the RTL
-  change brought. This was not looked into further. Seven tree settings
-  and trials were run for release 1.1 (`runs/clock_skew.rst`: no insertion
-  delay, macro clustering, no dummy loads, BUFx4 sink clustering, leaf
-  resizing, BUFx4 leaf buffers and the group step that the flow keeps).
-  What was left there lay inside the large gated groups, whose leaf stages
-  differ by up to 50 ps. Sign-off's port skew (14.6 ps against 42.1 ps) and
-  clock slew limits are met.
+- Power: 14.90 mW outside the SRAMs at TT in release 1.3, above release
+  1.1's 14.77 mW (and 1.2's 14.89 mW) and the target of at most 14.3 mW.
+  Against release 1.1 the clock network is 0.12 mW higher (39 delay buffers
+  ahead of clock gates against 30, 16 of the tree builder's own delay
+  buffers against 13, and 13 branch buffers grown to `BUFx16f`), and the
+  hold buffers 0.01 mW higher; the registers are 0.02 mW lower. Four changes
+  were tried on power in release 1.1: the clock tree's rework, the hold
+  repair's cell with regrouped chains, the Vt recovery and downsizing after
+  the recovery, which saved 0.05 mW and cost 7.5 ps of setup and is not in
+  the flow (`flow/trial_downsize.tcl`, which runs on the recovery stage's
+  database of a build of commit `1a5c78c`, `runs/downsize_trial.rst`). The
+  largest part left is the registers' internal power (5.62 mW); 1,411
+  registers whose outputs never toggle on the workload take 0.36 mW. In
+  release 1.0.1, 4.21 mW of the flops' internal power came with the clock
+  edges (`runs/power_baseline.rst`). Gating the clocks of the free-running
+  registers that seldom toggle is worth up to about 0.9 mW by that record's
+  upper bound, and needs a change of the RTL or of synthesis. A delay cell
+  with less internal power than `BUFx12` ahead of the clock gates was not
+  tried on this tree.
+- Routed `clk` register skew at SS: 71.2 ps in release 1.3, above release
+  1.1's 69.1 ps and the target of at most 60 ps (87.6 ps in release 1.2).
+  The cause of release 1.2's growth was found and mended in the clock-tree
+  stage (`runs/tree_balance.rst`): the stage's own figure fell from 85.5 ps
+  (release 1.2's flow on this placement) to 56.5 ps. Routing then moves the
+  gated groups' arrivals by 5 to 38 ps against the stage's placement
+  estimate, which takes clock wires as M5, while the routed tree lies mostly
+  on M2 to M5; the group with the longest tree wires
+  (`lane1.u_gate_arith_odd`) came 38 ps earlier. A trial ECO that delays the two earliest groups on the routed tree
+  (`flow/trial_routed_balance.tcl`, which runs as the ECO stage of a build of
+  commit `b3dcd40`, `runs/release_1_3.rst`) gave 59.9 ps on its own
+  extraction but left hold at FF at -10.2 ps after its reroute, and is not
+  in the flow. Sign-off's
+  port skew (22.4 ps against 42.1 ps) and clock slew limits are met, and
+  sign-off's own `clock_skew` figure is 66.2 ps (82.1 ps in release 1.2).
 - The models are pessimistic without the top's derates by about 5% of each
   path, since they carry the block's derates: up to 38.4 ps at `qp_data`
-  setup at SS on release 1.2's views, beyond the aim of 30 ps at 54 pins
-  (37.3 ps and 53 pins on release 1.1's).
+  setup at SS on release 1.2's views and 38.3 ps on release 1.3's, beyond
+  the aim of 30 ps at 54 pins on both (37.3 ps and 53 pins on release 1.1's).
   With the top's 5% the pessimism is gone.
 - In release 1.1's recovery stage the timer's worst slack read -1,105.5 ps
   at SS after the 50 ps retry, while no path that it reports was below
@@ -246,7 +270,7 @@ Open:
   the guard put 6 cells back to LVT on it (`runs/release_1_1.rst`). In
   release 1.2's build the stage read +13.8 ps after the same round, and the
   guard put back one cell, so the cause is still unknown. The ECO stage
-  routes every net again (53 minutes for 7 hold buffers in release 1.2),
+  routes every net again (49 minutes for 40 hold buffers in release 1.3),
   because the router began with about a million markers when old wires
   stood beside fresh guides.
 - The SPEF files of the ECO and finish stages and the SPEF views carry the
@@ -257,6 +281,13 @@ Open:
   case analysis. The flow bounds it to the scan flops of both clocks by 11
   core cycles, which the tester must respect (integration notes, Scan), and
   `make scan-en-check` reports those bounds on the routed block.
+- `make ring-reset-short` runs at LANES = 2 only, since the bench is built
+  for two lanes. It writes and checks only the frame size and `base_qp`,
+  places the reset at one clock phase, and cannot show the synchroniser
+  shortening a reset to one edge, which only the proof covers. Since row C5
+  the copy of `make crossing-proof-fault` that answers two edges after a ring
+  reset keeps the snapshot safe; only the proof's answer-timing property
+  refutes it.
 - The crossing proof assumes that `clk` runs at least three times as fast as
   `ring_clk` while a command is on the ring, while `ring_rst_n` is low and for
   six ring cycles after (specification, Clocks and crossings). At equal rates
@@ -286,7 +317,8 @@ give 36,188 um2 of core in a 2:1 outline, rounded to a core of 272.16 x
 276.48 x 138.24 um, that is 38,220.6 um2. Three RTL changes came after the
 freeze, each with its reason in its commit: the circular banks for design
 review rows R17 and R18 (`2a2900e`), the sweep gating of admission
-(`7f51788`), and the crossings across resets for rows C1 to C3 (`5eeebd2`).
+(`7f51788`), the crossings across resets for rows C1 to C3 (`5eeebd2`), and
+the ring's reset state for row C5 (`ac1b30c`).
 The outline did not change.
 
 ## Building and testing
@@ -298,10 +330,12 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the bench's own checks on faulty copies of the RTL
 (`make bench-fault`), the status snapshot test across short `clk` resets and
-its fault case (`make status-reset status-reset-fault`), the equivalence proof
+its fault case (`make status-reset status-reset-fault`), the two-edge ring
+reset test and its fault case (`make ring-reset-short ring-reset-short-fault`),
+the equivalence proof
 of one mutant and its two refuted cases (`make mutant-proof
 mutant-proof-fault`), the crossing proof with its reachability covers and its
-two refuted copies (`make crossing-proof crossing-proof-fault`), the flow through detailed
+three refuted copies (`make crossing-proof crossing-proof-fault`), the flow through detailed
 placement, `signoff run --early` on the placed database, the floorplan and
 scan target check and its fault case, and the four-state simulation and its
 fault case.
